@@ -1,0 +1,467 @@
+Interface specification
+=======================
+
+``mcs_top`` is one plane of the fabric element's multicast cell scheduler.
+It accepts cell descriptors on four enqueue lanes, keeps one queue per input
+(32 inputs), and once per eight-cycle slot computes a matching of inputs to
+outputs (32 outputs). The matching leaves as a crossbar configuration and as
+a release stream of the descriptors that won. This document gives everything
+that is visible at the ports and registers, to the cycle, so that a
+testbench and a reference model can be written from it alone.
+
+All functional timing is in cycles of ``clk``. The window depth ``D`` is the
+parameter ``WINDOW_DEPTH`` of ``mcs_top`` (2 to 4). The delivered value is
+given in the plan.
+
+Ports
+-----
+
+============== ===== === ===== ===============================================
+Port           Width Dir Edge  Meaning
+============== ===== === ===== ===============================================
+clk            1     in  west  core clock, 900 MHz (100 MHz in scan shift)
+rst_n          1     in  west  core reset, active low, asynchronous
+tck            1     in  west  TAP clock, 25 MHz, asynchronous to clk
+trst_n         1     in  west  TAP reset, active low, asynchronous
+tms, tdi       1, 1  in  west  TAP mode select and data in, sampled on the rising edge of tck
+tdo            1     out west  TAP data out, changes on the falling edge of tck
+test_mode      1     in  west  0 in functional use, 1 in scan test
+scan_en        1     in  west  scan shift enable, 0 in functional use
+scan_in        16    in  west  scan chain inputs
+scan_out       16    out west  scan chain outputs
+enq_valid      4     in  north lane l offers a transfer
+enq_ready      4     out north lane l accepts a transfer
+enq_type       1     in  north lane 0 only: 1 marks a configuration packet
+enq_input      20    in  north lane l input number in [5l+4:5l]
+enq_desc       256   in  north lane l descriptor in [64l+63:64l]
+enq_full       32    out north one bit per input queue
+xbar_valid     1     out south high in the cycle in which a new configuration appears
+xbar_sel       192   out south output o in [6o+5:6o] = {valid, input}
+rel_valid      4     out south lane l carries a release or, on lane 0, a readback
+rel_type       1     out south lane 0 only: 1 marks a readback
+rel_input      20    out south lane l input number in [5l+4:5l]
+rel_ptr        64    out south lane l buffer pointer in [16l+15:16l]
+rel_fanout     128   out south lane l fanout in [32l+31:32l]
+rel_seq        32    out south lane l sequence tag in [8l+7:8l]
+============== ===== === ===== ===============================================
+
+A transfer on lane l takes place in a cycle in which ``enq_valid[l]`` and
+``enq_ready[l]`` are both high at the rising edge of ``clk`` that ends it.
+``enq_ready`` is a registered output and does not depend on ``enq_valid``.
+Every output is driven from a flip-flop, except that ``enq_ready`` is also
+forced low while the core reset is asserted (see Resets).
+
+Descriptor
+----------
+
+========== ====== ===================================================
+Field      Bits   Meaning
+========== ====== ===================================================
+pointer    63:48  buffer pointer, carried to the release stream
+fanout     47:16  bit o set: the cell goes to output o
+flow       15:8   flow ID, local to the input
+sequence   7:0    sequence tag, carried to the release stream
+========== ====== ===================================================
+
+Timing reference
+----------------
+
+The scheduler runs in slots of eight cycles. The slot phase counts 0 to 7.
+The first cycle after the core reset is released (see Resets) has phase 0
+and starts slot 0. In the text below, "at the end of cycle c" means at the
+rising edge of ``clk`` that ends cycle c, and a register written there shows
+its new value from cycle c+1.
+
+Enqueue
+-------
+
+Lanes and skid buffers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has a two-entry buffer. ``enq_ready[l]`` is high in a cycle exactly
+when lane l's buffer holds at most one entry at the start of that cycle, the
+core is out of reset, and (lane 0 only) the read reservation below allows
+it. A transfer enters the lane's buffer at the end of its cycle, so nothing
+that is accepted is ever lost.
+
+Cells are ordered by the cycle of their transfer, and inside one cycle by
+lane number (lane 0 first). This is the acceptance order. The scheduler
+keeps acceptance order among the cells of one input: they are written to
+their queue, become eligible and are released in that order except where
+the lookahead window lets a younger cell of another flow pass (see
+Matching).
+
+Writing to the queues
+~~~~~~~~~~~~~~~~~~~~~
+
+Input i belongs to bank ``i / 4``. Each bank writes at most one cell per
+cycle. In each cycle, every lane offers the entry at the head of its buffer,
+and the following rules decide which heads leave:
+
+1. A configuration packet at the head of lane 0 leaves in the cycle in which
+   it reaches the head.
+2. A cell with an empty fanout leaves in the cycle in which it reaches the
+   head. It is dropped and counted as an empty-fanout drop.
+3. Any other cell may be written only if no lane buffer (heads and second
+   entries) holds a cell of the same input that is older in acceptance
+   order.
+4. Of the heads that may be written to one bank, the oldest in acceptance
+   order is written.
+
+The oldest entry of all the buffers is never held back, so every entry
+leaves within eight cycles of its transfer. A cell selected in cycle t is
+registered by its bank at the end of t and written to the SRAM at the end of
+t+1. If its queue already holds 32 cells at that point, the cell is dropped
+instead and counted as a full-queue drop.
+
+Example: in cycle 0, lanes 0 and 1 take cells P and X for bank 1. In cycle
+1, bank 1 writes P, and lanes 1 and 2 take cells A and B for input 0. In
+cycle 2 the heads are X (lane 1) and B (lane 2). Bank 1 writes X. B may not
+go, because A (second entry of lane 1) is an older cell of input 0. In cycle
+3, A is at the head of lane 1 and is written, and B follows in cycle 4.
+
+Queue occupancy and enq_full
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The occupancy of input i counts cells of input i that were transferred and
+have neither departed nor been dropped. It rises at the end of the transfer
+cycle and falls at the end of the departure cycle (phase 7) or the drop
+cycle. A queue holds at most 32 cells, counting its window and prefetch
+register.
+
+``enq_full[i]`` is registered. It is high in cycle t+1 exactly when the
+occupancy of input i at the end of cycle t is 29 or more. The neighbour must
+not offer a cell of input i in a cycle in which ``enq_full[i]`` is high.
+With that rule no cell is ever dropped for a full queue. A cell offered
+against the rule is still accepted and then dropped as described above.
+
+Configuration
+-------------
+
+A configuration packet is a transfer on lane 0 with ``enq_type`` high. It
+uses the lane's input and descriptor fields as follows.
+
+============== =========== ===============================================
+Field          Bits        Meaning
+============== =========== ===============================================
+input          enq_input   input number, for the priority register; echoed
+write          desc[63]    1 writes, 0 reads
+select         desc[57:56] 0 output enable mask, 1 priority of the input, 2 drop counters, 3 reserved
+data           desc[47:16] write data (the fanout field)
+tag            desc[7:0]   echoed in the readback
+============== =========== ===============================================
+
+Other bits are ignored. ``enq_type`` is ignored on lanes 1 to 3, which
+always carry cells.
+
+========== ====== ======= =================================================
+Register   Select Reset   Meaning
+========== ====== ======= =================================================
+enable     0      all 1   bit o set: output o may be matched
+priority   1      0       2 bits per input, data[1:0]; 3 is the highest
+drops      2      0       {full-queue drops[15:0], empty-fanout drops[15:0]}
+========== ====== ======= =================================================
+
+A write is applied when the packet leaves the head of lane 0. Enable and
+priority writes go to a shadow copy, and the shadow copy becomes active at
+the end of phase 7, so the write takes effect from the next slot start. A
+write that leaves the head in phase 7 itself takes effect one slot later.
+A write to the drop counters clears both. The counters saturate at 65535.
+Writes to select 3 are ignored.
+
+A read takes a place in a four-entry readback queue at the end of the
+cycle in which it leaves the head of lane 0. It can appear on the release
+stream from the second cycle after that. It returns the value that the
+register holds in the cycle in which it leaves the head: the shadow copy of enable
+or priority, the drop counters, or zero for select 3. To make sure that a
+read always finds a place, lane 0 reserves one: ``enq_ready[0]`` is low in
+any cycle at whose start the readback queue and lane 0's buffer together
+already hold four reads.
+
+Readback
+~~~~~~~~
+
+A readback leaves on lane 0 of the release stream, in a cycle in which lane
+0 carries no release, oldest first. It shows ``rel_valid[0]`` and
+``rel_type`` high, ``rel_input[4:0]`` = the packet's input field,
+``rel_ptr[15:0]`` = the select (zero-extended), ``rel_fanout[31:0]`` = the
+value and ``rel_seq[7:0]`` = the tag.
+
+To bound the wait under saturation, the scheduler masks inputs whose
+release would use lane 0. At phase 0 of each slot s it counts k, the reads
+in the readback queue, and f, the lane-0 cycles of the release stream of
+slot s-1 that carry no release (that stream runs from phase 1 of slot s to
+phase 0 of slot s+1). If k > f, it masks m = k - f of the inputs 0, 4, ...,
+28 for the matching of slot s. The masked inputs are 4r, 4(r+1), ...,
+4(r+m-1) (indices modulo 8), where r is a rotating index that starts at 0
+after reset and advances by m after each such slot. A masked input is not
+matched in that slot. Every read that is waiting at the start of slot s
+therefore returns by the end of the release stream of slot s, at most two
+slots later. At full load each read costs one match.
+
+Queue store and windows
+-----------------------
+
+Each bank keeps its four queues in one two-port SRAM, at address
+{input[1:0], place[4:0]}. The first D cells of a queue are held in the
+window, the next cell in the prefetch register, and the rest in the SRAM.
+Every cell is written to the SRAM and reaches the window by a read.
+
+The window and prefetch register of a queue act as one list of D+1
+positions, 0 being the oldest. Positions 0 to D-1 are the window and
+position D is the prefetch register. The list is always filled from
+position 0 without gaps.
+
+Refill
+~~~~~~
+
+A cell written at the end of cycle t can be read from cycle t+1 on. In each
+cycle a bank issues at most one read, for the lowest-numbered of its queues
+(by input) for which the SRAM holds an unread cell and the list's filled
+positions plus a read issued in the previous cycle are fewer than D+1. A
+read issued in cycle t lands at the end of cycle t+1, in the first empty
+position of the list after any departure at that same edge.
+
+Eligibility
+~~~~~~~~~~~
+
+A cell is eligible in a slot when it is in a window position (0 to D-1)
+during phase 0 of that slot. The set of eligible cells is frozen for the
+slot. A cell that lands later in the slot takes part from the next slot.
+
+An eligible cell is blocked when an older eligible cell of the same input
+has the same flow ID. The blocked bits are also frozen at phase 0.
+
+Departure
+~~~~~~~~~
+
+At the end of phase 7, the cell of each matched input leaves its window.
+The positions above it move down by one, the prefetch cell moves into the
+window, and a read landing at the same edge fills the first empty position.
+
+Example (D = 3): input 5 holds A, B, C in its window and E in prefetch. In
+slot s, B is matched. At the end of phase 7 the list becomes A, C, E and an
+empty prefetch register. If a read for input 5 lands at that edge, it fills
+the prefetch register. In slot s+1, A, C and E are eligible.
+
+Matching
+--------
+
+Each slot runs three iterations of two cycles: iteration 1 in phases 1 and
+2, iteration 2 in phases 3 and 4 and iteration 3 in phases 5 and 6. At
+phase 0 the free mask is loaded from the active enable mask, and the set of
+matched inputs is cleared.
+
+Request
+~~~~~~~
+
+In the first cycle of an iteration, each input selects its oldest eligible
+cell that is not blocked and whose whole fanout lies within the free mask,
+and requests its fanout. An input with no such cell does not request. An
+input that is already matched, or masked for a readback, does not request
+either.
+
+Grant
+~~~~~
+
+Each input has a class of three bits: its active priority (2 bits), then a
+bit that is 1 when the input number is at or after the round-robin pointer
+of its priority level. There are four pointers, one per level, shared by
+all outputs. Each output grants the requester with the highest class and,
+among equal classes, the lowest input number. In effect, every output takes
+the highest priority present among its requesters, and inside that level
+the first requester at or after that level's pointer, wrapping from 31 to 0.
+
+Because the order of inputs is the same at every output, the first input in
+that order that requests wins every output it asks for. Each iteration
+therefore accepts at least one input while any input requests.
+
+Accept
+~~~~~~
+
+An input accepts when it holds the grant of every output in its request.
+Its outputs leave the free mask and it joins the matched inputs, at the end
+of the second cycle of the iteration. Outputs granted to an input that does
+not accept stay free.
+
+Pointer update
+~~~~~~~~~~~~~~
+
+At the end of iteration 1 only, each level's pointer that has any requester
+of that level in iteration 1 moves to one past the first such requester at
+or after the pointer, whether or not that requester accepted. Pointers are
+0 after reset.
+
+At equal priority, a cell that leads its window with all its outputs
+enabled, on an input that no readback masks, requests in every iteration 1
+and is matched within 32 slots.
+
+Example: inputs 0 and 1 lead with cells for outputs {5, 6} at equal
+priority and pointer 1. Both request both outputs. Input 1 comes first in
+the order, so it wins outputs 5 and 6 and accepts, and the pointer moves to
+2. In the next slot input 0 comes first and is matched.
+
+Outputs
+-------
+
+Crossbar configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+At the end of phase 7 of slot s, ``xbar_sel`` takes the configuration of
+slot s, for each output o {1, input} of the matched input whose cell goes
+to o, or zeros. ``xbar_valid`` is high in the next cycle (phase 0 of slot
+s+1) and low in the other seven. ``xbar_sel`` holds its value for the whole
+slot. The configuration thus appears eight cycles after the start of its
+slot. ``xbar_valid`` pulses in every slot, also when nothing was matched.
+
+Release stream
+~~~~~~~~~~~~~~
+
+Call T the cycle in which ``xbar_valid`` shows the configuration of slot s.
+In cycle T+1+c (c = 0 to 7), lane l of the release stream carries input
+4c+l if that input was matched in slot s: ``rel_valid[l]`` high,
+``rel_input`` = 4c+l, and the released cell's pointer, fanout and sequence
+tag. Lanes that carry nothing show ``rel_valid`` low and zeros. The stream
+of slot s thus runs from phase 1 of slot s+1 to phase 0 of slot s+2, and
+each input's release has a fixed cycle. The flow ID is not released.
+
+Resets
+------
+
+``rst_n`` resets the core (the ``clk`` domain) and ``trst_n`` the TAP. Both
+are asynchronous inputs.
+
+``rst_n`` forces ``enq_ready`` low at once. It must be held low for at
+least 8 cycles of ``clk`` with the clock running. After it rises, the core
+leaves reset at the third or fourth rising edge of ``clk``. The first cycle
+out of reset is phase 0 of slot 0. ``enq_ready`` rises one cycle later, in
+phase 1 of slot 0, and a transfer in that cycle is accepted. The first
+``xbar_valid`` follows seven cycles after that, at phase 0 of slot 1. A core reset empties every queue, window, buffer and the
+readback queue, restores the configuration registers, and aborts a running
+MBIST (see Test). It leaves the TAP, its instruction and the MBIST status
+as they were.
+
+``trst_n`` puts the TAP into Test-Logic-Reset with IDCODE selected, and
+clears the MBIST control and status registers. Its minimum length is one
+period of ``tck`` (40 ns). It does not touch traffic. A run of MBIST that is
+in progress finishes, and its result is loaded into the status register as
+usual. Test-Logic-Reset entered through ``tms`` has the same effect on the
+instruction and the two MBIST registers.
+
+While MBIST runs, the functional logic is held in reset exactly as by
+``rst_n``, so ``enq_ready`` is low. It leaves MBIST with empty queues and
+the configuration at its reset values.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1: a 16-state controller, a 4-bit instruction
+register, BYPASS and a 32-bit IDCODE. Registers shift least significant bit
+first. ``tdo`` shows the least significant bit of the selected register in
+Shift-IR and Shift-DR, and 0 in other states. There is no boundary
+register, because the block has no chip pins.
+
+=============== ====== ====== ============================================
+Instruction     Code   Length Register
+=============== ====== ====== ============================================
+IDCODE          0001   32     device identification, the default
+MBIST_CONTROL   1000   1      bit 0: start
+MBIST_STATUS    1001   10     done, aborted, fail per macro
+BYPASS          1111   1      bypass; every other code selects it too
+=============== ====== ====== ============================================
+
+The instruction register captures 0101. The IDCODE is 0x14D5301F: version 1,
+part number 0x4D53, manufacturer field 0x00F (a placeholder that chip
+integration replaces), and bit 0 set.
+
+The MBIST control register is updated in Update-DR and captures its current
+value. The status register captures, in Capture-DR, the bits below.
+
+===== ======================================================================
+Bit   Meaning
+===== ======================================================================
+0     done: the last run finished and bits 9:2 hold its result
+1     aborted: the last run was cut short by a core reset
+9:2   fail: bit 2+m set when macro m (bank m) failed
+===== ======================================================================
+
+Memory BIST
+-----------
+
+MBIST runs March C- on all eight macros at once, one operation per cycle
+of ``clk``: ⇕(w0); ⇑(r0,w1); ⇑(r1,w0); ⇓(r0,w1); ⇓(r1,w0); ⇕(r0), with
+all-zero and all-one words. A run takes 1,280 operations, about 1.5 us at
+900 MHz. A read that differs from the expected word in any bit marks its
+macro as failed.
+
+Procedure:
+
+1. Shift MBIST_CONTROL with start = 0 and then with start = 1. A run starts
+   only on a rising edge of start, seen by the core. Writing start = 1 from
+   0 clears the status register.
+2. Wait at least 2 us, then shift MBIST_STATUS. Done = 1 with all fail bits
+   clear is a pass.
+
+The start bit is a level, held in the TAP and reset by ``trst_n`` and by
+Test-Logic-Reset. The core starts a run on its synchronized rising edge
+only, and its edge history is reset to 1, so neither reset alone can start
+a run. A rising edge during a run restarts it. The core reports its state
+to the TAP in two bits that change one at a time: idle 00, running 01, done
+11, and 10 for one cycle on the way from done to idle. The core goes from
+done to idle when it sees start fall while it is done. A start that falls
+during a run does not stop it, and the core then stays done until the next
+rising edge.
+
+The status register loads done and the fail bits when it sees the state
+become done. It sets aborted when a run was started by a write of start = 1
+and, at the third or a later rising edge of ``tck`` after that write, it
+sees the core idle. A core reset during a run therefore shows as aborted,
+and a core reset after the status has loaded leaves it readable. A core
+reset after the run ended but before the status loaded also shows as
+aborted, since the result is lost.
+
+A status read never shows a result from before the latest start: the write
+of start = 1 clears it, and done rises again only when that run finishes.
+
+Scan
+----
+
+With ``test_mode`` high the core's reset synchronizer is bypassed,
+``rst_n`` acts directly, and the TAP's flip-flops are clocked from ``clk``
+with their asynchronous reset held off, so that they can sit on the scan
+chains. ``scan_en`` shifts the chains. In functional use both are 0. Chain
+order and lengths are given in the integration notes once the chains are
+stitched.
+
+Full load
+---------
+
+Full load is the traffic used for power and throughput figures. At every
+slot start every input holds multicast cells (fanout of two or more) whose
+fanouts let every output be matched in that slot, the enqueue lanes carry
+cells into every bank at the departure rate, and every bank refills its
+windows from its SRAM. The scheduler then matches all 32 outputs in every
+slot, one configuration per eight cycles, which is 112.5 M cells/s per
+output at 900 MHz.
+
+Where requests meet
+-------------------
+
+============================================ =====================================================
+Case                                         Outcome
+============================================ =====================================================
+Four lanes into one bank in one cycle        One write per cycle, oldest first; the others wait in their buffers and ready falls when they fill
+Two lanes with cells of one input in a cycle Lane order; the lower lane's cell is older
+Cells of one input in different lanes        Written in acceptance order (rule 3 above)
+Enqueue write and refill read, one address   Cannot meet: a word is read only from the cycle after its write
+Configuration write at a slot boundary       A write leaving the head in phase 7 applies one slot later
+Configuration read and a release on lane 0   The release has the cycle; the read waits for a free lane-0 cycle
+Several reads and no free lane-0 cycle       Masking of lane-0 inputs, as above
+Configuration write and read, same register  In lane order; a read after a write returns the written value
+Drop counter increment and clearing write    The clear wins in that cycle
+MBIST against traffic                        MBIST holds the functional logic in reset; traffic is refused
+Core reset during MBIST                      The run stops; status shows aborted
+TAP reset during MBIST                       The run finishes; its result loads as usual
+Start written while a run is in progress     Start is already 1, so no edge and no new run
+Core reset at a start or status crossing     No run starts; a finished result that the TAP has loaded stays
+============================================ =====================================================
