@@ -1,0 +1,194 @@
+Design review
+=============
+
+Before any design work the plan was read against the requirements alone,
+working concrete cases through it and recomputing its budgets. Findings R1
+to R12 come from that review, and C1 to C5 from a second reading of the
+revised plan. Every fix below is in the plan and the interface
+specification. Tests are runs of the testbench, named by their ``+test``
+argument, and the other checks are named by the run that shows them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Item
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With a pointer per output, input 0 takes output 5 alone and moves
+       its pointer to 1 while output 6 stays at 0. When inputs 0 and 1
+       then both lead with cells for {5, 6}, output 5 grants input 1 and
+       output 6 grants input 0. Neither accepts, and outputs 5 and 6 stay
+       dead from then on.
+     - high
+     - All outputs share the round-robin pointer of each priority level,
+       so the first requester at the highest level present wins all of its
+       outputs and every iteration accepts someone.
+     - ``+test=multicast`` (this sequence, both cells leave within two
+       slots), ``+test=random`` (age limit per cell)
+   * - R2
+     - Input 0 holds a broadcast with unicasts for outputs 5 and 6 behind
+       it, while inputs 1 and 2 keep those outputs busy. Accepts of its
+       own younger cells in iteration 2 move the pointers past input 0,
+       and the broadcast does not collect every grant in one slot.
+     - high
+     - The pointers move at the end of iteration 1 only. A cell leading
+       its window at equal priority is then matched within 32 slots.
+     - ``+test=multicast`` (this sequence, and the broadcast wait bound
+       under full unicast load)
+   * - R3
+     - All four lanes send to bank 3 every cycle. A registered ready based
+       on room for four more leaves eight words in flight, an 8-word bank
+       buffer receives 10, and two accepted cells are lost without an
+       error.
+     - high
+     - A two-entry skid buffer per lane behind a registered
+       ``enq_ready``, and each bank writes at most one lane head per
+       cycle, oldest first. Nothing accepted can be lost.
+     - ``+test=burst`` (four-lane bursts into one bank from every buffer
+       occupancy, each cell leaves once and in order)
+   * - R4
+     - Recounting the storage with buffers deep enough for R3 gives about
+       17,800 flops at D = 3 instead of 12,500, and every depth lands
+       above 48,000 cells.
+     - high
+     - The skid buffers replace the bank write buffers. With the prefetch
+       registers of R7 the estimate is about 14,600 flops and 8,000 um2
+       at D = 3. The outline follows the first synthesis, and D is the
+       depth whose cell count comes nearest 48,000.
+     - synthesis at D = 2, 3, 4 (``runs/``), not run yet
+   * - R5
+     - With a toggle as MBIST start, a ``trst_n`` pulse after one run
+       returns the toggle to 0. The core sees a change and starts MBIST in
+       mid-traffic, which holds the core in reset for about 1.4 us and
+       empties the queues. A ``rst_n`` pulse restarts it in the same way.
+     - high
+     - The start is a level reset by ``trst_n``. The core starts a run
+       only on its synchronized rising edge, and the edge history resets
+       to 1.
+     - ``+test=reset`` (``trst_n`` and Test-Logic-Reset after one and
+       after two runs, ``rst_n`` during a run), ``+test=mbist`` (a run
+       starts only after an Update-DR of start)
+   * - R6
+     - The macro Liberty charges 1.345 pJ on every edge of both SRAM
+       clocks, 4.8 mW at 900 MHz, and sign-off adds the macro power on
+       top. Each macro then counts about 7.3 mW instead of 2.5 mW, and the
+       IR drop exceeds 2.4%.
+     - high
+     - Each macro is given 2.5 mW as its macro power, and sign-off reads
+       a run-time copy of the macro Liberty without the placeholder
+       internal power. The grid is sized for 3 W/mm2 until the first power
+       run.
+     - signoff power and ir, on the ``+test=workload`` activity
+   * - R7
+     - At D = 3, a cell that leaves in iteration 3 is replaced only after
+       the next slot's windows have frozen, so an input served every slot
+       shows two entries, and at D = 2 only one. Reads tied to departures
+       also leave an idle input's window empty.
+     - medium
+     - A prefetch register per queue holds the next cell and moves in at
+       the departure. A read is issued whenever a list has room and the
+       SRAM holds the queue's next cell.
+     - ``+test=unicast`` (eligible entries per busy window equal D, and a
+       case in which only the cell behind a departure fits)
+   * - R8
+     - Under permutation unicast load every lane-0 cycle carries a
+       release. Polling once per slot masks input 0 in every slot and
+       starves it, two reads in one slot return after three slots, and the
+       number of waiting reads has no limit.
+     - medium
+     - A four-entry readback queue, with ``enq_ready[0]`` low once reads
+       would overfill it. When more reads wait than free lane-0 cycles
+       exist, that many lane-0 inputs are masked from a rotating start, so
+       a waiting read returns within two slots.
+     - ``+test=config`` (permutation load with up to eight reads per
+       slot, latency of every read and release rate of every input)
+   * - R9
+     - MBIST ends with macro 3 failing. A ``rst_n`` pulse clears the
+       core's done and fail flags, and a Capture-DR within the next two TCK
+       edges reads done with macro 3 passing. The result is then lost.
+     - medium
+     - The status is held in TCK flops, loaded when the core's state
+       becomes done. A core reset during a run shows as aborted.
+     - ``+test=mbist`` (planted fault in macro 3, then ``rst_n``, then
+       Capture-DR at each TCK offset from 0 to 4), ``+test=reset``
+   * - R10
+     - With the match unit, two banks, enqueue, output, configuration and
+       MBIST all in the central quarter, that quarter is about three
+       quarters full while the outer eighths are near 30%. The usable SS
+       cycle is about 890 ps rather than 950, and part A with up to 200 um
+       of wire each way needs about 700 ps rather than 550.
+     - medium
+     - Only the match unit, in a region about 40 um wide, and banks 3 and
+       4 stay in the central quarter. The budgets are restated at 890, 700
+       and 700 ps.
+     - placement in CI (central quarter utilization, worst part-A path)
+   * - R11
+     - The length-wise nets were put on M7, which is vertical in ASAP7,
+       with M8 reserved for power. Beside a macro only M6 is open for
+       east-west wires, about 1,040 tracks less straps, against about
+       1,100 nets that cross the cut beside the centre.
+     - medium
+     - These nets run on M6, and on M4 below the macros. The release
+       stream is one shared four-lane bus, and the M6 straps stay sparse
+       over the central columns.
+     - global route congestion (columns of macros 2 to 5)
+   * - R12
+     - With ``scan_en`` held at 1, OpenSTA passes no clock through an ICG
+       whose SE is 1. The flow's hold repair leaves the gated registers'
+       shift paths untimed while sign-off times them, and a shift path
+       into a gated window flop at FF has only a few ps of hold margin.
+     - medium
+     - The flow's SDC leaves ``scan_en`` and ``test_mode`` free. The
+       sign-off modes set them by case analysis.
+     - shift-mode hold at FF, flow report against signoff timing
+   * - C1
+     - One high-priority input that wins every slot moves a single shared
+       pointer to 1 each time. Of two priority-0 inputs that want another
+       output, the first then always wins and the second never does.
+     - high
+     - One pointer per priority level. At the end of iteration 1 each
+       moves to one past its level's first requester, whether or not that
+       requester accepted.
+     - ``+test=config`` (priority case, inputs 1 and 2 alternate)
+   * - C2
+     - A second MBIST run can show the first run's pass. The status loads
+       only on a rising edge of done, so until the second run ends, or for
+       good if done has no low cycle between the runs, a read returns the
+       old result.
+     - high
+     - Writing start from 0 to 1 clears the status. The core reports a
+       two-bit state that changes one bit at a time (idle, running, done,
+       and a one-cycle step from done to idle) and enters running afresh
+       at every start, so each run produces its own change to done.
+     - ``+test=mbist``
+   * - C3
+     - Taking only the oldest lane head per bank lets a younger cell of an
+       input be written while an older one waits behind a cell for a busy
+       bank (the P, X, A, B example in Interface specification, Writing to
+       the queues), so the input's cells leave out of order.
+     - high
+     - A head is written only when no lane buffer holds an older cell of
+       the same input.
+     - ``+test=burst`` (mixed-bank case)
+   * - C4
+     - A cell with an empty fanout is never selected by the fit check and
+       blocks its input for good. If it were let through as a request, it
+       would hold all of its (no) grants, and the input would be accepted
+       without an output.
+     - medium
+     - The enqueue drops such a cell when it reaches the head of its lane
+       and counts it in the empty-fanout drop counter.
+     - ``+test=full``
+   * - C5
+     - With the TCK-domain flops off the chains, faults in them go
+       untested, for example a stuck-at-pass on the status load path.
+     - medium
+     - In test mode the TAP flops are clocked from ``clk`` through a clock
+       mux with their asynchronous reset held off, so they can be
+       stitched. The mux and the reset gating are in the RTL, and the
+       stitching comes with scan insertion, which is not built yet.
+     - scan shift simulation through every chain, not built yet

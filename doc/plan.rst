@@ -1,0 +1,685 @@
+Scheduler plane plan
+====================
+
+``mcs_top`` is one plane of the fabric element's multicast cell scheduler.
+The chip has four such planes for its 128 links. The block takes cell
+descriptors from the ingress queue manager on its north side, keeps one
+queue for each of its 32 inputs in eight two-port SRAMs, and once every
+eight-cycle slot computes a matching of inputs to its 32 outputs. The
+matching goes south to the crossbar as 32 six-bit selects, together with a
+release stream of the descriptors that won. We build it flat in ASAP7 at
+900 MHz, with about 48,000 cells and eight ``fakeregfile_128x64`` macros,
+and it carries a TAP, memory BIST and full scan.
+
+What is seen at the ports and registers is defined in the Interface
+specification, and this plan does not repeat it. Here we describe how the
+block is built, placed and clocked, and where its sizes and margins come
+from. No run has been recorded yet. Every cell count, area, power and
+congestion figure below is therefore a plan estimate until a record in
+``runs/`` replaces it. Timing figures on SRAM paths rest on a typical-only
+macro model and stay estimates throughout.
+
+Data flow
+---------
+
+A cell enters on one of four enqueue lanes and lands in that lane's
+two-entry skid buffer. Input i belongs to bank i/4, and each bank takes at
+most one cell per cycle from the lane heads. The bank registers the cell
+and writes it into its SRAM at address {input[1:0], place[4:0]}. From
+there a refill read brings it into the input's list, which is a window of
+D entries followed by one prefetch register. Cells in the window at the
+start of a slot take part in that slot's matching. The window sends the
+fanout of its oldest fitting cell to the match unit as a request, and the
+match unit grants and accepts. At the end of the slot the accepted cells
+leave their windows, the match unit registers the crossbar selects, and
+each bank keeps copies of its departing descriptors for the release stream.
+
+For example, take a unicast cell for output 9 from input 13 on an idle
+queue. It is accepted in cycle t and sits at the head of its lane in t+1,
+where bank 3 selects it. Bank 3 writes it to the SRAM at the end of t+2,
+reads it in t+3, and it lands in window position 0 at the end of t+4. It is
+eligible from the first slot that starts at t+5 or later. If it is matched
+in that slot, ``xbar_sel`` shows {1, 13} for output 9 from the next phase 0,
+and the cell goes out on release lane 1 four cycles after ``xbar_valid``,
+because input 13 is lane 1 of bank 3.
+
+Configuration packets arrive on lane 0 and go to ``mcs_config``. Writes
+land in shadow copies that become active at the slot boundary. Reads wait
+in a four-entry readback queue and leave on free lane-0 cycles of the
+release stream, with the masking of lane-0 inputs that bounds their wait
+under saturation.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Module
+     - Contents
+     - Placement
+   * - ``mcs_enqueue``
+     - lane input registers, skid buffers, configuration decode, steering to
+       the banks, queue occupancy, ``enq_ready`` and ``enq_full``
+     - north band of eighths 2 and 5, beside its pins
+   * - ``mcs_bank`` (8)
+     - SRAM wrapper, write register, head and tail pointers, refill reads,
+       four ``mcs_window`` lists, release copies and bus driver, MBIST
+       compare
+     - bank b in eighth b, beside and below its macro
+   * - ``mcs_window`` (32)
+     - D entries of descriptor with valid and blocked bits, the prefetch
+       register, fit check, request select, compaction
+     - inside its bank
+   * - ``mcs_match``
+     - request and class registers, 32 ``mcs_output_arbiter``, accept,
+       free mask, matched inputs, four level pointers, slot phase, owners
+     - region about 40 um wide at the centre of the length
+   * - ``mcs_output``
+     - ``xbar_sel`` registers, release stream registers, readback insertion
+     - south band of eighths 2 and 5, beside its pins
+   * - ``mcs_config``
+     - enable mask, priorities, shadow copies, drop counters, readback
+       queue and lane-0 masking
+     - eighth 1 or 6, below the macros
+   * - ``mcs_mbist``
+     - March C- sequencer, broadcast to the banks, state report to the TAP
+     - eighth 1 or 6, below the macros
+   * - ``mcs_tap``
+     - IEEE 1149.1 controller, instruction register, BYPASS, IDCODE, MBIST
+       control and status registers
+     - west end, beside its pins
+   * - ``mcs_sram_128x64``, ``mcs_clock_gate``, ``mcs_clock_mux``,
+       ``mcs_sync``, ``mcs_reset_sync``
+     - wrappers for the macro, the ICG, the TAP clock select, two-flop
+       synchronizers and the reset synchronizer
+     - with their users
+
+``mcs_top`` holds only instances and wiring. Configuration, MBIST and the
+TAP are kept out of the central quarter because none of them is in the
+free-mask loop.
+
+Slot pipeline
+-------------
+
+A slot is eight cycles, with phases 0 to 7 counted by the match unit. The
+table follows slot s. The three iterations of the matching take two cycles
+each. Enqueue writes and refill reads run in every cycle, independently of
+the phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 32 26
+
+   * - Phase
+     - Banks
+     - Match unit
+     - Ports
+   * - 0
+     - eligible cells and blocked bits frozen for the slot
+     - free mask loaded from the active enable mask, matched inputs
+       cleared, readback masking decided
+     - ``xbar_valid`` with the selects of slot s-1, release of slot s-2
+       for inputs 28 to 31
+   * - 1
+     - iteration 1 part A: fit check, oldest fitting unblocked cell, its
+       fanout sent as the request
+     - request registers capture, matched and masked inputs cleared
+     - release of slot s-1, inputs 0 to 3
+   * - 2
+     -
+     - iteration 1 part B: grant, accept, free mask and matched inputs
+       updated, level pointers moved
+     - inputs 4 to 7
+   * - 3
+     - iteration 2 part A
+     - request registers capture
+     - inputs 8 to 11
+   * - 4
+     -
+     - iteration 2 part B
+     - inputs 12 to 15
+   * - 5
+     - iteration 3 part A
+     - request registers capture
+     - inputs 16 to 19
+   * - 6
+     -
+     - iteration 3 part B
+     - inputs 20 to 23
+   * - 7
+     - at the end of the phase the accepted cells leave, the lists
+       compact, the prefetch cells move in, release copies are taken
+     - at the end of the phase the selects are registered and the shadow
+       configuration becomes active
+     - inputs 24 to 27
+
+From the slot start to the crossbar configuration is therefore eight
+cycles, against the specification's limit of nine. The release stream of a
+slot runs in the eight cycles after its ``xbar_valid``, bank c driving the
+shared four-lane bus in cycle c of that stream.
+
+Free-mask loop
+--------------
+
+The loop runs from the free mask register in the match unit, out to the 32
+windows, back into the request registers, through the arbiters and the
+accept, and into the free mask again. It has two cycles and cannot be
+pipelined further, because each iteration must see the outputs that the
+previous one took.
+
+Part A is the first cycle. The free mask is broadcast to all eight banks,
+each window compares its D frozen entries against it, picks the oldest
+entry that fits and is not blocked, and drives that entry's 32-bit fanout
+back to the centre. Bank 0 sits about 145 um from the centre along the
+length, and with the detours into the bank we allow up to 200 um each way.
+Part B is the second cycle and stays inside the match unit. Each arbiter
+picks the highest class among its requesters, each input checks that it
+holds every grant it asked for, and the taken outputs are cleared from the
+free mask.
+
+Requests of inputs that are already matched, or masked for a readback, are
+cleared in the match unit when the request registers capture. The banks need
+no feedback inside the loop. The accepts go back to the banks one cycle
+later, registered, for the departure at the end of phase 7. Because the
+class bits are registered too, part B starts from flops only. The budgets of
+both parts are in the timing table below.
+
+Queue store, windows and prefetch
+---------------------------------
+
+Bank b holds inputs 4b to 4b+3 in one 128-word macro, 32 words per queue.
+A queue holds at most 32 cells, counting its window and prefetch register,
+so the SRAM places of a queue always suffice. Every cell is written to the
+SRAM and reaches its list by a read, and there is no bypass around the
+macro. A word can be read from the cycle after its write, which keeps a
+read and a write off the same address.
+
+``enq_full[i]`` rises when the occupancy reaches 29. A queue at 28 that is
+not yet marked full can still take one cell on every lane in a single
+cycle, which brings it to exactly 32.
+
+The prefetch register is what keeps D cells eligible in a busy queue. A
+departure is known only at the end of iteration 3, and up to four inputs of
+one bank can leave in the same slot. A read started after the departure
+lands at the end of phase 1 at the earliest, after the next slot has frozen
+its windows. A queue served every slot would then show only D-1 cells, and
+at D = 2 it would have no lookahead at all. With the prefetch register the
+waiting cell moves into the window at the departure edge. The bank then
+refills up to four prefetch registers during the next slot, one read per
+cycle, and the last of them lands at the end of phase 4, well before the
+next departure. A read is issued whenever a list has room and the SRAM holds
+that queue's next cell, not only after a departure. This also fills the
+empty window of an idle input.
+
+The SRAM read data arrives 218 ps after the clock in the typical model.
+With 10% OCV on the macro this leaves about 650 ps for the path into the
+list.
+
+Arbitration
+-----------
+
+All 32 output arbiters see the same order of inputs. An input's class is
+its priority (two bits) followed by one bit that is set when the input is
+at or after the round-robin pointer of its priority level, and each output
+grants the highest class, taking the lowest input number among equals.
+Because the order is the same at every output, the first requester in it
+wins every output it asks for and accepts. Each iteration therefore
+accepts at least one input while any input requests.
+
+Pointers private to each output would deadlock. If output 5's pointer
+stands at 1 and output 6's at 0, inputs 0 and 1 both asking for {5, 6}
+each get one grant, neither accepts, and nothing ever moves. The pointers
+are therefore shared by all outputs.
+
+A single shared pointer is not enough either, because a high-priority input
+can pin it. Say input 0 has priority 3 and wins output 4 in every slot,
+moving the pointer to 1 every slot. Inputs 1 and 2 at priority 0 both want
+output 9. Input 1 is then always the first at or after the pointer, and
+input 2 does not win at all. We therefore keep four pointers, one per
+priority level. At the end of iteration 1 each level's pointer moves to one
+past the first requester of that level at or after it, whether or not that
+requester accepted. In the example the level-0 pointer alternates between 2
+and 3, and inputs 1 and 2 take turns.
+
+The pointers move only after iteration 1. If they also moved on later
+accepts, an input's own younger cells or other inputs accepted in
+iterations 2 and 3 would pull them past a waiting broadcast, which might
+then not hold every grant in one slot. This rule is what gives the
+specification's bound of 32 slots for a leading cell at equal priority.
+
+Order at the lane buffers
+-------------------------
+
+Each bank writes one cell per cycle, and the lanes drain at different rates
+when their heads aim at the same bank. Taking only the oldest head per bank
+would then reorder cells of one input across banks. Suppose lane 1 holds X
+for bank 1 with A for input 0 behind it, and lane 2 holds B for input 0 at
+its head, B being younger than A. While bank 1 is busy, bank 0 would write B
+with A still stuck behind X, and B would leave the scheduler first. A head
+is therefore written only when no buffer, head or second entry, holds an
+older cell of the same input. The oldest entry of all buffers is not held
+back, which limits any wait to eight cycles. ``mcs_enqueue`` tracks
+acceptance order with a four-bit cycle stamp per entry and the lane number.
+
+A cell with an empty fanout could not fit and would block its input. It
+leaves the buffer as soon as it reaches the head and is counted in the
+empty-fanout drop counter.
+
+Clocks and modes
+----------------
+
+The core clock ``clk`` and the TAP clock ``tck`` enter on the west edge
+and are asynchronous to each other. Setup uncertainty is 33 ps and hold
+uncertainty 8 ps in every mode, with 5% OCV on cells and wires and 10% on
+the SRAM, which has a typical view only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 14 12 16 24
+
+   * - Mode
+     - ``clk``
+     - ``tck``
+     - ``test_mode``
+     - ``scan_en``
+     - MBIST select
+     - TAP flops clocked by
+   * - ``func``
+     - 1.111 ns
+     - 40 ns
+     - 0
+     - 0
+     - 0
+     - ``tck``
+   * - ``mbist``
+     - 1.111 ns
+     - 40 ns
+     - 0
+     - 0
+     - 1
+     - ``tck``
+   * - ``shift``
+     - 10 ns
+     - 40 ns
+     - 1
+     - 1
+     - not set
+     - ``clk``
+   * - ``capture``
+     - 1.111 ns
+     - 40 ns
+     - 1
+     - 0
+     - not set
+     - ``clk``
+
+The MBIST select is a register in each ``mcs_sram_128x64`` wrapper, so
+``func`` and ``mbist`` can each time their own macro paths by case
+analysis on its output. ``test_mode`` selects ``clk`` at ``mcs_clock_mux``
+for the TAP flops.
+
+The crossings between ``clk`` and ``tck`` are the MBIST start level (into
+``mcs_sync`` on ``clk``), the two-bit MBIST state (into ``mcs_sync`` on
+``tck``) and the eight fail bits, which are stable whenever the TAP loads
+them. They get a maximum delay of one ``clk`` period with the hold check
+cut, and the two reset pins get the same bound. There are no multicycle
+paths.
+
+The flow's own SDC leaves ``scan_en`` and ``test_mode`` free, while the
+sign-off modes set them by case analysis. OpenSTA passes no clock through
+an ICG whose SE pin is held at 1. With ``scan_en`` set, the flow's hold
+repair would miss the shift paths into gated registers.
+
+The clock tree is built from the ``clk`` pin on the west edge and spans the
+whole length, so its insertion delay is largest at the east end. That
+matters for the shift hold of the chains, which turn at the east end, and
+for the port registers, whose budgets count from the mean clock arrival. The
+window, release copy, skid buffer and bank write registers are gated through
+``mcs_clock_gate``. The SRAM clock pins join the register tree after CTS.
+
+TAP and scan ports get 40% of their periods. ``tdo`` changes on the
+falling edge of ``tck`` at 20 ns, which leaves it 4 ns before the 16 ns
+output delay. In shift the scan ports have 4 ns on each side. In the scan
+modes the TAP flops run on ``clk``, and the TAP ports take the scan
+budget.
+
+Resets
+------
+
+``rst_n`` resets the core and ``trst_n`` the TAP, and both are asynchronous
+at the pins. ``mcs_reset_sync`` asserts the core reset at once and releases
+it on ``clk``. Every core flop uses it as a synchronous reset, because no
+ASAP7 scan flop has an asynchronous one. The functional reset that the units
+see is the core reset or an active MBIST run, and units with a wide reset
+fan-out take a registered copy of it. ``enq_ready`` is also gated by the
+synchronized core reset, which makes it the one output that does not come
+straight from a flop. This keeps every lane from accepting while the core is
+in reset. The specification's minimum reset lengths cover the synchronizers,
+the skid buffers and the slot timer.
+
+The TAP flops use ``trst_n`` as an asynchronous reset. The MBIST start is
+a level held in the TAP, and the core's edge detector for it resets to 1,
+so neither reset alone can start a run. The MBIST status lives in ``tck``
+flops, where a core reset after a run leaves the result readable. With
+``test_mode`` high the reset synchronizer is bypassed, and ``rst_n``
+reaches the core directly for the tester to control.
+
+Test
+----
+
+TAP and MBIST
+~~~~~~~~~~~~~
+
+The TAP sits at the west end beside its pins and is reached through the
+chip's internal test chain. Its instruction codes, the IDCODE and the
+MBIST procedure are in the Interface specification.
+
+MBIST runs March C- on all eight macros in parallel, one operation per
+cycle. Ten operations on each of the 128 words give 1,280 cycles, about
+1.42 us at 900 MHz. ``mcs_mbist`` broadcasts the operation, address and
+data to the banks, and each bank compares its own read data and keeps its
+fail flag. Only about 50 broadcast nets cross the length. While MBIST
+runs the functional logic is held in reset, and it leaves MBIST with empty
+queues.
+
+Scan
+~~~~
+
+The core has about 14,600 flops at D = 3, and the TAP adds a few dozen
+in test mode. Over 16 chains that is about 920 flops a chain, and the
+specification's 2% spread allows about 18 flops between the longest and
+the shortest. A full load takes about 9.2 us at the 100 MHz shift clock.
+The chains are stitched in placement order, with heads and tails on the
+west edge. Each chain runs out along the length and comes back. Every
+``clk`` flop is on a chain except the reset synchronizer's, which
+``test_mode`` bypasses. ``scan_en`` drives the SE pin of every ICG.
+
+Lockup latches (``DLLx1``) go where a chain passes from one clock-tree
+branch to another with more skew than the shift hold margin, and at every
+turn at the far east end. The shift hold problem is set by these long chains
+between the west clock entry and the east end, and it is checked at FF.
+
+In test mode the TAP flops are clocked from ``clk`` through
+``mcs_clock_mux``, and their asynchronous reset is held off. They can then
+be stitched into the chains like any core flop. Otherwise a fault such as a
+stuck-at-pass on the status load path would stay untested. The clock mux and
+the reset gating are in the RTL. The stitching comes with scan insertion,
+which is not built yet, and until then ``scan_out`` is driven low.
+
+The platform's default don't-use list excludes the ``SDF*`` and ``ICG*``
+cells. The flow must allow them for scan and clock gating.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle of 5:1, with its long side running east to west
+between the queue manager on the north and the crossbar on the south. At
+D = 3 we expect about 8,000 um2 of standard cells with scan flops (14,600
+``SDFHx1`` at 0.3645 um2 give 5,300 um2, and about 33,400 other cells at
+about 0.08 um2 give 2,700 um2). The eight macros add 8 x 8.36 x 33.6 =
+2,250 um2. At 46% utilization the core needs about 22,300 um2, which at
+5:1 is about 335 by 67 um. The outline is resized from the first
+synthesis with scan and fixed at RTL freeze.
+
+Macros and regions
+~~~~~~~~~~~~~~~~~~
+
+Each eighth of the length is about 42 um wide. The macros sit in one row
+flush with the north core edge, one at the centre of each eighth. A macro is
+33.6 um tall, half the core height, which gives each bank's logic a pocket
+about 17 um wide on each side of its macro and the band of 42 by 33 um below
+it. The macro pins are all on one vertical side. The macros of banks 0 to 3
+are placed MY and those of banks 4 to 7 R0, which turns every pin side
+towards the centre, where the requests go.
+
+The match unit is held by a region about 40 um wide at the centre of the
+length. Only banks 3 and 4 share the central quarter with it. Enqueue and
+output are placed at the north and south edges of eighths 2 and 5, close
+to their pins, and configuration, MBIST and the TAP further out. The
+estimate below spreads the 2,700 um2 of logic over the units in
+proportion to their flops, with twice the share for the arbiter-heavy
+match unit. The free area of an eighth is about 2,520 um2 before halos.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 17 17
+
+   * - Eighths
+     - Contents
+     - Cells (um2)
+     - Utilization
+   * - 3 and 4
+     - match unit, banks 3 and 4
+     - 2,530
+     - 50%
+   * - 2 and 5
+     - banks 2 and 5, enqueue, output
+     - 2,200
+     - 43%
+   * - 1 and 6
+     - banks 1 and 6, configuration, MBIST
+     - 1,780
+     - 35%
+   * - 0 and 7
+     - banks 0 and 7, TAP
+     - 1,530
+     - 30%
+
+With enqueue, output, configuration and MBIST also in the central quarter
+it would reach about 70% while the outer eighths sat near 30%. The
+central quarter's utilization is read at every global placement in CI.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 10 30
+
+   * - Edge
+     - Ports
+     - Pins
+     - Extent
+   * - north
+     - ``enq_*``
+     - 317
+     - middle half, about 0.4 um each
+   * - south
+     - ``xbar_valid``, ``xbar_sel`` in output order, then the release
+       stream
+     - 442
+     - middle half, about 0.4 um each
+   * - west
+     - ``clk``, ``rst_n``, TAP, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - 41
+     - whole edge
+   * - east
+     - none
+     - 0
+     -
+
+The north pins leave room for the macro columns of banks 2 to 5. The pin
+placement, the macro placement and the regions are scripts that find their
+objects by query.
+
+Routing
+~~~~~~~
+
+Signals use M1 to M7, and M8 and M9 carry only power. In ASAP7 the
+horizontal layers are M2, M4 (48 nm tracks) and M6 (64 nm tracks). M2 serves
+the cells, and the long east-west nets go on M6 and on M4. About 1,100 nets
+cross the cut beside the centre (512 request bits, about 270 bank write
+nets, 224 release bus nets, about 50 MBIST nets, 32 free mask, 16 accepts
+and 32 scan). At a macro column the macro blocks M1 to M4 in the north half,
+so the capacity there is about 1,040 M6 tracks over the full height and
+about 690 M4 tracks in the south half, less the straps. The nets need both
+layers. The M6 straps therefore stay sparse over the central columns and the
+congestion at the columns of macros 2 to 5 is read at every global route.
+Long nets are buffered every 40 to 60 um, which keeps buffered M6 at about 1
+ps/um.
+
+Power grid and IR drop
+----------------------
+
+The grid has the M1 and M2 rails of the standard-cell rows, straps on M5
+and M6, a macro grid that picks up each SRAM's M4 power pins, and a mesh
+on M8 and M9. Bumps are modelled at a 50 um pitch for each rail, with VDD
+and VSS interleaved, and each bump is modelled as the feed points on the
+M9 straps under its pad. The block is flat and the bumps are its
+sources, which leaves the whole drop limit to this level.
+
+The specification allows 3% per rail at 1.25 times full-load power.
+Static drop is linear in current, so at full load the limit is 2.4%, or
+16.8 mV at 0.7 V. Until the first power run the grid is sized for
+3 W/mm2, which for a 22,300 um2 core is about 67 mW, or 96 mA per rail.
+
+Each macro is counted at 2.5 mW, the specification's estimate, given to
+sign-off as its macro power. The macro Liberty also charges 1.345 pJ on
+each edge of ``rclk`` and ``wclk``, 4.8 mW at 900 MHz, which is a
+placeholder and would be counted on top. We therefore read a run-time copy
+of that Liberty with the internal power left out. The flow makes that
+copy in the build area, and it is not committed. With the placeholder left
+in, each macro would count about 7.3 mW, nearly three times its share, and
+the drop would exceed the limit.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - Budget
+     - Derivation
+     - Figure
+   * - usable cycle at SS
+     - 1,111 ps less 33 ps uncertainty, 85 ps clock-to-Q and 38 ps setup
+       leaves 955 ps, and 5% OCV takes about 20 ps on the clock paths and
+       45 ps on the data path
+     - about 890 ps
+   * - iteration part A
+     - about 200 ps of buffered M6 out, 300 ps for fit check, select and
+       fanout mux, and 200 ps back
+     - about 700 ps, 190 ps margin
+   * - iteration part B
+     - class compare, 32-way first-at-pointer pick, accept over 32 grants,
+       free-mask update, all inside the match region
+     - about 700 ps, 190 ps margin
+   * - input ports
+     - 1,111 ps less the 500 ps input delay, 33 ps uncertainty, 38 ps
+       setup and derating
+     - about 520 ps, registers within 100 um of their pins
+   * - output ports
+     - 1,111 ps less the 555 ps output delay, 33 ps uncertainty and 85 ps
+       clock-to-Q
+     - about 440 ps, registers within 60 um of their pins
+   * - refill read
+     - 218 ps SRAM clock-to-out plus 10%
+     - about 650 ps left
+   * - slot start to ``xbar_valid``
+     - phase 0 to the next phase 0
+     - 8 cycles, limit 9
+
+Port delays count from the mean clock arrival at the registers, so the
+insertion delay of the tree drops out and only a port register's skew from
+that mean is left in the budget. The output registers sit closer to their
+pins than the input registers because their budget is about 80 ps smaller
+and their drivers also carry the 4 fF pin load.
+
+SLVT cells may make up at most 35% of the instances, and LVT is
+unrestricted. We expect SLVT mainly in parts A and B. Hold buffers must
+stay under 8% of cell area over all modes, which is about 640 um2 at the
+planned area. The SRAM inputs need about 50 ps of hold each, and the shift
+paths at FF are the other main consumer.
+
+Cell count and window depth
+---------------------------
+
+At D = 3 we expect about 48,000 cells, of which about 14,600 are flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Storage
+     - Count
+     - Flops
+   * - windows
+     - 32 lists x 3 entries x (64 + valid + blocked)
+     - 6,336
+   * - prefetch registers
+     - 32 x 64
+     - 2,048
+   * - release copies
+     - 32 x (16 + 32 + 8 + valid)
+     - 1,824
+   * - match unit
+     - 1,024 request bits, 192 owner bits, classes, masks, pointers
+     - 1,475
+   * - port registers
+     - 281 enqueue inputs, 36 enqueue outputs, 442 crossbar and release
+     - 759
+   * - skid buffers and bank write registers
+     - 4 lanes x 2 x 70, and 8 x 67
+     - 1,100
+   * - queue pointers
+     - 32 x (5 + 5 + 6)
+     - 512
+   * - MBIST and configuration
+     - registers, shadow copies, counters, readback queue, sequencer
+     - 530
+   * - total
+     -
+     - 14,584
+
+Each step of D moves 2,112 window flops and their fit, select and
+compaction logic. D is set to the value whose cell count after the first
+synthesis with scan comes nearest 48,000. The table below is to be filled
+in from that synthesis run, whose record is kept in ``runs/``. Until then
+D = 3 is the planned value. The chosen D is the delivered value of the
+parameter ``WINDOW_DEPTH`` of ``mcs_top``.
+
+.. list-table:: Window depth, to be filled in by the synthesis run
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - D
+     - Cells
+     - Flops
+     - Cell area (um2)
+     - Distance from 48,000
+     - Run
+   * - 2
+     -
+     -
+     -
+     -
+     -
+   * - 3
+     -
+     -
+     -
+     -
+     -
+   * - 4
+     -
+     -
+     -
+     -
+     -
+
+Checks outside sign-off
+-----------------------
+
+Our own scripts check what the ``signoff`` command does not measure. They
+cover the scan shift simulation through every chain, a four-state
+simulation in which no control output is unknown after reset, the
+utilization of the outline and of the central quarter, keep-outs, pin
+sides, macro orientation, routing layers, chain balance, the SLVT share,
+hold-buffer area and skew at the port registers.
