@@ -333,7 +333,8 @@ are asynchronous inputs.
 
 ``rst_n`` forces ``enq_ready`` low at once. It must be held low for at
 least 8 cycles of ``clk`` with the clock running. After it rises, the core
-leaves reset at the third or fourth rising edge of ``clk``. The first cycle
+leaves reset at the fourth rising edge of ``clk`` (the fifth when the
+first synchronizer stage misses the release). The first cycle
 out of reset is phase 0 of slot 0. ``enq_ready`` rises one cycle later, in
 phase 1 of slot 0, and a transfer in that cycle is accepted. The first
 ``xbar_valid`` follows seven cycles after that, at phase 0 of slot 1. A core reset empties every queue, window, buffer and the
@@ -349,8 +350,11 @@ usual. Test-Logic-Reset entered through ``tms`` has the same effect on the
 instruction and the two MBIST registers.
 
 While MBIST runs, the functional logic is held in reset exactly as by
-``rst_n``, so ``enq_ready`` is low. It leaves MBIST with empty queues and
-the configuration at its reset values.
+``rst_n``, so ``enq_ready`` is low. The start of a run therefore acts as a
+core reset: ``enq_ready`` falls within two cycles of the core seeing the
+start, and cells accepted before that are discarded with the queues. The
+core leaves MBIST with empty queues and the configuration at its reset
+values.
 
 Test access port
 ----------------
