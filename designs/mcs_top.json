@@ -19,14 +19,36 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "tck", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "tck",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "trst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mcs_tb",
-    "files": ["tb/mcs_sram_fault_pkg.sv", "model/mcs_model.sv", "tb/mcs_tb.sv"],
+    "files": [
+      "tb/mcs_sram_fault_pkg.sv",
+      "model/mcs_model.sv",
+      "tb/mcs_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -41,14 +63,29 @@
       "+test=mbist",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
-    ]
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/mcs_model.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/flow.sdc"]},
-  "goal": {"figure": "bench_max_slot_cycles", "claimed": 8},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_slot_cycles",
+    "claimed": 8
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,12 @@
+# mcs_top constraints for the implementation flow: functional timing with the test controls free
+set clk_period 1111
+
+# test_mode and scan_en carry no case analysis here. Held at 1, scan_en would stop every
+# clock edge at the clock gates' SE pin, and hold repair would miss the shift paths into
+# gated registers. With test_mode free the TAP registers see both clk and tck, so the TAP
+# ports are timed against clk as in capture, which is tighter than their tck budget.
+# test_mode itself is a static pin that changes only with the clocks stopped, so it has no
+# input delay.
+set tap_clock clk
+
+source [file join [file dirname [info script]] common.tcl]
