@@ -344,7 +344,10 @@ as they were.
 
 ``trst_n`` puts the TAP into Test-Logic-Reset with IDCODE selected, and
 clears the MBIST control and status registers. Its minimum length is one
-period of ``tck`` (40 ns). It does not touch traffic. A run of MBIST that is
+period of ``tck`` (40 ns). Its release passes a two-stage synchronizer on
+``tck``, so the controller stays in Test-Logic-Reset at the first two rising
+edges of ``tck`` after ``trst_n`` rises, whatever ``tms`` is, and follows
+``tms`` from the third. It does not touch traffic. A run of MBIST that is
 in progress finishes, and its result is loaded into the status register as
 usual. Test-Logic-Reset entered through ``tms`` has the same effect on the
 instruction and the two MBIST registers.

@@ -73,7 +73,18 @@ module mcs_tap (
     .clock_out (tap_clk)
   );
 
-  assign tap_rst_n = trst_n | test_mode;
+  // trst_n is asserted at once and released over two tck edges, so that no flop of
+  // the controller leaves reset on the edge that the release races.
+  logic tap_rst;
+
+  mcs_reset_sync u_reset_sync (
+    .clk       (tap_clk),
+    .rst_n     (trst_n),
+    .test_mode (test_mode),
+    .rst       (tap_rst)
+  );
+
+  assign tap_rst_n = ~tap_rst | test_mode;
 
   // controller
   always_ff @(posedge tap_clk or negedge tap_rst_n) begin

@@ -776,6 +776,7 @@ module mcs_tb;
   bit         tap_armed = 0;
   bit         arc_seen[16][2];
   realtime    trst_fall_time = -1.0;
+  int         trst_hold = 2;
   realtime    update_dr_time = 0;
   longint     update_dr_cycle = 0;
   bit         start_rose = 0;
@@ -814,6 +815,11 @@ module mcs_tb;
     if (!trst_n) begin
       tap_mirror_reset();
       trst_fall_time = $realtime;
+      trst_hold = 2;
+    end else if (trst_hold != 0) begin
+      // the release of trst_n takes two rising tck edges
+      trst_hold--;
+      tap_mirror_reset();
     end else begin
       if (tap_armed && tdo_known && tdo !== tdo_expected) begin
         fail($sformatf("tdo %b in TAP state %s, expected %b", tdo, tap_state.name(), tdo_expected));
@@ -1023,10 +1029,15 @@ module mcs_tb;
     end
   endtask
 
+  // The controller stays in Test-Logic-Reset for two rising tck edges after the
+  // release, then the first access moves it to Run-Test/Idle.
   task automatic pulse_trst();
     trst_n = 1'b0;
     #(TRST_NS);
     trst_n = 1'b1;
+    tap_move(1);
+    tap_move(1);
+    tap_move(0);
   endtask
 
   task automatic wait_directed(input int limit);
@@ -2064,6 +2075,7 @@ module mcs_tb;
     #(TRST_NS + 5.0);
     trst_n = 1'b1;
     tap_armed = 1;
+    repeat (2) @(posedge tck);
     repeat (20) @(posedge clk);
     rst_hold = 0;
     wait_running(20);
