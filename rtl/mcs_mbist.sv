@@ -49,7 +49,8 @@ module mcs_mbist (
 
   // start edge
   mcs_sync #(
-    .RESET_VALUE (1'b0)
+    .RESET_VALUE (1'b0),
+    .ASYNC_RESET (1'b0)
   ) u_start_sync (
     .clk   (clk),
     .rst_n (1'b1),

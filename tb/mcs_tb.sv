@@ -1434,6 +1434,22 @@ module mcs_tb;
         fail("cell A did not leave before cell B");
       end
     end
+
+    // The same with A four cycles older than B: X waits behind six older cells for bank 1,
+    // A waits behind X in lane 3, and B, transferred in phase 7, reaches the head of lane 0
+    // while A is still a second entry.
+    wait_lanes_empty();
+    for (int l = 0; l < 3; l++) begin
+      void'(send_cell(l, 4 + l, 32'h10 << l, 0, 1));
+      void'(send_cell(l, 4 + l, 32'h10 << l, 0, 2));
+    end
+    void'(send_cell(3, 7, 32'h80, 0, 2));
+    cell_a = send_cell(3, 0, 32'h1, 0, 3);
+    cell_b = send_cell(0, 0, 32'h2, 0, 7);
+    drain(32);
+    if (depart_slot[cell_a] >= depart_slot[cell_b]) begin
+      fail("cell A, four cycles older, did not leave before cell B");
+    end
   endtask
 
   task automatic test_config();
@@ -1621,6 +1637,25 @@ module mcs_tb;
     end
     wait_directed(100);
     drain(32);
+    config_read(2, 0, {full_dropped[15:0], empty_dropped[15:0]});
+
+    // Thirty empty-fanout cells of every input on every lane, even inputs first and odd
+    // inputs after, so that a drop taken from a neighbouring input's occupancy cannot be
+    // cancelled by that input's own drops. No enq_full may rise.
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int n = 0; n < 30; n++) begin
+        for (int i = parity; i < 32; i += 2) begin
+          for (int l = 0; l < 4; l++) begin
+            void'(send_cell(l, i, 32'd0, 0, -1));
+          end
+        end
+      end
+      wait_directed(1000);
+      cycles(8);
+      if (model.enq_full != '0) begin
+        fail("enq_full rose after empty-fanout drops");
+      end
+    end
     config_read(2, 0, {full_dropped[15:0], empty_dropped[15:0]});
 
     // a clearing write and an empty-fanout drop in one cycle: the clear wins
