@@ -10,7 +10,6 @@
     "rtl/mcs_bank.sv",
     "rtl/mcs_enqueue.sv",
     "rtl/mcs_config.sv",
-    "rtl/mcs_output_arbiter.sv",
     "rtl/mcs_match.sv",
     "rtl/mcs_output.sv",
     "rtl/mcs_mbist.sv",

@@ -4,7 +4,8 @@ Design review
 Before any design work the plan was read against the requirements alone,
 working concrete cases through it and recomputing its budgets. Findings R1
 to R12 come from that review, and C1 to C5 from a second reading of the
-revised plan. Every fix below is in the plan and the interface
+revised plan. C6 and C7 came up once the RTL was timed and its crossings
+checked, and were reviewed the same way. Every fix below is in the plan and the interface
 specification. Tests are runs of the testbench, named by their ``+test``
 argument, and the other checks are named by the run that shows them.
 
@@ -192,3 +193,21 @@ argument, and the other checks are named by the run that shows them.
        stitched. The mux and the reset gating are in the RTL, and the
        stitching comes with scan insertion, which is not built yet.
      - scan shift simulation through every chain, not built yet
+   * - C6
+     - The first RTL of part B, one find-first arbiter per output followed
+       by the accept AND and the taken OR, mapped to about 1,000 ps of LVT
+       logic at the slow corner before any wire, against 700 ps of budget.
+       The loop could not close at 900 MHz.
+     - high
+     - Part B forms the accepts from a registered precedence matrix and
+       the pairwise overlap of the requests (Plan, Arbitration). The
+       outcome is unchanged and the cone is about a dozen gates deep.
+     - every testbench run (model comparison of each slot), and placed
+       timing in ``func`` at SS (``runs/``)
+   * - C7
+     - Every TAP flop took ``trst_n`` directly, so its release raced the
+       ``tck`` edge and some flops could leave reset a cycle apart.
+     - medium
+     - A two-stage release synchronizer on ``tck``; the controller stays
+       in Test-Logic-Reset for two edges after the release.
+     - ``+test=tap``, ``+test=reset``, crossings check of sign-off

@@ -129,10 +129,14 @@ cycle and falls at the end of the departure cycle (phase 7) or the drop
 cycle. A queue holds at most 32 cells, counting its window and prefetch
 register.
 
-``enq_full[i]`` is registered. It is high in cycle t+1 exactly when the
-occupancy of input i at the end of cycle t is 29 or more. The neighbour must
+``enq_full[i]`` is registered and counts transfers one cycle late, so that
+the enqueue pins land in flops. It is high in cycle t+1 exactly when the
+cells of input i transferred up to cycle t-1, less those departed or
+dropped up to the end of cycle t, number 25 or more. The neighbour must
 not offer a cell of input i in a cycle in which ``enq_full[i]`` is high.
-With that rule no cell is ever dropped for a full queue. A cell offered
+With that rule no cell is ever dropped for a full queue: while the bit is
+low, at most 24 cells are counted, and the two cycles that the count has
+not yet seen add at most eight. A cell offered
 against the rule is still accepted and then dropped as described above.
 
 Configuration

@@ -73,8 +73,9 @@ Units
        register, fit check, request select, compaction
      - inside its bank
    * - ``mcs_match``
-     - request and class registers, 32 ``mcs_output_arbiter``, accept,
-       free mask, matched inputs, four level pointers, slot phase, owners
+     - request and class registers, precedence matrix, pairwise request
+       overlap and accept, free mask, matched inputs, four level pointers,
+       slot phase, owners
      - region about 40 um wide at the centre of the length
    * - ``mcs_output``
      - ``xbar_sel`` registers, release stream registers, readback insertion
@@ -174,10 +175,11 @@ each window compares its D frozen entries against it, picks the oldest
 entry that fits and is not blocked, and drives that entry's 32-bit fanout
 back to the centre. Bank 0 sits about 145 um from the centre along the
 length, and with the detours into the bank we allow up to 200 um each way.
-Part B is the second cycle and stays inside the match unit. Each arbiter
-picks the highest class among its requesters, each input checks that it
+Part B is the second cycle and stays inside the match unit. Each output
+grants the highest class among its requesters, each input checks that it
 holds every grant it asked for, and the taken outputs are cleared from the
-free mask.
+free mask. How this is built to fit the cycle is described under
+Arbitration.
 
 Requests of inputs that are already matched, or masked for a readback, are
 cleared in the match unit when the request registers capture. The banks need
@@ -196,9 +198,11 @@ SRAM and reaches its list by a read, and there is no bypass around the
 macro. A word can be read from the cycle after its write, which keeps a
 read and a write off the same address.
 
-``enq_full[i]`` rises when the occupancy reaches 29. A queue at 28 that is
-not yet marked full can still take one cell on every lane in a single
-cycle, which brings it to exactly 32.
+``enq_full[i]`` counts transfers a cycle late, from registers, because the
+enqueue pins have only about 520 ps to their flops and a 32-way count with
+a threshold behind them did not fit. It rises when the counted cells reach
+25. Two cycles of transfers, at most eight cells, are then still unseen,
+which brings a queue to at most 32.
 
 The prefetch register is what keeps D cells eligible in a busy queue. A
 departure is known only at the end of iteration 3, and up to four inputs of
@@ -248,6 +252,23 @@ accepts, an input's own younger cells or other inputs accepted in
 iterations 2 and 3 would pull them past a waiting broadcast, which might
 then not hold every grant in one slot. This rule is what gives the
 specification's bound of 32 slots for a leading cell at equal priority.
+
+The first RTL built one arbiter per output: the highest priority level
+present, then a find-first from the pointer, then an AND over the grants of
+each input and an OR over the accepts of each output. Mapped to ASAP7 at the
+slow corner this chain was about 1,000 ps of LVT logic before any wire,
+against the 700 ps that part B has. Because every output uses the same
+order of inputs, the outcome can be formed without per-output grants. A
+precedence matrix ``ahead[i][j]`` (input j goes before input i) is
+registered every cycle from the classes; 496 flops hold it, since the
+relation is antisymmetric. Input i accepts when it requests and no input
+ahead of it shares one of its outputs, which needs the pairwise overlap of
+the 32 requests (496 pairs of 32-bit ANDs reduced by OR). The grant cycle
+is then an AND-OR for the overlap, one for the precedence, the accept and
+an AND-OR for the taken outputs, about a dozen gates deep, and it uses
+fewer cells than the 32 arbiters did. The outcome at the ports is exactly
+that of the per-output arbiters, which the testbench compares with the
+reference model.
 
 Order at the lane buffers
 -------------------------

@@ -65,6 +65,7 @@ package mcs_model_pkg;
     entry_t read_word[32];
     int     stored[32];
     int     occupancy[32];
+    int     arrived_now[32];
 
     // configuration
     bit [31:0] shadow_enable;
@@ -413,6 +414,9 @@ package mcs_model_pkg;
       end
 
       // transfers
+      for (int q = 0; q < 32; q++) begin
+        arrived_now[q] = 0;
+      end
       for (int l = 0; l < 4; l++) begin
         if (valid[l] && enq_ready[l]) begin
           entry_t item;
@@ -424,6 +428,7 @@ package mcs_model_pkg;
           item.lead_slot = -1;
           if (!item.is_config) begin
             occupancy[item.input_number]++;
+            arrived_now[item.input_number]++;
             note(EVENT_ACCEPT, item);
           end
           lanes[l].push_back(item);
@@ -466,7 +471,7 @@ package mcs_model_pkg;
         enq_ready[0] = 0;
       end
       for (int q = 0; q < 32; q++) begin
-        enq_full[q] = occupancy[q] >= 29;
+        enq_full[q] = occupancy[q] - arrived_now[q] >= 25;
       end
       if (phase == 0) begin
         match_slot();

@@ -300,10 +300,27 @@ module mcs_enqueue (
   end
 
   // queue occupancy
-  logic [3:0] port_cell;
+  // Transfers are counted one cycle late, from registers, so that the input pins land
+  // in flops; the threshold of 25 allows for the four cells of the uncounted cycle.
+  logic [3:0]      port_cell;
+  logic [3:0]      arrival_q;
+  logic [3:0][4:0] arrival_input_q;
 
   assign port_cell[0] = accept[0] & ~enq_type;
   assign port_cell[3:1] = accept[3:1];
+
+  always_ff @(posedge clk) begin
+    if (rst_q)
+      arrival_q <= '0;
+    else
+      arrival_q <= port_cell;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      arrival_input_q[l] <= enq_input[5*l +: 5];
+    end
+  end
 
   for (genvar i = 0; i < 32; i++) begin : g_input
     logic [5:0] occupancy;
@@ -320,7 +337,7 @@ module mcs_enqueue (
       arrivals = '0;
       removals = '0;
       for (int l = 0; l < 4; l++) begin
-        arrivals = arrivals + {2'd0, port_cell[l] & (enq_input[5*l +: 5] == i)};
+        arrivals = arrivals + {2'd0, arrival_q[l] & (arrival_input_q[l] == i)};
         removals = removals + {2'd0, empty_fanout[l] & (head_input[l] == i)};
       end
       removals = removals + {2'd0, departed};
@@ -335,7 +352,7 @@ module mcs_enqueue (
         enq_full[i] <= 1'b0;
       end else begin
         occupancy <= occupancy_next;
-        enq_full[i] <= occupancy_next >= 6'd29;
+        enq_full[i] <= occupancy_next >= 6'd25;
       end
     end
   end

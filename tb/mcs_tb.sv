@@ -1599,7 +1599,7 @@ module mcs_tb;
     fanout_table[9] = 32'h200;
     input_set = 32'h200;
     slots(12);
-    if (!model.enq_full[9] || full_dropped != 0 || model.occupancy[9] < 29) begin
+    if (!model.enq_full[9] || full_dropped != 0 || model.occupancy[9] < 25) begin
       fail("queue did not fill to the threshold without drops");
     end
     config_read(2, 0, 32'h0);
