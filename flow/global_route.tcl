@@ -1,0 +1,89 @@
+# Global route of mcs_top, with the congestion where the long nets pass the macros
+source [file join [file dirname [info script]] setup.tcl]
+load_stage $::env(INPUT_ODB)
+
+set ::env(MIN_ROUTING_LAYER) $min_routing_layer
+set ::env(MAX_ROUTING_LAYER) $max_routing_layer
+set ::env(MIN_CLK_ROUTING_LAYER) $min_clock_layer
+source $platform/fastroute.tcl
+
+global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -allow_congestion -verbose
+save_stage 5_1_grt
+
+estimate_parasitics -global_routing
+set stage 5_1_grt
+source [file join [file dirname [info script]] reports.tcl]
+
+# east-west demand at the macro columns
+# At the centre line of macros 2 to 5 we count the nets whose route guides cross it on
+# each horizontal layer, in the macro band and in the band below, against the tracks
+# there. Over a macro only M6 is open, as M2 and M4 are inside its obstruction.
+set tech [ord::get_db_tech]
+set demand [dict create]
+set layers {M2 M4 M6}
+set macro_y0 {}
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {g_bank\\?\[([2-5])\\?\]} [$inst getName] -> bank]} {
+    set box [$inst getBBox]
+    lappend columns [list $bank [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set macro_y0 [$box yMin]
+  }
+}
+set columns [lsort -integer -index 0 $columns]
+set bands [list [list below [$core yMin] $macro_y0] [list macros $macro_y0 [$core yMax]]]
+
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set seen {}
+  foreach guide [$net getGuides] {
+    set layer [[$guide getLayer] getName]
+    if {$layer ni $layers} {
+      continue
+    }
+    set box [$guide getBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach column $columns {
+      lassign $column bank x
+      if {[$box xMin] >= $x || [$box xMax] <= $x} {
+        continue
+      }
+      foreach band $bands {
+        lassign $band band_name y0 y1
+        set key $bank/$band_name/$layer
+        if {$y >= $y0 && $y < $y1 && $key ni $seen} {
+          lappend seen $key
+          dict incr demand $key
+        }
+      }
+    }
+  }
+}
+
+set handle [open $reports/5_1_grt_columns.txt w]
+puts $handle [format "%-8s %-7s %-6s %8s %8s %6s" macro band layer nets tracks use]
+foreach column $columns {
+  set bank [lindex $column 0]
+  foreach band $bands {
+    lassign $band band_name y0 y1
+    foreach layer $layers {
+      set grid [$block findTrackGrid [$tech findLayer $layer]]
+      set tracks 0
+      foreach y [$grid getGridY] {
+        if {$y >= $y0 && $y < $y1} {
+          incr tracks
+        }
+      }
+      set nets 0
+      if {[dict exists $demand $bank/$band_name/$layer]} {
+        set nets [dict get $demand $bank/$band_name/$layer]
+      }
+      puts $handle [format "%-8s %-7s %-6s %8d %8d %5.0f%%" $bank $band_name $layer $nets $tracks \
+        [expr {100.0 * $nets / max($tracks, 1)}]]
+    }
+  }
+}
+close $handle
+puts [exec cat $reports/5_1_grt_columns.txt]

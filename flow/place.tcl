@@ -1,0 +1,21 @@
+# Electrical repair and detailed placement of mcs_top
+source [file join [file dirname [info script]] setup.tcl]
+load_stage $results/3_1_place_gp.odb
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+
+buffer_ports
+estimate_parasitics -placement
+repair_design
+join_fence
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage 3_place
+
+estimate_parasitics -placement
+set stage 3_place
+source [file join [file dirname [info script]] reports.tcl]
