@@ -10,3 +10,9 @@ set clk_period 1111
 set tap_clock clk
 
 source [file join [file dirname [info script]] common.tcl]
+
+# scan_en is held by case analysis in func and capture and changes only in scan shift at
+# 100 MHz, so the flow times its fan-out to the shift budget: 10 ns less the 4 ns input
+# delay. At the func period the paths to its 15,000 scan-enable pins cannot close, and they
+# are not functional paths.
+set_max_delay 6000 -from [get_ports scan_en]

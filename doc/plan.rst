@@ -447,6 +447,14 @@ about 0.08 um2 give 2,700 um2). The eight macros add 8 x 8.36 x 33.6 =
 5:1 is about 335 by 67 um. The outline is resized from the first
 synthesis with scan and fixed at RTL freeze.
 
+The first synthesis came out larger (see Cell count and window depth). In
+the placement run of commit d21b5d3 (``runs/``), the floorplan script sized
+the core from 13,813 um2 of cells with scan flops and 2,247 um2 of macros at
+46.0%, which gives a core of 414.72 by 84.24 um (4.92:1, its height a whole
+number of 2.16 um row pairs) and a die of 419.04 by 88.56 um. The rest of
+this section keeps the plan's reasoning, and its eighths are now about
+52 um wide.
+
 Macros and regions
 ~~~~~~~~~~~~~~~~~~
 
@@ -661,39 +669,44 @@ At D = 3 we expect about 48,000 cells, of which about 14,600 are flops.
 
 Each step of D moves 2,112 window flops and their fit, select and
 compaction logic. D is set to the value whose cell count after the first
-synthesis with scan comes nearest 48,000. The table below is to be filled
-in from that synthesis run, whose record is kept in ``runs/``. Until then
-D = 3 is the planned value. The chosen D is the delivered value of the
-parameter ``WINDOW_DEPTH`` of ``mcs_top``.
+synthesis with scan comes nearest 48,000. The sizing run
+(``make sizing``, RTL of commit d21b5d3, record in ``runs/``) gave the
+figures below, so D = 3 is the delivered value of the parameter
+``WINDOW_DEPTH`` of ``mcs_top``.
 
-.. list-table:: Window depth, to be filled in by the synthesis run
+.. list-table:: Window depth, from the sizing run
    :header-rows: 1
-   :widths: 10 18 18 18 18 18
+   :widths: 10 18 18 22 18
 
    * - D
      - Cells
      - Flops
-     - Cell area (um2)
+     - Area with scan flops (um2)
      - Distance from 48,000
-     - Run
    * - 2
-     -
-     -
-     -
-     -
-     -
+     - 102,841
+     - 13,399
+     - 14,175
+     - 54,841
    * - 3
-     -
-     -
-     -
-     -
-     -
+     - 94,046
+     - 15,575
+     - 13,742
+     - 46,046
    * - 4
-     -
-     -
-     -
-     -
-     -
+     - 109,579
+     - 17,751
+     - 15,869
+     - 61,579
+
+Every depth comes out at about twice the estimate. The flop count is close
+to the plan (15,575 against 14,584, the difference being the 496 flops of
+the precedence matrix and the registered enqueue count), but the kit's scan
+flop and its plain twin have only an inverted output, which costs about
+13,000 inverters, and the delay-driven mapping adds about 6,000 buffers.
+The area with scan flops, 13,742 um2, is 1.7 times the plan's 8,000 um2,
+and the outline follows it. D = 2 maps to more cells than D = 3 in this
+run. We have not traced the cause.
 
 Checks outside sign-off
 -----------------------

@@ -56,5 +56,3 @@ set synth_dont_use [concat $dont_use SDF*]
 # scan replacement
 # The reset synchronizer and the TAP keep their own flops.
 set scan_skip {u_reset_sync.* u_tap.*}
-set scan_enable_port scan_en
-set scan_ties_per_cell 16

@@ -47,9 +47,21 @@ if {[llength $macros] != 8} {
 set height_step 2.16
 set macro_x_grid 0.432
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+
+# The outline is the die, so of the row heights near the target we take the one whose die,
+# margins included, comes closest to 5:1.
 set height_target [expr {sqrt($core_area / $aspect_ratio)}]
-set core_height [snap $height_target $height_step]
-set core_width [snap [expr {ceil($core_area / $core_height / $macro_x_grid) * $macro_x_grid}] $macro_x_grid]
+set best_error 1e9
+foreach step {-2 -1 0 1 2} {
+  set height [expr {[snap $height_target $height_step] + $step * $height_step}]
+  set width [snap [expr {ceil($core_area / $height / $macro_x_grid) * $macro_x_grid}] $macro_x_grid]
+  set error [expr {abs(($width + 2 * $core_margin) / ($height + 2 * $core_margin) - $aspect_ratio)}]
+  if {$error < $best_error} {
+    set best_error $error
+    set core_height $height
+    set core_width $width
+  }
+}
 
 set core_x0 $core_margin
 set core_y0 $core_margin
@@ -109,10 +121,11 @@ foreach inst $macros {
 
 # match unit fence
 # The fence is at least 40 um wide below the macros, and wide enough there for the match
-# unit to fill no more than 55% of it. It stops short of the south edge, leaving a band
-# for the output registers and port buffers of the crossbar and release pins. The placer counts the match cells' many pins as
-# about a quarter more area, and the group only converges below its target density. Between macros 3 and 4 it keeps a channel clear
-# along each pin edge, where those banks place their SRAM interface registers.
+# unit to fill no more than 55% of it. The placer counts the match cells' many pins as
+# about a quarter more area, and the group only converges below its target density.
+# Between macros 3 and 4 the fence keeps a channel clear along each pin edge, where those
+# banks place their SRAM interface registers. It stops short of the south edge, leaving
+# a band for the output registers and port buffers of the crossbar and release pins.
 set match_area 0.0
 set match_cells {}
 foreach inst [$block getInsts] {

@@ -21,10 +21,8 @@ proc registers_matching {pattern} {
 
 # Register names without bit indices and the mapping suffix, to group paths by RTL signal
 proc register_name {pin} {
-  set name [get_full_name [get_property $pin instance]]
-  if {$name eq ""} {
-    return [get_full_name $pin]
-  }
+  set name [get_full_name $pin]
+  regsub {/[^/]*$} $name {} name
   regsub {\$.*$} $name {} name
   regsub -all {\\?\[\d+\\?\]} $name {} name
   return $name
@@ -101,18 +99,17 @@ puts $handle [format "setup TNS at SS        %.1f ps" [expr {1e12 * [sta::total_
 close $handle
 
 # timing at SS
-tee -file $reports/${stage}_timing.txt -quiet {
-  report_wns -max
-  report_tns -max
-  report_checks -path_delay max -group_path_count 20 -format end
-  report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
-}
+# tee takes one command
+file delete $reports/${stage}_timing.txt
+tee -file $reports/${stage}_timing.txt -append -quiet {report_wns}
+tee -file $reports/${stage}_timing.txt -append -quiet {report_tns}
+tee -file $reports/${stage}_timing.txt -append -quiet {report_checks -path_delay max -group_path_count 20 -format end}
+tee -file $reports/${stage}_timing.txt -append -quiet {report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1}
 
 # iteration part A, free mask to request registers
-tee -file $reports/${stage}_part_a.txt -quiet {
-  report_checks -path_delay max -from [registers_matching $part_a_from] \
-    -to [registers_matching $part_a_to] -fields {slew cap fanout} -digits 1
-}
+set part_a_command [list report_checks -path_delay max -from [registers_matching $part_a_from] \
+  -to [registers_matching $part_a_to] -fields {slew cap fanout} -digits 1]
+tee -file $reports/${stage}_part_a.txt -quiet $part_a_command
 
 # worst paths grouped by register, with their logic depth
 set groups [dict create]
@@ -124,7 +121,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint
   set depth 0
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
-    if {[get_property $pin direction] eq "output" && [get_full_name [get_property $pin instance]] ne ""} {
+    if {[$pin is_driver] && [get_full_name [$pin instance]] ne ""} {
       incr depth
     }
   }
@@ -139,7 +136,7 @@ set handle [open $reports/${stage}_failing_paths.txt w]
 puts $handle [format "%9s %6s %6s  %s" "slack ps" paths depth "from -> to"]
 dict for {key value} $groups {
   lassign $value worst count deepest
-  puts $handle [format "%9.1f %6d %6d  %s -> %s" [expr {1e12 * $worst}] $count $deepest {*}$key]
+  puts $handle [format "%9.1f %6d %6d  %s -> %s" $worst $count $deepest {*}$key]
 }
 close $handle
 

@@ -23,7 +23,8 @@ foreach tie [list $tie_low $tie_high] {
 
 # The QN of SDFH is the inverse of D when SE is low, as for DFFHQN, so a flop is swapped
 # pin for pin and SE and SI are added.
-set scan_net [[$block findBTerm $scan_enable_port] getNet]
+set scan_group_size 16
+set scan_net [[$block findBTerm scan_en] getNet]
 set tie_master [$db findMaster [lindex $tie_low 0]]
 set tie_pin [lindex $tie_low 1]
 
@@ -38,7 +39,7 @@ proc skipped {name} {
 }
 
 # Each group of flops of one unit shares one tie for its scan inputs until the chains
-# are stitched.
+# are stitched, and one buffer for its scan enable.
 proc scan_tie {unit} {
   global block tie_master tie_pin tie_count
   if {![info exists tie_count($unit)]} {
@@ -49,6 +50,17 @@ proc scan_tie {unit} {
   set net [odb::dbNet_create $block $name]
   [$cell findITerm $tie_pin] connect $net
   return $net
+}
+
+# A scan enable buffer of the given tree level, with its output net
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+proc scan_enable_buffer {unit level} {
+  global block buffer_master buffer_count
+  set name $unit.scan_enable_${level}_[incr buffer_count($unit/$level)]
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block $name]
+  [$buffer findITerm Y] connect $net
+  return [list [$buffer findITerm A] $net]
 }
 
 set swapped 0
@@ -77,9 +89,12 @@ foreach inst [$block getInsts] {
 
 dict for {unit flops} $unit_flops {
   set count 0
+  set enable_inputs {}
   foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] {
-    if {$count % $scan_ties_per_cell == 0} {
+    if {$count % $scan_group_size == 0} {
       set tie_net [scan_tie $unit]
+      lassign [scan_enable_buffer $unit 0] input enable_net
+      lappend enable_inputs $input
     }
     incr count
 
@@ -93,11 +108,33 @@ dict for {unit flops} $unit_flops {
         [$scan_inst findITerm $pin] connect $net
       }
     }
-    [$scan_inst findITerm SE] connect $scan_net
+    [$scan_inst findITerm SE] connect $enable_net
     [$scan_inst findITerm SI] connect $tie_net
     odb::dbInst_destroy $inst
     $scan_inst rename $name
     incr swapped
+  }
+
+  # The group buffers of a unit form a tree of the same fanout, whose root inputs
+  # join the scan enable port. Without it the port would drive every flop, and the
+  # placer's repair makes a long chain of buffers of such a net.
+  set level 1
+  while {[llength $enable_inputs] > $scan_group_size} {
+    set next {}
+    set count 0
+    foreach input $enable_inputs {
+      if {$count % $scan_group_size == 0} {
+        lassign [scan_enable_buffer $unit $level] buffer_input enable_net
+        lappend next $buffer_input
+      }
+      incr count
+      $input connect $enable_net
+    }
+    set enable_inputs $next
+    incr level
+  }
+  foreach input $enable_inputs {
+    $input connect $scan_net
   }
 }
 

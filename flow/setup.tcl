@@ -61,6 +61,12 @@ proc join_fence {} {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
       continue
     }
+
+    # Only cells that repair added join; a unit's own cell that strayed into the fence is
+    # moved out by legalization instead.
+    if {[regexp {^(u_|g_bank)} [$inst getName]]} {
+      continue
+    }
     lassign [$inst getLocation] x y
     foreach box [$region getBoundaries] {
       if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {

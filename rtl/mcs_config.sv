@@ -22,7 +22,7 @@ module mcs_config (
   output logic [1:0]       rb_select,
   output logic [31:0]      rb_data,
   output logic [7:0]       rb_tag,
-  input  logic             rb_pop
+  output logic             rb_pop
 );
 
   logic       rst_q;
@@ -153,6 +153,10 @@ module mcs_config (
       end
     end
   end
+
+  // The release copies that the banks put on lane 0 are exactly these bits, so the pop is
+  // decided here from flops rather than from the release bus across the die.
+  assign rb_pop = rb_valid & ~lane_zero_busy[phase];
 
   // readback mask
   // Reads beyond the free lane-0 cycles are k - (8 - busy), that is k + busy - 8.

@@ -12,7 +12,7 @@ module mcs_output (
   input  logic [1:0]            rb_select,
   input  logic [31:0]           rb_data,
   input  logic [7:0]            rb_tag,
-  output logic                  rb_pop,
+  input  logic                  rb_pop,
   output logic                  xbar_valid,
   output logic [191:0]          xbar_sel,
   output logic [3:0]            rel_valid,
@@ -68,8 +68,6 @@ module mcs_output (
       lane_seq = lane_seq | bus_seq[b];
     end
   end
-
-  assign rb_pop = rb_valid & ~lane_valid[0];
 
   // release stream
   // A bank may leave a stale payload beside a clear valid bit, so every
