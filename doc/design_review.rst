@@ -60,7 +60,9 @@ argument, and the other checks are named by the run that shows them.
        registers of R7 the estimate is about 14,600 flops and 8,000 um2
        at D = 3. The outline follows the first synthesis, and D is the
        depth whose cell count comes nearest 48,000.
-     - synthesis at D = 2, 3, 4 (``runs/``), not run yet
+     - synthesis at D = 2, 3, 4 (``make sizing``, commit d21b5d3): every
+       depth is above 48,000 cells, and D = 3 is nearest (Plan, Cell count
+       and window depth)
    * - R5
      - With a toggle as MBIST start, a ``trst_n`` pulse after one run
        returns the toggle to 0. The core sees a change and starts MBIST in
@@ -83,7 +85,8 @@ argument, and the other checks are named by the run that shows them.
        a run-time copy of the macro Liberty without the placeholder
        internal power. The grid is sized for 3 W/mm2 until the first power
        run.
-     - signoff power and ir, on the ``+test=workload`` activity
+     - signoff power and ir, on the ``+test=workload`` activity; not run
+       yet, and the run-time copy of the macro Liberty is not built yet
    * - R7
      - At D = 3, a cell that leaves in iteration 3 is replaced only after
        the next slot's windows have frozen, so an input served every slot
@@ -126,7 +129,9 @@ argument, and the other checks are named by the run that shows them.
      - Only the match unit, in a region about 40 um wide, and banks 3 and
        4 stay in the central quarter. The budgets are restated at 890, 700
        and 700 ps.
-     - placement in CI (central quarter utilization, worst part-A path)
+     - placement in CI (central quarter utilization, worst part-A path);
+       in run3 51.0% and +64.1 ps, with the match region grown to
+       130.7 um (``runs/``)
    * - R11
      - The length-wise nets were put on M7, which is vertical in ASAP7,
        with M8 reserved for power. Beside a macro only M6 is open for
@@ -145,7 +150,8 @@ argument, and the other checks are named by the run that shows them.
      - medium
      - The flow's SDC leaves ``scan_en`` and ``test_mode`` free. The
        sign-off modes set them by case analysis.
-     - shift-mode hold at FF, flow report against signoff timing
+     - shift-mode hold at FF, flow report against signoff timing; not run
+       yet, since there is no clock tree
    * - C1
      - One high-priority input that wins every slot moves a single shared
        pointer to 1 each time. Of two priority-0 inputs that want another

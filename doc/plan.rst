@@ -76,7 +76,7 @@ Units
      - request and class registers, precedence matrix, pairwise request
        overlap and accept, free mask, matched inputs, four level pointers,
        slot phase, owners
-     - region about 40 um wide at the centre of the length
+     - exclusive region at the centre of the length (130.7 um wide in run3)
    * - ``mcs_output``
      - ``xbar_sel`` registers, release stream registers, readback insertion
      - south band of eighths 2 and 5, beside its pins
@@ -466,8 +466,13 @@ it. The macro pins are all on one vertical side. The macros of banks 0 to 3
 are placed MY and those of banks 4 to 7 R0, which turns every pin side
 towards the centre, where the requests go.
 
-The match unit is held by a region about 40 um wide at the centre of the
-length. Only banks 3 and 4 share the central quarter with it. Enqueue and
+The match unit is held by an exclusive region at the centre of the length,
+planned at about 40 um. The floorplan script sizes it so that the match
+unit fills 55% of it, and with the precedence matrix the unit has about
+3,600 um2 of cells, so in run3 (``runs/``) the region is 130.7 um wide
+below the macros, with the gap between macros 3 and 4 above. The central
+quarter then held 51.0% of cells, and the worst part-A path had 64.1 ps of
+slack after placement. Only banks 3 and 4 share the central quarter with it. Enqueue and
 output are placed at the north and south edges of eighths 2 and 5, close
 to their pins, and configuration, MBIST and the TAP further out. The
 estimate below spreads the 2,700 um2 of logic over the units in
