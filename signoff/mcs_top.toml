@@ -68,3 +68,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops and stitched into chains after synthesis, and the RTL ties scan_out low"
+
+# the project's own checks, each shown to fail on a bad input
+[[fault]]
+name = "occupancy_reset"
+patch = "tests/cases/occupancy_reset.patch"
+command = "scripts/xcheck_reset.sh"
+says = "enq_full is unknown"
+
+[[fault]]
+name = "macro_turned"
+needs = ["build/mcs_top/2_floorplan.odb", "build/mcs_top/3_1_place_gp.odb"]
+build = "openroad -no_init -no_splash -exit tests/cases/macro_turned.tcl"
+command = "openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
+says = "FAIL  floorplan_macros"

@@ -10,7 +10,7 @@ ASAP7 at 900 MHz, with a TAP, memory BIST and scan flops.
 
 ![Placed layout](runs/layout_placed.png)
 
-*Placed layout of run3 (commit RUN3_COMMIT): macros along the north edge,
+*Placed layout of run3 (commit 29821cf): macros along the north edge,
 the match unit's fence at the centre.*
 
 **Status: not signed off.** The RTL, reference model, testbench and
@@ -21,11 +21,11 @@ most targets below are still open.
 
 ## Targets and results
 
-Figures are from commit RUN3_COMMIT unless the row says otherwise.
+Figures are from commit 29821cf unless the row says otherwise.
 
 | Target (specification) | Result | Source | State |
 |---|---|---|---|
-| 900 MHz at SS, 0.63 V, 100 C, 5% OCV | WNS RUN3_WNS ps, TNS RUN3_TNS ps after placement, estimated parasitics, ideal clocks | run3, `func` | open: no clock tree or routing yet |
+| 900 MHz at SS, 0.63 V, 100 C, 5% OCV | WNS -37.3 ps, TNS -1,890 ps after placement, estimated parasitics, ideal clocks | run3, `func` | open: no clock tree or routing yet |
 | Hold at FF | not measured | | open |
 | TCK 25 MHz, asynchronous | constrained; early sign-off passes | `signoff --early` | constraints only |
 | Modes func, mbist, shift, capture closed | SDCs for all four pass the early checks | `signoff --early` | open: not timed after routing |
@@ -33,9 +33,9 @@ Figures are from commit RUN3_COMMIT unless the row says otherwise.
 | Port budgets 500 and 555 ps, TAP and scan 40% | in every SDC | `signoff --early` sdc | met in constraints |
 | One matching per 8-cycle slot, 112.5 M cells/s per port | 8.000 cycles per slot, 112.5 M cells/s | bench `+test=workload` | met in RTL simulation |
 | Slot start to crossbar configuration at most 9 cycles | 8 cycles | bench `+test=workload` | met in RTL simulation |
-| SLVT at most 35% of instances | RUN3_SLVT% | run3 | met at placement |
+| SLVT at most 35% of instances | 22.9% | run3 | met at placement |
 | Hold buffers under 8% of cell area | not measured | | open |
-| Outline about 5:1 at 46% starting utilization | die RUN3_DIE um, 46.0% | run3 floorplan | met |
+| Outline about 5:1 at 46% starting utilization | die 432.9 x 86.4 um (5.01:1), 46.0% | run3 floorplan | met |
 | Pins by edge, layers M1-M7 signal, M8-M9 power | floorplan check passes | `make check-floorplan` | met at placement |
 | Static IR drop 3% at 1.25 x full load | not measured | | open |
 | About 48,000 cells | 94,046 at D = 3 (nearest of D = 2, 3, 4) | `make sizing` | see Plan, Cell count |
@@ -58,7 +58,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME` and the kit at `$PDK_ROOT`.
 | `make check-floorplan`, `make check-xprop` | the project's own checks |
 
 `build/` may be a link to a scratch folder. Every result is rebuilt from
-the committed files.
+the committed files. On this machine `make ci` took 35 minutes from a clean
+checkout, most of it in global placement (24 minutes at eight threads).
 
 ## What is closed and what is open
 
@@ -77,8 +78,12 @@ Open, each listed in `signoff/pending` where a check names it:
   netlist.
 - The cell count is about twice the estimate (Plan, Cell count and window
   depth).
-- The match fence holds cells of other units that repair moved there
-  (`floorplan_fence`), fixed in the flow and to be confirmed by the next
-  run.
+- Global route of run3 (`make groute`): the first pass left overflow, and
+  the router was still in its extra iterations (22 of 50, about two
+  minutes each) when these figures were taken, so there is no congestion
+  figure for the cut beside the centre yet.
+- The last failing placed paths (-37.3 ps) run from the enqueue head
+  selection to the far banks' write registers; no timing repair was run
+  after placement.
 
 Run records and the run table are in `runs/`.
