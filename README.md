@@ -78,10 +78,10 @@ Open, each listed in `signoff/pending` where a check names it:
   netlist.
 - The cell count is about twice the estimate (Plan, Cell count and window
   depth).
-- Global route of run3 (`make groute`): the first pass left overflow, and
-  the router was still in its extra iterations (22 of 50, about two
-  minutes each) when these figures were taken, so there is no congestion
-  figure for the cut beside the centre yet.
+- Global route does not converge: 98,936 to 261,177 overflow in the central
+  columns and WNS -792 to -1,244 ps after global route
+  (`runs/2026-12-22-global-route.rst`). The centre needs another floorplan
+  or match-unit structure before detailed routing.
 - The last failing placed paths (-37.3 ps) run from the enqueue head
   selection to the far banks' write registers; no timing repair was run
   after placement.
