@@ -10,6 +10,7 @@
     "rtl/mcs_bank.sv",
     "rtl/mcs_enqueue.sv",
     "rtl/mcs_config.sv",
+    "rtl/mcs_match_slice.sv",
     "rtl/mcs_match.sv",
     "rtl/mcs_output.sv",
     "rtl/mcs_mbist.sv",

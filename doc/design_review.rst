@@ -217,3 +217,13 @@ argument, and the other checks are named by the run that shows them.
      - A two-stage release synchronizer on ``tck``; the controller stays
        in Test-Logic-Reset for two edges after the release.
      - ``+test=tap``, ``+test=reset``, crossings check of sign-off
+   * - C8
+     - With the macros at the centres of the eighths, the match region had
+       only the 47 um below macros 3 and 4, and the pairwise overlap puts
+       about 2,000 nets across any line through the unit. Global route
+       left 98,936 overflow, all between x = 160 and 260 um.
+     - high
+     - The match region spans the core height between two edge bands, and
+       the macros sit at the centres of the quarters of the core west and
+       east of it (Plan, Floorplan).
+     - global route of each full run (``runs/``), floorplan check

@@ -80,17 +80,91 @@ puts [format "cells %.1f um2, macros %.1f um2, core %.1f um2, utilization %.1f%%
   $cell_area $macro_area [expr {$core_width * $core_height}] \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
+# match unit fence
+# The match unit's pairwise request overlap joins every input's request to every other's.
+# Only the full core height has the east-west tracks for the nets that cross it, so the
+# fence spans the centre from a band for the enqueue registers along the north edge to a
+# band for the output registers along the south edge, and the macros move out of the
+# centre to make room. The fence is wide enough for the unit's synthesized cells to fill
+# 40% of it, which leaves room for the buffers that placement adds and keeps the unit at
+# the placer's target density.
+#
+# Inside the fence the unit's output slices 0 and 1 sit west of its accept logic and
+# slices 2 and 3 east of it, each in a region of its own sized by its cells, in the order
+# in which the slices pass their overlap terms towards the centre.
+set part_names {slice_0 slice_1 core slice_2 slice_3}
+foreach part $part_names {
+  set part_area($part) 0.0
+  set part_cells($part) {}
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match u_match.* $name]} {
+    continue
+  }
+  if {[regexp {^u_match\.g_slice\\?\[(\d)\\?\]\.} $name -> slice]} {
+    set part slice_$slice
+  } else {
+    set part core
+  }
+  lappend part_cells($part) $inst
+  set master [$inst getMaster]
+  set part_area($part) [expr {$part_area($part) + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set match_area 0.0
+foreach part $part_names {
+  if {[llength $part_cells($part)] == 0} {
+    error "no match unit cells for $part"
+  }
+  set match_area [expr {$match_area + $part_area($part)}]
+}
+
+set match_fill 0.40
+set edge_band 6.48
+set middle [expr {$core_x0 + $core_width / 2}]
+set fence_y0 [expr {$core_y0 + $edge_band}]
+set fence_y1 [expr {$core_y1 - $edge_band}]
+set fence_width [expr {$match_area / $match_fill / ($fence_y1 - $fence_y0)}]
+set fence_x0 [snap [expr {$middle - $fence_width / 2}] $site_width]
+set fence_x1 [snap [expr {$middle + $fence_width / 2}] $site_width]
+
+set fence_area [expr {($fence_x1 - $fence_x0) * ($fence_y1 - $fence_y0)}]
+set x0 $fence_x0
+set used 0.0
+foreach part $part_names {
+  set used [expr {$used + $part_area($part)}]
+  set x1 [snap [expr {$fence_x0 + ($fence_x1 - $fence_x0) * $used / $match_area}] $site_width]
+  set region [odb::dbRegion_create $block match_$part]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($fence_y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($fence_y1 * $dbu)}]
+  set group [odb::dbGroup_create $region match_$part]
+  foreach inst $part_cells($part) {
+    $group addInst $inst
+  }
+  set part_x0($part) $x0
+  set part_x1($part) $x1
+  set x0 $x1
+}
+puts [format "match fence %.1f um2 for %.1f um2 of cells (%.1f%%)" $fence_area $match_area \
+  [expr {100 * $match_area / $fence_area}]]
+
 # macros
-# Macro b serves bank b and sits at the centre of the b-th eighth of the length, flush
-# with the north edge, with x on a common multiple of the site width and the M5 pitch.
-# Its pins are on its left edge in R0, so the west four are mirrored to face the centre
-# of the die.
+# Macro b serves bank b. The four west macros sit at the centres of the quarters of the
+# core west of the fence, and the four east ones likewise east of it, flush with the
+# north edge, with x on a common multiple of the site width and the M5 pitch. Its pins
+# are on its left edge in R0, so the west four are mirrored to face the centre of the die.
 set macro_y [expr {$core_y1 - $macro_height}]
+set side_width [expr {$fence_x0 - $core_x0}]
 foreach inst $macros {
   if {![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank]} {
     error "cannot tell the bank of macro [$inst getName]"
   }
-  set centre [expr {$core_x0 + ($bank + 0.5) * $core_width / 8}]
+  if {$bank < 4} {
+    set centre [expr {$core_x0 + ($bank + 0.5) * $side_width / 4}]
+  } else {
+    set centre [expr {$core_x1 - (7 - $bank + 0.5) * $side_width / 4}]
+  }
   set x [snap [expr {$centre - $macro_width / 2}] $macro_x_grid]
   set orientation [expr {$bank < 4 ? "MY" : "R0"}]
   place_macro -macro_name [$inst getName] -location [list $x $macro_y] -orientation $orientation -exact
@@ -118,56 +192,6 @@ foreach inst $macros {
     error "the pins of [$inst getName] face away from the centre of the die"
   }
 }
-
-# match unit fence
-# The fence is at least 40 um wide below the macros, and wide enough there for the match
-# unit to fill no more than 55% of it. The placer counts the match cells' many pins as
-# about a quarter more area, and the group only converges below its target density.
-# Between macros 3 and 4 the fence keeps a channel clear along each pin edge, where those
-# banks place their SRAM interface registers. It stops short of the south edge, leaving
-# a band for the output registers and port buffers of the crossbar and release pins.
-set match_area 0.0
-set match_cells {}
-foreach inst [$block getInsts] {
-  if {[string match u_match.* [$inst getName]]} {
-    lappend match_cells $inst
-    set master [$inst getMaster]
-    set match_area [expr {$match_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-  }
-}
-
-set match_fill 0.55
-set match_pin_channel 6.48
-set middle [expr {$core_x0 + $core_width / 2}]
-set gap_west [expr {[microns [[$macro_of_bank(3) getBBox] xMax]] + $match_pin_channel}]
-set gap_east [expr {[microns [[$macro_of_bank(4) getBBox] xMin]] - $match_pin_channel}]
-set upper_area [expr {($gap_east - $gap_west) * $macro_height}]
-set south_band 6.48
-set lower_y0 [expr {$core_y0 + $south_band}]
-set lower_height [expr {$macro_y - $lower_y0}]
-set fence_width [expr {max(40.0, ($match_area / $match_fill - $upper_area) / $lower_height)}]
-set fence_boxes [list \
-  [list [expr {$middle - $fence_width / 2}] $lower_y0 [expr {$middle + $fence_width / 2}] $macro_y] \
-  [list $gap_west $macro_y $gap_east $core_y1]]
-
-set region [odb::dbRegion_create $block match_fence]
-$region setRegionType EXCLUSIVE
-set fence_area 0.0
-foreach box $fence_boxes {
-  lassign $box x0 y0 x1 y1
-  set x0 [snap $x0 $site_width]
-  set x1 [snap $x1 $site_width]
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  set fence_area [expr {$fence_area + ($x1 - $x0) * ($y1 - $y0)}]
-}
-
-set group [odb::dbGroup_create $region match]
-foreach inst $match_cells {
-  $group addInst $inst
-}
-puts [format "match fence %.1f um2 for %.1f um2 of cells (%.1f%%)" $fence_area $match_area \
-  [expr {100 * $match_area / $fence_area}]]
 
 # pins
 set pin_depth 0.096
@@ -256,12 +280,21 @@ foreach lane {0 1 2 3} {
 set quarter [expr {$core_width / 4}]
 set stretches {}
 set start [expr {$core_x0 + $quarter}]
-foreach bank {2 3 4 5} {
-  set box [$macro_of_bank($bank) getBBox]
-  lappend stretches [list $start [expr {[microns [$box xMin]] - $macro_halo}]]
-  set start [expr {[microns [$box xMax]] + $macro_halo}]
+set end [expr {$core_x1 - $quarter}]
+foreach bank {0 1 2 3 4 5 6 7} {
+  set box $macro_of_bank($bank)
+  set box [$box getBBox]
+  set x0 [expr {[microns [$box xMin]] - $macro_halo}]
+  set x1 [expr {[microns [$box xMax]] + $macro_halo}]
+  if {$x1 <= $start || $x0 >= $end} {
+    continue
+  }
+  if {$x0 > $start} {
+    lappend stretches [list $start $x0]
+  }
+  set start $x1
 }
-lappend stretches [list $start [expr {$core_x1 - $quarter}]]
+lappend stretches [list $start $end]
 place_edge $north north M5 $stretches
 
 # south: crossbar selects in output order, then the release stream lane by lane
@@ -318,8 +351,12 @@ puts $handle [format "core          %.3f x %.3f um (%.2f:1)" $core_width $core_h
 puts $handle [format "cells         %.1f um2" $cell_area]
 puts $handle [format "macros        %.1f um2" $macro_area]
 puts $handle [format "utilization   %.1f%%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-puts $handle [format "match fence   %.1f um wide below the macros, %.1f um2, %.1f%% filled" \
-  $fence_width $fence_area [expr {100 * $match_area / $fence_area}]]
+puts $handle [format "match fence   %.1f um wide, %.1f um2, %.1f%% filled" \
+  [expr {$fence_x1 - $fence_x0}] $fence_area [expr {100 * $match_area / $fence_area}]]
+foreach part $part_names {
+  puts $handle [format "  %-10s  x %.3f to %.3f um, %.1f um2 of cells" $part $part_x0($part) \
+    $part_x1($part) $part_area($part)]
+}
 foreach bank [lsort -integer [array names macro_of_bank]] {
   set inst $macro_of_bank($bank)
   set box [$inst getBBox]

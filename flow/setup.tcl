@@ -50,33 +50,42 @@ proc check_constraints {} {
   }
 }
 
-# Cells that the repair commands add inside the match fence join its group, because the
-# legalizer would otherwise have to push every one of them out of the fence.
+# Cells that the repair commands add inside one of the match unit's regions join its
+# group, because the legalizer would otherwise have to push every one of them out.
 proc join_fence {} {
   set block [ord::get_db_block]
-  set region [$block findRegion match_fence]
-  set group [lindex [$region getGroups] 0]
+  set regions {}
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    if {$group eq ""} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend regions [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   set joined 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
       continue
     }
 
-    # Only cells that repair added join; a unit's own cell that strayed into the fence is
+    # Only cells that repair added join; a unit's own cell that strayed into a region is
     # moved out by legalization instead.
     if {[regexp {^(u_|g_bank)} [$inst getName]]} {
       continue
     }
     lassign [$inst getLocation] x y
-    foreach box [$region getBoundaries] {
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+    foreach entry $regions {
+      lassign $entry group x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
         $group addInst $inst
         incr joined
         break
       }
     }
   }
-  puts "cells joining the match fence: $joined"
+  puts "cells joining the match regions: $joined"
 }
 
 proc load_stage {odb} {

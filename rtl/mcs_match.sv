@@ -3,7 +3,8 @@
 // every output grants the requester with the highest class, an input that holds all the
 // grants of its request accepts, and its outputs leave the free mask. The grants are not
 // formed one output at a time: a registered precedence matrix and the pairwise overlap of
-// the requests give the accepts directly, so the second cycle stays shallow.
+// the requests give the accepts directly, so the second cycle stays shallow. The request
+// registers and the overlap live in four output slices, two on each side of this logic.
 module mcs_match (
   input  logic              clk,
   input  logic              func_rst,
@@ -37,9 +38,8 @@ module mcs_match (
   assign capture = phase[0] & (phase != 3'd7);
   assign resolve = ~phase[0] & (phase != 3'd0);
 
-  // request and class registers
+  // class registers
   logic [31:0]       input_live;
-  logic [31:0][31:0] request_q;
   logic [3:0][4:0]   level_pointer;
   logic [31:0][2:0]  class_q;
   logic [31:0]       at_or_after;
@@ -55,11 +55,6 @@ module mcs_match (
   end
 
   for (genvar i = 0; i < 32; i++) begin : g_input
-    always_ff @(posedge clk) begin
-      if (capture)
-        request_q[i] <= bank_request[i / 4][32 * (i % 4) +: 32] & {32{input_live[i]}};
-    end
-
     // The class bits load every cycle. The pointers move at the end of phase 2,
     // so iterations 2 and 3 already see the new pointers.
     always_ff @(posedge clk) begin
@@ -104,38 +99,80 @@ module mcs_match (
     end
   end
 
+  // output slices
+  // Slices 0 and 1 lie west of this logic and pass their overlap terms east, slices 2
+  // and 3 lie east and pass them west. Each boundary then carries one set of terms.
+  logic [3:0][31:0][7:0] slice_request;
+  logic [3:0][495:0]     overlap_in;
+  logic [3:0][495:0]     overlap_out;
+  logic [3:0][31:0]      requesting_in;
+  logic [3:0][31:0]      requesting_out;
+  logic [31:0]           accept;
+  logic [31:0]           taken;
+  logic                  owner_clear;
+
+  assign owner_clear = rst_q | (phase == 3'd0);
+
+  assign overlap_in[0] = '0;
+  assign overlap_in[1] = overlap_out[0];
+  assign overlap_in[2] = overlap_out[3];
+  assign overlap_in[3] = '0;
+  assign requesting_in[0] = '0;
+  assign requesting_in[1] = requesting_out[0];
+  assign requesting_in[2] = requesting_out[3];
+  assign requesting_in[3] = '0;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+    for (genvar i = 0; i < 32; i++) begin : g_input
+      assign slice_request[slice][i] = bank_request[i / 4][32 * (i % 4) + 8 * slice +: 8];
+    end
+
+    mcs_match_slice u_slice (
+      .clk            (clk),
+      .capture        (capture),
+      .owner_clear    (owner_clear),
+      .slice_request  (slice_request[slice]),
+      .input_live     (input_live),
+      .overlap_in     (overlap_in[slice]),
+      .requesting_in  (requesting_in[slice]),
+      .accept         (accept),
+      .accepted       (accepted),
+      .overlap_out    (overlap_out[slice]),
+      .requesting_out (requesting_out[slice]),
+      .taken          (taken[8 * slice +: 8]),
+      .owner          (slot_owner[48 * slice +: 48])
+    );
+  end
+
   // accept
   // An output grants the first of its requesters in that order, so an input holds every
   // grant of its request exactly when no input ahead of it asks for one of its outputs.
   // Testing that per pair of inputs keeps the grant cycle about a dozen gates deep.
+  logic [495:0]      pair_overlap;
   logic [31:0][31:0] overlap;
   logic [31:0]       requesting;
   logic [31:0]       beaten;
-  logic [31:0]       accept;
-  logic [31:0]       taken;
+
+  assign pair_overlap = overlap_out[1] | overlap_out[2];
+  assign requesting = requesting_out[1] | requesting_out[2];
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
       for (int j = 0; j < 32; j++) begin
-        overlap[i][j] = |(request_q[i] & request_q[j]);
+        if (j < i)
+          overlap[i][j] = pair_overlap[i * (i - 1) / 2 + j];
+        else if (j > i)
+          overlap[i][j] = pair_overlap[j * (j - 1) / 2 + i];
+        else
+          overlap[i][j] = 1'b0;
       end
     end
   end
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      requesting[i] = |request_q[i];
       beaten[i] = |(ahead[i] & overlap[i]);
       accept[i] = requesting[i] & ~beaten[i];
-    end
-  end
-
-  always_comb begin
-    for (int o = 0; o < 32; o++) begin
-      taken[o] = 1'b0;
-      for (int i = 0; i < 32; i++) begin
-        taken[o] = taken[o] | (accept[i] & request_q[i][o]);
-      end
     end
   end
 
@@ -198,30 +235,6 @@ module mcs_match (
       else if (phase == 3'd2 && requester_seen[level][31])
         level_pointer[level] <= pointer_next[level];
     end
-  end
-
-  // output owners
-  // An accepted input holds every output of its request, so at most one
-  // accepted input can claim an output and the owners can be ORed together.
-  logic [31:0][5:0] owner_q;
-  logic [31:0][5:0] owner;
-
-  for (genvar o = 0; o < 32; o++) begin : g_owner
-    always_comb begin
-      owner[o] = owner_q[o];
-      for (int i = 0; i < 32; i++) begin
-        owner[o] = owner[o] | ({6{accepted[i] & request_q[i][o]}} & {1'b1, 5'(i)});
-      end
-    end
-
-    assign slot_owner[6 * o +: 6] = owner[o];
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_q || phase == 3'd0)
-      owner_q <= '0;
-    else
-      owner_q <= owner;
   end
 
 endmodule

@@ -255,7 +255,26 @@ foreach grid [$block getTrackGrids] {
 }
 
 set core_x0 [$core xMin]
-set core_width [$core dx]
+set core_x1 [$core xMax]
+
+# The macros share the core west and east of the match fence, four on each side, so
+# their places count from the fence's edges.
+set fence_x0 {}
+set fence_x1 {}
+foreach region [$block getRegions] {
+  if {![string match match* [$region getName]]} {
+    continue
+  }
+  foreach box [$region getBoundaries] {
+    set fence_x0 [expr {$fence_x0 eq "" ? [$box xMin] : min($fence_x0, [$box xMin])}]
+    set fence_x1 [expr {$fence_x1 eq "" ? [$box xMax] : max($fence_x1, [$box xMax])}]
+  }
+}
+if {$fence_x0 eq ""} {
+  lappend problems "no match_fence region"
+  set fence_x0 [expr {($core_x0 + $core_x1) / 2}]
+  set fence_x1 $fence_x0
+}
 set die_centre [expr {([$die xMin] + [$die xMax]) / 2.0}]
 set grid_dbu [expr {round($macro_x_grid * $dbu)}]
 set banks {}
@@ -278,11 +297,16 @@ foreach inst $macros {
   if {$x0 < [$core xMin] || $x1 > [$core xMax] || $y0 < [$core yMin]} {
     lappend problems "bank $bank leaves the core"
   }
-  set eighth_centre [expr {$core_x0 + ($bank + 0.5) * $core_width / 8.0}]
-  set offset [microns [expr {($x0 + $x1) / 2.0 - $eighth_centre}]]
+  set half [expr {$macro_count / 2}]
+  if {$bank < $half} {
+    set side_centre [expr {$core_x0 + ($bank + 0.5) * ($fence_x0 - $core_x0) / double($half)}]
+  } else {
+    set side_centre [expr {$core_x1 - ($macro_count - 1 - $bank + 0.5) * ($core_x1 - $fence_x1) / double($half)}]
+  }
+  set offset [microns [expr {($x0 + $x1) / 2.0 - $side_centre}]]
   set worst_offset [expr {max($worst_offset, abs($offset))}]
   if {abs($offset) > $centre_tolerance} {
-    lappend problems [format "bank %d %.2f um off the centre of its eighth" $bank $offset]
+    lappend problems [format "bank %d %.2f um off the centre of its quarter of the side" $bank $offset]
   }
   set orientation [expr {$bank < $macro_count / 2 ? "MY" : "R0"}]
   if {[$inst getOrient] ne $orientation} {
@@ -333,7 +357,7 @@ for {set i 0} {$i < [llength $macro_boxes]} {incr i} {
   }
 }
 if {[llength $problems] == 0} {
-  set figure [format "%d %s flush north, at most %.2f um from the centres of their eighths, MY west and R0 east, FIRM or LOCKED, on the grid" \
+  set figure [format "%d %s flush north, at most %.2f um from the centres of their quarters of each side, MY west and R0 east, FIRM or LOCKED, on the grid" \
     [llength $macros] $macro_master $worst_offset]
 } else {
   set figure "[llength $problems] problems: [first_few $problems]"
@@ -364,24 +388,25 @@ foreach row [$block getRows] {
   }
 }
 
-set fence NULL
+# The match unit's regions: every region whose group holds match unit cells
+set fence_groups {}
+set fence_regions {}
 set fence_boxes {}
 foreach region [$block getRegions] {
   foreach group [$region getGroups] {
     foreach inst [$group getInsts] {
       if {[string match u_match.* [$inst getName]]} {
-        set fence $region
-        set fence_group $group
+        lappend fence_groups [$group getId]
+        lappend fence_regions $region
+        foreach box [$region getBoundaries] {
+          lappend fence_boxes [box_of $box]
+        }
         break
       }
     }
   }
 }
-if {$fence ne "NULL"} {
-  foreach box [$fence getBoundaries] {
-    lappend fence_boxes [box_of $box]
-  }
-}
+set fence [expr {[llength $fence_groups] > 0 ? "found" : "NULL"}]
 
 set match_cells 0
 set not_members {}
@@ -397,7 +422,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  set member [expr {$fence ne "NULL" && [$inst getGroup] ne "NULL" && [[$inst getGroup] getId] == [$fence_group getId]}]
+  set member [expr {[$inst getGroup] ne "NULL" && [[$inst getGroup] getId] in $fence_groups}]
   if {[string match u_match.* $name]} {
     incr match_cells
     if {!$member} {
@@ -471,8 +496,12 @@ record_check floorplan_halos [expr {[llength $problems] == 0}] $figure
 set problems {}
 if {$fence eq "NULL"} {
   lappend problems "no region holds the u_match cells"
-} elseif {[$fence getRegionType] ne "EXCLUSIVE"} {
-  lappend problems "[$fence getName] is [$fence getRegionType]"
+} else {
+  foreach region $fence_regions {
+    if {[$region getRegionType] ne "EXCLUSIVE"} {
+      lappend problems "[$region getName] is [$region getRegionType]"
+    }
+  }
 }
 if {$match_cells == 0} {
   lappend problems "no u_match cells"
@@ -492,8 +521,12 @@ if {$legal && [llength $intruders] > 0} {
 if {[llength $problems] > 0} {
   set figure [join $problems "; "]
 } else {
-  set figure [format "%s %s holds the %d u_match cells and %d repair buffers, %s" \
-    [$fence getRegionType] [$fence getName] $match_cells $fence_buffers $stage]
+  set names {}
+  foreach region $fence_regions {
+    lappend names [$region getName]
+  }
+  set figure [format "EXCLUSIVE %s hold the %d u_match cells and %d repair buffers, %s" \
+    [join $names ", "] $match_cells $fence_buffers $stage]
   if {!$legal && $placed_cells > 0} {
     append figure [format " (%d fence cells outside it, %d other cells in it)" \
       [llength $match_outside] [llength $intruders]]
