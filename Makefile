@@ -24,11 +24,12 @@ YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 
 # A stamp holds the hash of a stage's inputs and settings, and is rewritten only when
-# that hash changes, so a touched but unchanged file redoes nothing.
+# that hash changes, so a touched but unchanged file redoes nothing. Only the contents
+# count, so a build folder can be moved.
 # $(call stamp,settings)
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(1)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@{ echo '$(1)'; for file in $(filter-out FORCE,$^); do sha256sum < $$file; done; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -42,7 +43,7 @@ define run
 endef
 
 .PHONY: all synth sizing scan floorplan global_place place groute ci-flow clean FORCE
-all: groute
+all: gds
 
 # synthesis
 $(STAMPS)/synth: $(RTL_FILES) designs/$(DESIGN).json flow/config.tcl flow/synth.tcl flow/synth_report.tcl FORCE
@@ -101,10 +102,34 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place
 
 place: $(RESULTS)/3_place.odb
 
-# global route
-GRT_INPUT = $(RESULTS)/3_place.odb
+# scan chains
+$(STAMPS)/chains: $(RESULTS)/3_place.odb $(SDC_DEPS) $(SETUP) flow/chains.tcl FORCE
+	$(call stamp,)
 
-$(STAMPS)/groute: $(GRT_INPUT) $(SDC_DEPS) $(SETUP) flow/global_route.tcl FORCE
+$(RESULTS)/3_2_chains.odb: $(STAMPS)/chains
+	$(call run,3_2_chains,$(OPENROAD) flow/chains.tcl)
+
+chains: $(RESULTS)/3_2_chains.odb
+
+.PHONY: chains
+
+# clock tree
+$(STAMPS)/cts: $(RESULTS)/3_2_chains.odb $(SDC_DEPS) $(SETUP) flow/cts.tcl $(wildcard flow/lockups.tcl) \
+    flow/reports.tcl FORCE
+	$(call stamp,)
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(call run,4_cts,$(OPENROAD) flow/cts.tcl)
+
+cts: $(RESULTS)/4_cts.odb
+
+.PHONY: cts
+
+# global route
+# The placed database can be routed for its congestion alone with GRT_INPUT=$(RESULTS)/3_place.odb.
+GRT_INPUT = $(RESULTS)/4_cts.odb
+
+$(STAMPS)/groute: $(GRT_INPUT) $(SDC_DEPS) $(SETUP) flow/global_route.tcl flow/reports.tcl FORCE
 	$(call stamp,input=$(GRT_INPUT))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/groute
@@ -112,10 +137,86 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/groute
 
 groute: $(RESULTS)/5_1_grt.odb
 
+# detailed route
+# It starts from 5_1_grt.odb alone, so an interrupted route is taken up again without
+# the earlier stages. ROUTE_ITERATIONS limits the router's passes for a first look.
+ROUTE_ITERATIONS ?=
+
+$(STAMPS)/route: $(RESULTS)/5_1_grt.odb $(SETUP) flow/detail_route.tcl FORCE
+	$(call stamp,iterations=$(ROUTE_ITERATIONS))
+
+$(RESULTS)/5_2_route.odb: $(STAMPS)/route
+	$(call run,5_2_route,ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/detail_route.tcl)
+
+route: $(RESULTS)/5_2_route.odb
+
+# fill, netlist, DEF, SDC and SPEF
+$(STAMPS)/final: $(RESULTS)/5_2_route.odb $(SDC_DEPS) $(SETUP) flow/final.tcl flow/reports.tcl FORCE
+	$(call stamp,)
+
+$(RESULTS)/6_final.odb: $(STAMPS)/final
+	$(call run,6_final,$(OPENROAD) flow/final.tcl)
+
+final: $(RESULTS)/6_final.odb
+
+# GDS
+# The platform's stream script merges the kit's cell layouts into the DEF. Its technology
+# file finds the LEFs relative to the DEF, so a copy with our LEFs is made beside it. The
+# fakeregfile has no layout in the platform and stays an empty cell.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+KLAYOUT ?= klayout
+GDS_ALLOW_EMPTY := fake.*
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(call run,6_final_lyt,$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(RESULTS)/klayout.lyt \
+	  --lef-files $(GDS_LEFS) --reference-dir $(RESULTS))
+	$(call run,6_final_gds,GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(RESULTS)/6_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(RESULTS)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+
+gds: $(RESULTS)/6_final.gds
+
+# abstract and timing views, one session a corner
+VIEW_SDC ?= constraints/func.sdc
+
+$(STAMPS)/views: $(RESULTS)/6_final.odb $(VIEW_SDC) $(wildcard $(dir $(VIEW_SDC))*.tcl) flow/config.tcl \
+    flow/views.tcl FORCE
+	$(call stamp,sdc=$(VIEW_SDC))
+
+$(RESULTS)/$(DESIGN)_slow.lib: $(STAMPS)/views
+	$(call run,views_slow,VIEW_CORNER=slow VIEW_SDC=$(VIEW_SDC) $(OPENROAD) flow/views.tcl)
+	$(call run,views_fast,VIEW_CORNER=fast VIEW_SDC=$(VIEW_SDC) $(OPENROAD) flow/views.tcl)
+
+views: $(RESULTS)/$(DESIGN)_slow.lib
+
+.PHONY: route final gds views
+
 # CI: synthesis through global placement, then the constraint, macro and supply checks
 ci-flow: $(RESULTS)/3_1_place_gp.odb
 	$(call run,ci_checks,$(OPENROAD) flow/checks.tcl)
 	@cat $(RESULTS)/reports/time_*.txt
+
+# sign-off inputs
+# The macro's Liberty without its placeholder internal power, and the bump feed points
+# from the floorplan's M9 straps. The committed copy of the feed points must equal the
+# one built here.
+$(RESULTS)/fakeregfile_128x64.lib: scripts/macro_liberty.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/macro_liberty.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $@
+
+$(RESULTS)/mcs_top.bumps.toml: $(RESULTS)/2_floorplan.odb scripts/bump_sources.tcl
+	INPUT_ODB=$< OUTPUT=$@ openroad -no_init -no_splash -exit scripts/bump_sources.tcl
+
+bumps: $(RESULTS)/mcs_top.bumps.toml
+	cp $< signoff/mcs_top.bumps.toml
+
+.PHONY: bumps
 
 clean:
 	rm -rf $(RESULTS)
@@ -129,6 +230,51 @@ check-floorplan:
 
 check-xprop:
 	scripts/xcheck_reset.sh
+
+CHAINS_INPUT ?= $(RESULTS)/6_final.odb
+
+check-chains:
+	INPUT_ODB=$(CHAINS_INPUT) CHAINS_FILE=$(RESULTS)/$(DESIGN).chains \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/check_chains.tcl
+
+scan-shift:
+	scripts/scan_shift.sh $(RESULTS)/6_final.v $(RESULTS)/$(DESIGN).chains
+
+.PHONY: check-chains scan-shift
+
+# own checks on the final database
+check-floorplan-final:
+	@$(MAKE) --no-print-directory check-floorplan FLOORPLAN_INPUT=$(RESULTS)/6_final.odb
+
+check-cells:
+	INPUT_ODB=$(RESULTS)/6_final.odb openroad -no_init -no_splash -threads 1 -exit scripts/check_cells.tcl
+
+check-clocks:
+	scripts/check_clocks.sh
+
+.PHONY: check-floorplan-final check-cells check-clocks
+
+# sign-off
+# Every step runs to its end, so that one failure does not hide the others. Each step's
+# output is kept in build/signoff/steps, and OPEN lines are items on the pending list.
+SIGNOFF_STEPS := signoff-run scan-shift check-xprop check-floorplan-final check-chains check-cells check-clocks
+
+signoff-run:
+	signoff run signoff/$(DESIGN).toml -j 4 --record --out build/signoff/$(DESIGN)
+
+signoff: $(RESULTS)/6_final.gds $(RESULTS)/fakeregfile_128x64.lib $(RESULTS)/mcs_top.bumps.toml
+	@rm -rf build/signoff/steps; mkdir -p build/signoff/steps; \
+	passed=0; failed=0; missed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step 2>&1 | tee build/signoff/steps/$$step.log; then \
+	    passed=$$((passed + 1)); echo "signoff: $$step passed"; \
+	  else failed=$$((failed + 1)); missed="$$missed $$step"; echo "signoff: $$step FAILED"; fi; \
+	done; \
+	opened=$$(cat build/signoff/steps/*.log | grep -c -e '^OPEN  ' -e '^SIGNOFF OPEN' || true); \
+	echo "signoff: $$passed passed, $$failed failed$${missed:+ (}$${missed# }$${missed:+)}, $$opened open"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: signoff-run signoff
 
 # sign-off's source checks: bench, coverage and mutants
 signoff-function:

@@ -73,10 +73,13 @@ Units
        register, fit check, request select, compaction
      - inside its bank
    * - ``mcs_match``
-     - request and class registers, precedence matrix, pairwise request
-       overlap and accept, free mask, matched inputs, four level pointers,
-       slot phase, owners
-     - exclusive region at the centre of the length (130.7 um wide in run3)
+     - class registers, precedence matrix, accept, free mask, matched
+       inputs, four level pointers, slot phase
+     - exclusive region at the centre of the length
+   * - ``mcs_match_slice`` (4)
+     - request registers, pairwise overlap and taken outputs and owners of
+       eight outputs
+     - exclusive regions, two on each side of ``mcs_match``
    * - ``mcs_output``
      - ``xbar_sel`` registers, release stream registers, readback insertion
      - south band of eighths 2 and 5, beside its pins
@@ -270,6 +273,18 @@ fewer cells than the 32 arbiters did. The outcome at the ports is exactly
 that of the per-output arbiters, which the testbench compares with the
 reference model.
 
+The overlap is built in four slices of eight outputs each
+(``mcs_match_slice``). A slice holds eight bits of every input's request,
+ORs its part of each of the 496 overlaps into the terms that the slice
+further from the centre hands it, and passes the result on. Slices 0 and 1
+lie west of the accept logic and slices 2 and 3 east of it. With the whole
+request in one place, every request from the west met every request from
+the east in the middle of the unit, and global route of run 4 overflowed
+there by 41,980. With slices a boundary carries one set of 496 terms, and
+run 5 routed with 35 overflow (``runs/``). The taken outputs and the
+crossbar owners of a slice's outputs are formed in the slice from the
+accepts.
+
 Order at the lane buffers
 -------------------------
 
@@ -359,6 +374,15 @@ matters for the shift hold of the chains, which turn at the east end, and
 for the port registers, whose budgets count from the mean clock arrival. The
 window, release copy, skid buffer and bank write registers are gated through
 ``mcs_clock_gate``. The SRAM clock pins join the register tree after CTS.
+
+We hold each clock to 95 ps of skew and 600 ps of insertion delay in every
+mode, at SS and FF, measured over the register and SRAM clock pins with the
+OCV derates taken off. The skew limit is half of the 190 ps margin of each
+part of the free-mask loop, whose paths can start and end anywhere along the
+length. The insertion limit is the 430 ps that buffered M6 needs to reach the
+east end at about 1 ps/um, plus about 170 ps for the clock gates and the local
+levels of the tree. ``tck`` only reaches the TAP at the west end and is held
+to the same figures.
 
 TAP and scan ports get 40% of their periods. ``tdo`` changes on the
 falling edge of ``tck`` at 20 ns, which leaves it 4 ns before the 16 ns
@@ -458,55 +482,34 @@ this section keeps the plan's reasoning, and its eighths are now about
 Macros and regions
 ~~~~~~~~~~~~~~~~~~
 
-Each eighth of the length is about 42 um wide. The macros sit in one row
-flush with the north core edge, one at the centre of each eighth. A macro is
-33.6 um tall, half the core height, which gives each bank's logic a pocket
-about 17 um wide on each side of its macro and the band of 42 by 33 um below
-it. The macro pins are all on one vertical side. The macros of banks 0 to 3
-are placed MY and those of banks 4 to 7 R0, which turns every pin side
-towards the centre, where the requests go.
+The match unit takes the centre of the length over the full core height,
+except for a band of 6.48 um (three row pairs) along each long edge. We
+first placed the macros at the centres of the eighths, with the match unit
+below macros 3 and 4 only. Global route of that floorplan left 98,936
+overflow, all of it between x = 160 and 260 um: the pairwise overlap
+joins every input's request to every other's, so about 2,000 nets cross
+any north-south line through the unit, and the 47 um below the macros
+holds about 2,300 east-west tracks after the router's derating. Over the
+full height the same line has about 3,900.
 
-The match unit is held by an exclusive region at the centre of the length,
-planned at about 40 um. The floorplan script sizes it so that the match
-unit fills 55% of it, and with the precedence matrix the unit has about
-3,600 um2 of cells, so in run3 (``runs/``) the region is 130.7 um wide
-below the macros, with the gap between macros 3 and 4 above. The central
-quarter then held 51.0% of cells, and the worst part-A path had 64.1 ps of
-slack after placement. Only banks 3 and 4 share the central quarter with it. Enqueue and
-output are placed at the north and south edges of eighths 2 and 5, close
-to their pins, and configuration, MBIST and the TAP further out. The
-estimate below spreads the 2,700 um2 of logic over the units in
-proportion to their flops, with twice the share for the arbiter-heavy
-match unit. The free area of an eighth is about 2,520 um2 before halos.
+The floorplan script sizes the fence so that the unit's synthesized cells
+fill 40% of it, which leaves room for the buffers that placement adds. In
+the placement run of this floorplan (``runs/``) that is 130.8 um by 69.1
+um (9,040 um2), from x = 150.9 to 281.7 um.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 44 17 17
+The macros sit in one row flush with the north core edge, four west of the
+fence and four east of it. Each one is at the centre of a quarter of its
+side, so the macros are about 37 um apart and each bank has a pocket of
+that width with its macro at the top. A macro is 33.6 um tall, about 40%
+of the core height. The macro pins are all on one vertical side. The macros
+of banks 0 to 3 are placed MY and those of banks 4 to 7 R0, which turns
+every pin side towards the centre, where the requests go. Macros 3 and 4
+sit about 14 um from the fence, and that gap holds those banks' SRAM
+interface registers.
 
-   * - Eighths
-     - Contents
-     - Cells (um2)
-     - Utilization
-   * - 3 and 4
-     - match unit, banks 3 and 4
-     - 2,530
-     - 50%
-   * - 2 and 5
-     - banks 2 and 5, enqueue, output
-     - 2,200
-     - 43%
-   * - 1 and 6
-     - banks 1 and 6, configuration, MBIST
-     - 1,780
-     - 35%
-   * - 0 and 7
-     - banks 0 and 7, TAP
-     - 1,530
-     - 30%
-
-With enqueue, output, configuration and MBIST also in the central quarter
-it would reach about 70% while the outer eighths sat near 30%. The
-central quarter's utilization is read at every global placement in CI.
+The enqueue registers go in the north band and in the pockets of banks 2
+to 5, close to their pins, and the output registers in the south band.
+Configuration, MBIST and the TAP are placed further out by the placer.
 
 Pins
 ~~~~
@@ -721,4 +724,4 @@ cover the scan shift simulation through every chain, a four-state
 simulation in which no control output is unknown after reset, the
 utilization of the outline and of the central quarter, keep-outs, pin
 sides, macro orientation, routing layers, chain balance, the SLVT share,
-hold-buffer area and skew at the port registers.
+hold-buffer area, and the skew and insertion delay of both clocks.

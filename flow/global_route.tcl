@@ -7,7 +7,43 @@ set ::env(MAX_ROUTING_LAYER) $max_routing_layer
 set ::env(MIN_CLK_ROUTING_LAYER) $min_clock_layer
 source $platform/fastroute.tcl
 
-global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -congestion_iterations 15 \
+  -allow_congestion -verbose
+
+# repair on global-route parasitics
+# Only a database with its clock tree is repaired. A placed database, whose clk port still
+# drives registers, is routed for its congestion alone.
+set block [ord::get_db_block]
+set tree_built 1
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  if {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+    set tree_built 0
+  }
+}
+if {$tree_built} {
+  # load_stage reads the SDC as before the tree, so it is read again for port budgets
+  # from the registers' mean clock arrival. The timer's graph is dropped first, because
+  # a second set_load on the supply ports crashes it.
+  set ::clock_tree_built 1
+  sta::network_changed
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  set_dont_use $dont_use
+  estimate_parasitics -global_routing
+
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -verbose
+  repair_timing -hold -hold_margin 10 -verbose
+  join_fence
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $reports/5_1_grt_congestion_repair.rpt
+
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement -verbose
+  check_antennas -report_file $reports/5_1_grt_antennas.txt
+}
 save_stage 5_1_grt
 
 estimate_parasitics -global_routing

@@ -10,7 +10,9 @@ estimate_parasitics -placement
 repair_design
 join_fence
 
-detailed_placement
+# Global placement leaves a few cells of other units inside the match regions, up to half
+# the fence width from its edge, so legalization may move a cell that far.
+detailed_placement -max_displacement {1300 100}
 optimize_mirroring
 check_placement -verbose
 

@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  if {[$master getType] eq "CORE_WELLTAP"} {
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match DECAP* [$master getName]]} {
     continue
   }
   incr cells
@@ -104,7 +104,7 @@ file delete $reports/${stage}_timing.txt
 tee -file $reports/${stage}_timing.txt -append -quiet {report_wns}
 tee -file $reports/${stage}_timing.txt -append -quiet {report_tns}
 tee -file $reports/${stage}_timing.txt -append -quiet {report_checks -path_delay max -group_path_count 20 -format end}
-tee -file $reports/${stage}_timing.txt -append -quiet {report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1}
+tee -file $reports/${stage}_timing.txt -append -quiet {report_checks -path_delay max -path_group clk -group_path_count 3 -fields {slew cap fanout} -digits 1}
 
 # iteration part A, free mask to request registers
 set part_a_command [list report_checks -path_delay max -from [registers_matching $part_a_from] \

@@ -1,4 +1,4 @@
-include = "signoff/mcs_top.limits.toml"
+include = ["signoff/mcs_top.limits.toml", "signoff/mcs_top.bumps.toml"]
 design = "designs/mcs_top.json"
 
 [files]
@@ -6,9 +6,17 @@ synth = "build/mcs_top/1_synth.v"
 odb = "build/mcs_top/6_final.odb"
 gds = "build/mcs_top/6_final.gds"
 
+# The run-time Liberty copy leaves out the placeholder internal power, because power.macro_mw
+# gives each macro its power.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/mcs_sram_fault_pkg.sv", "tb/fakeregfile_128x64.sv"]
+lib = { slow = "build/mcs_top/fakeregfile_128x64.lib", typical = "build/mcs_top/fakeregfile_128x64.lib", fast = "build/mcs_top/fakeregfile_128x64.lib" }
+
+# bump feed points, generated from the floorplan
+[[rebuilt]]
+committed = "signoff/mcs_top.bumps.toml"
+built = "build/mcs_top/mcs_top.bumps.toml"
 
 # Each mode's SDC sets its own clk period and case analysis.
 [[mode]]
@@ -69,6 +77,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops and stitched into chains after synthesis, and the RTL ties scan_out low"
 
+# scan lockups
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, transparent while clk is low, one at each east turn and one on each link that crosses to a later clock-tree branch"
+
 # the project's own checks, each shown to fail on a bad input
 [[fault]]
 name = "occupancy_reset"
@@ -82,3 +96,59 @@ needs = ["build/mcs_top/2_floorplan.odb", "build/mcs_top/3_1_place_gp.odb"]
 build = "openroad -no_init -no_splash -exit tests/cases/macro_turned.tcl"
 command = "openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
 says = "FAIL  floorplan_macros"
+
+[[fault]]
+name = "chain_cut"
+needs = ["build/mcs_top/6_final.odb", "build/mcs_top/mcs_top.chains"]
+build = "openroad -no_init -no_splash -exit tests/cases/chain_cut.tcl"
+command = "scripts/scan_shift.sh"
+says = "scan_shift: chain 5 broken"
+
+[[fault]]
+name = "chain_turn_bypassed"
+needs = ["build/mcs_top/6_final.odb", "build/mcs_top/mcs_top.chains"]
+build = "openroad -no_init -no_splash -exit tests/cases/chain_turn_bypassed.tcl"
+command = "openroad -no_init -no_splash -exit scripts/check_chains.tcl"
+says = "FAIL  chains_lockups"
+
+[[fault]]
+name = "core_underfilled"
+needs = ["build/mcs_top/2_floorplan.odb", "build/mcs_top/6_final.odb"]
+build = "openroad -no_init -no_splash -exit tests/cases/core_underfilled.tcl"
+command = "INPUT_ODB=build/mcs_top/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
+says = "FAIL  floorplan_utilization"
+
+[[fault]]
+name = "die_squared"
+needs = ["build/mcs_top/2_floorplan.odb", "build/mcs_top/6_final.odb"]
+build = "openroad -no_init -no_splash -exit tests/cases/die_squared.tcl"
+command = "INPUT_ODB=build/mcs_top/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
+says = "FAIL  floorplan_outline"
+
+[[fault]]
+name = "pin_south"
+needs = ["build/mcs_top/2_floorplan.odb", "build/mcs_top/6_final.odb"]
+build = "openroad -no_init -no_splash -exit tests/cases/pin_south.tcl"
+command = "INPUT_ODB=build/mcs_top/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
+says = "FAIL  floorplan_pins"
+
+[[fault]]
+name = "slvt_swap"
+needs = ["build/mcs_top/6_final.odb"]
+build = "openroad -no_init -no_splash -exit tests/cases/slvt_swap.tcl"
+command = "openroad -no_init -no_splash -exit scripts/check_cells.tcl"
+says = "FAIL  slvt_share"
+
+[[fault]]
+name = "hold_flood"
+needs = ["build/mcs_top/6_final.odb"]
+build = "openroad -no_init -no_splash -exit tests/cases/hold_flood.tcl"
+command = "openroad -no_init -no_splash -exit scripts/check_cells.tcl"
+says = "FAIL  hold_buffer_area"
+
+[[fault]]
+name = "clock_detour"
+needs = ["build/mcs_top/6_final.odb", "build/mcs_top/6_final_slow.spef"]
+build = "openroad -no_init -no_splash -exit tests/cases/clock_detour.tcl"
+command = "CLOCK_MODE=func CLOCK_CORNER=SS openroad -no_init -no_splash -exit -threads 1 scripts/check_clocks.tcl"
+says = "FAIL  skew_clk_func_SS"
