@@ -281,7 +281,7 @@ signoff-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # constraints and taps on the placed database
-signoff-early: $(RESULTS)/3_1_place_gp.odb
+signoff-early: $(RESULTS)/3_1_place_gp.odb $(RESULTS)/fakeregfile_128x64.lib
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_1_place_gp.odb --out build/signoff/ci_early
 
 # The test command: the function checks run beside the flow, then the checks on its database.

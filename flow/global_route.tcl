@@ -33,7 +33,10 @@ if {$tree_built} {
 
   global_route -start_incremental
   repair_design
-  repair_timing -setup -verbose
+  # The tree stage repaired every endpoint, which took about 25 minutes. Here the worst
+  # third of the endpoints gets a bounded number of moves, since each global-route
+  # estimate is redone by the detailed route anyway.
+  repair_timing -setup -repair_tns 30 -max_iterations 400 -verbose
   repair_timing -hold -hold_margin 10 -verbose
   join_fence
   detailed_placement
