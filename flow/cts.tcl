@@ -111,7 +111,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # timing repair at both corners
-repair_timing -setup -verbose
+# Unbounded, setup repair worked through every endpoint for over half an hour while the
+# worst one stayed at -132 ps, so it covers the worst half of the endpoints with a
+# bounded number of moves.
+repair_timing -setup -repair_tns 50 -max_iterations 800 -verbose
 
 set before_hold [dict create]
 foreach inst [$block getInsts] {
