@@ -7,6 +7,18 @@ set ::env(MAX_ROUTING_LAYER) $max_routing_layer
 set ::env(MIN_CLK_ROUTING_LAYER) $min_clock_layer
 source $platform/fastroute.tcl
 
+# The tree builder gives its nets double spacing. With them the router dropped the rule one
+# clock net at a time and began another 15 congestion iterations after each, for over an
+# hour, so the clock nets are routed at the normal rule.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "non-default rules taken off: $cleared nets"
+
 global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -congestion_iterations 15 \
   -allow_congestion -verbose
 
@@ -31,17 +43,9 @@ if {$tree_built} {
   set_dont_use $dont_use
   estimate_parasitics -global_routing
 
-  global_route -start_incremental
-  repair_design
-  # The tree stage repaired every endpoint, which took about 25 minutes. Here the worst
-  # third of the endpoints gets a bounded number of moves, since each global-route
-  # estimate is redone by the detailed route anyway.
-  repair_timing -setup -repair_tns 30 -max_iterations 400 -verbose
-  repair_timing -hold -hold_margin 10 -verbose
-  join_fence
-  detailed_placement
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $reports/5_1_grt_congestion_repair.rpt
+  # Repair here is left out for now. With the global route's parasitics, repair_design
+  # made no progress on 113,207 nets in 16 minutes (run 5), so the design goes to detailed
+  # routing with the repair of the tree stage, and the remaining violations are listed.
 
   repair_antennas -iterations 5 -ratio_margin 30
   check_placement -verbose

@@ -3,7 +3,8 @@ Runs
 
 One row per run that decided something. Timing is ``func`` at SS with the
 flow SDC, estimated parasitics and ideal clocks unless noted. Hold, overflow
-and DRC have no figures until the clock tree and routing exist.
+and DRC have no figures until the clock tree and routing exist. Every run
+is at D = 3.
 
 .. list-table::
    :header-rows: 1
@@ -58,3 +59,33 @@ and DRC have no figures until the clock tree and routing exist.
      - not run
      - 13,586.6
      - ``2026-12-22-run3-placement.rst``
+   * - run3, global route
+     - 29821cf (density 0.55, not committed)
+     - global route of the placed database
+     - -792.5
+     - -659,451
+     - not run
+     - 98,936
+     - not run
+     - 13,749.1
+     - ``2026-12-22-global-route.rst``
+   * - run4
+     - a626076, floorplan of fde062e
+     - global route of the placed database; clock tree as a trial
+     - -506.1 after global route; -21.9 in the clk group after the tree and repair
+     - -189,629; -2,570
+     - 6,099 hold buffers, 2.89% of cell area
+     - 41,980
+     - not run
+     - 13,911.4 placed, 15,362.4 after the tree
+     - ``2026-12-23-run4-full-height-fence.rst``
+   * - run5
+     - fde062e, scripts of 157ca77
+     - global route of the placed database
+     - -607.4
+     - -332,130
+     - not run
+     - 35
+     - not run
+     - 14,202.2
+     - ``2026-12-23-run5-output-slices.rst``

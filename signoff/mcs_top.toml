@@ -1,10 +1,14 @@
 include = ["signoff/mcs_top.limits.toml", "signoff/mcs_top.bumps.toml"]
 design = "designs/mcs_top.json"
 
+# A stage's database can stand in for the final one while working: -D final=build/mcs_top/4_cts
+[vars]
+final = "build/mcs_top/6_final"
+
 [files]
 synth = "build/mcs_top/1_synth.v"
-odb = "build/mcs_top/6_final.odb"
-gds = "build/mcs_top/6_final.gds"
+odb = "$final.odb"
+gds = "$final.gds"
 
 # The run-time Liberty copy leaves out the placeholder internal power, because power.macro_mw
 # gives each macro its power.
@@ -65,6 +69,13 @@ modes = ["func", "mbist"]
 reason = "the IEEE 1149.1 TAP reset, asynchronous to tck"
 
 [[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_tap.u_reset_sync.stages"]
+modes = ["shift", "capture"]
+reason = "in test mode the TAP runs on clk, and trst_n is released through the TAP's reset synchronizer, now clocked by clk"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "capture"]
@@ -82,6 +93,11 @@ reason = "the flops are swapped for scan flops and stitched into chains after sy
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, transparent while clk is low, one at each east turn and one on each link that crosses to a later clock-tree branch"
+
+[[allow]]
+what = "constant_output"
+names = ["rel_input[6]", "rel_input[10]"]
+reason = "release lane l in cycle c carries input 4c + l or nothing, so bit 1 of lane 1's input number and bit 0 of lane 2's are 0 in every cycle"
 
 # the project's own checks, each shown to fail on a bad input
 [[fault]]
