@@ -197,8 +197,8 @@ views: $(RESULTS)/$(DESIGN)_slow.lib
 
 .PHONY: route final gds views
 
-# CI: synthesis through global placement, then the constraint, macro and supply checks
-ci-flow: $(RESULTS)/3_1_place_gp.odb
+# CI: synthesis through scan stitching, then the constraint, macro and supply checks
+ci-flow: $(RESULTS)/3_2_chains.odb
 	$(call run,ci_checks,$(OPENROAD) flow/checks.tcl)
 	@cat $(RESULTS)/reports/time_*.txt
 
@@ -222,7 +222,7 @@ clean:
 	rm -rf $(RESULTS)
 
 # project checks outside sign-off
-FLOORPLAN_INPUT ?= $(RESULTS)/3_1_place_gp.odb
+FLOORPLAN_INPUT ?= $(RESULTS)/3_2_chains.odb
 
 check-floorplan:
 	INPUT_ODB=$(FLOORPLAN_INPUT) FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb \

@@ -47,13 +47,17 @@ if {$tree_built} {
   # made no progress on 113,207 nets in 16 minutes (run 5), so the design goes to detailed
   # routing with the repair of the tree stage, and the remaining violations are listed.
 
-  repair_antennas -iterations 5 -ratio_margin 30
+  # The kit has no antenna rules and no diode cell, so antennas are only checked.
   check_placement -verbose
   check_antennas -report_file $reports/5_1_grt_antennas.txt
 }
 save_stage 5_1_grt
 
-estimate_parasitics -global_routing
+if {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 set stage 5_1_grt
 source [file join [file dirname [info script]] reports.tcl]
 

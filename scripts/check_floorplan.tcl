@@ -14,10 +14,10 @@ set top_signal_layer M7
 set supply_layers {M8 M9}
 set west_ports {clk rst_n tck trst_n tms tdi tdo test_mode scan_en}
 
-# Only the reset synchronizer keeps plain flops for good. The TAP's are allowed only
-# until the chains are stitched, because they then join the chains in test mode.
-set plain_flops_for_good {u_reset_sync.*}
-set plain_flops_until_stitched {u_tap.*}
+# The reset synchronizer and the TAP keep plain flops. The TAP's rising-edge flops join
+# the chains through scan muxes in front of their data inputs.
+set plain_flops_for_good {u_reset_sync.* u_tap.*}
+set plain_flops_until_stitched {}
 
 proc give_up {message} {
   puts "check_floorplan: FAIL, $message"
@@ -163,7 +163,7 @@ proc record_check {name ok figure} {
 
 # inputs
 set results [environment RESULTS build/mcs_top]
-set input_odb [environment INPUT_ODB $results/3_1_place_gp.odb]
+set input_odb [environment INPUT_ODB $results/3_2_chains.odb]
 set floorplan_odb [environment FLOORPLAN_ODB $results/2_floorplan.odb]
 set pending [read_pending signoff/pending]
 
@@ -767,6 +767,16 @@ foreach bterm [$block getBTerms] {
         dict set chained [$inst getName] 1
         incr length
         set next SI
+      } elseif {[regexp {^DFFASRHQN} $master] && [string match u_tap.* [$inst getName]]} {
+        if {[dict exists $chained [$inst getName]]} {
+          set end "a loop at [$inst getName]"
+          break
+        }
+        dict set chained [$inst getName] 1
+        incr length
+        set next D
+      } elseif {[string match u_tap.scan_mux_* [$inst getName]]} {
+        set next A2
       } elseif {[regexp {^(BUF|HB|INV)} $master]} {
         set next A
       } elseif {[regexp {^(DLL|DHL)} $master]} {
@@ -787,12 +797,15 @@ foreach bterm [$block getBTerms] {
 }
 
 set scan_flops 0
+set off_chain 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     incr scan_flops
+    if {![dict exists $chained [$inst getName]]} {
+      incr off_chain
+    }
   }
 }
-set off_chain [expr {$scan_flops - [dict size $chained]}]
 set stitched [llength $chain_lengths]
 set ok [expr {$stitched == $chain_count && [llength $breaks] == 0 && $off_chain == 0}]
 if {$stitched > 0} {
@@ -809,7 +822,7 @@ if {[llength $breaks] > 0} {
   append figure ", [llength $breaks] outputs fed by other cells ([first_few $breaks])"
 }
 
-# scan flops, after the chains because the TAP's allowance ends with the stitching
+# scan flops
 set allowed $plain_flops_for_good
 if {$stitched == 0} {
   lappend allowed {*}$plain_flops_until_stitched

@@ -108,7 +108,7 @@ says = "enq_full is unknown"
 
 [[fault]]
 name = "macro_turned"
-needs = ["build/mcs_top/2_floorplan.odb", "build/mcs_top/3_1_place_gp.odb"]
+needs = ["build/mcs_top/2_floorplan.odb", "build/mcs_top/3_2_chains.odb"]
 build = "openroad -no_init -no_splash -exit tests/cases/macro_turned.tcl"
 command = "openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
 says = "FAIL  floorplan_macros"
