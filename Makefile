@@ -140,7 +140,11 @@ groute: $(RESULTS)/5_1_grt.odb
 # detailed route
 # It starts from 5_1_grt.odb alone, so an interrupted route is taken up again without
 # the earlier stages. ROUTE_ITERATIONS limits the router's passes for a first look.
-ROUTE_ITERATIONS ?=
+# Run 5 left 76,367 violations after the router's first pass, which took 16 minutes at
+# 14 threads and 43 GB, and the later passes were as slow. For this first full pass the
+# route stops after its first pass and its markers are listed. Set it empty for the
+# router's own limit.
+ROUTE_ITERATIONS ?= 1
 
 $(STAMPS)/route: $(RESULTS)/5_1_grt.odb $(SETUP) flow/detail_route.tcl FORCE
 	$(call stamp,iterations=$(ROUTE_ITERATIONS))

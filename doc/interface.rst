@@ -13,6 +13,11 @@ All functional timing is in cycles of ``clk``. The window depth ``D`` is the
 parameter ``WINDOW_DEPTH`` of ``mcs_top`` (2 to 4). The delivered value is
 given in the plan.
 
+The RTL is frozen at commit fde062e, with D = 3, and the outline with it:
+the die is 432.864 by 86.4 um (37,399.5 um2) and the core 428.544 by 82.08
+um, 2.16 um inside the die on every side. A later change to the RTL needs a
+reason from a report, a review finding or a failing test.
+
 Ports
 -----
 

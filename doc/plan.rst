@@ -469,7 +469,8 @@ D = 3 we expect about 8,000 um2 of standard cells with scan flops (14,600
 about 0.08 um2 give 2,700 um2). The eight macros add 8 x 8.36 x 33.6 =
 2,250 um2. At 46% utilization the core needs about 22,300 um2, which at
 5:1 is about 335 by 67 um. The outline is resized from the first
-synthesis with scan and fixed at RTL freeze.
+synthesis with scan and fixed at RTL freeze (commit fde062e): a die of
+432.864 by 86.4 um and a core of 428.544 by 82.08 um.
 
 The first synthesis came out larger (see Cell count and window depth). In
 the placement run of commit d21b5d3 (``runs/``), the floorplan script sized

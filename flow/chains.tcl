@@ -203,6 +203,59 @@ for {set k 0} {$k < $chain_count} {incr k} {
   lappend chains [list $head [lindex $tails [lsearch $heads $head]] $half $order]
 }
 
+# synchronizer pairs
+# The first stage of a synchronizer must feed its own second stage and nothing else, so
+# each second stage is taken out of its place and follows its first stage directly.
+proc stage_prefix {element} {
+  set name [[lindex $element 0] getName]
+  if {[regexp {^(.*)\.first_stage} $name -> prefix]} {
+    return $prefix
+  }
+  return ""
+}
+
+set second_stages [dict create]
+foreach chain $chains {
+  foreach element [lindex $chain 3] {
+    set name [[lindex $element 0] getName]
+    if {[regexp {^(.*)\.q(\$|$)} $name -> prefix]} {
+      dict set second_stages $prefix $element
+    }
+  }
+}
+set paired {}
+foreach chain $chains {
+  foreach element [lindex $chain 3] {
+    set prefix [stage_prefix $element]
+    if {$prefix ne "" && [dict exists $second_stages $prefix]} {
+      lappend paired [dict get $second_stages $prefix]
+    }
+  }
+}
+set joined {}
+foreach chain $chains {
+  lassign $chain head tail turn order
+  set kept {}
+  foreach element $order {
+    if {$element in $paired} {
+      continue
+    }
+    lappend kept $element
+    set prefix [stage_prefix $element]
+    if {$prefix ne "" && [dict exists $second_stages $prefix]} {
+      lappend kept [dict get $second_stages $prefix]
+    }
+  }
+  set first_home [lsearch -exact $kept [lindex $order $turn]]
+  if {$first_home >= 0} {
+    set turn $first_home
+  } elseif {$turn >= [llength $kept]} {
+    set turn [expr {[llength $kept] - 1}]
+  }
+  lappend joined [list $head $tail $turn $kept]
+}
+set chains $joined
+
 # stitching
 set lockups {}
 set chain_file [open $results/$design.chains w]

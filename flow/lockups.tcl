@@ -107,7 +107,9 @@ foreach link $links {
   set skew [expr {[dict get $arrivals $name] - [get_property [pin_of [$launch findITerm CLK]] arrival_min_rise]}]
   set worst_skew [expr {max($worst_skew, $skew)}]
   incr measured
-  if {$skew > $shift_hold_margin} {
+  # A synchronizer's first stage feeds its second stage alone, so that link keeps no
+  # lockup and its hold is left to hold repair.
+  if {$skew > $shift_hold_margin && ![string match *.first_stage* [$launch getName]]} {
     lappend crossings [list $launch $capture $scan_pin $skew]
   }
 }
