@@ -140,10 +140,10 @@ groute: $(RESULTS)/5_1_grt.odb
 # detailed route
 # It starts from 5_1_grt.odb alone, so an interrupted route is taken up again without
 # the earlier stages. ROUTE_ITERATIONS limits the router's passes for a first look.
-# Run 5 left 76,367 violations after the router's first pass, which took 16 minutes at
-# 14 threads and 43 GB, and the later passes were as slow. For this first full pass the
-# route stops after its first pass and its markers are listed. Set it empty for the
-# router's own limit.
+# Run 5 left 76,367 violations after the router's first pass and 18,750 after its second,
+# each about 16 minutes at 13 threads and 43 GB. For this first full pass the route
+# stops after the second pass (end iteration 1) and its markers are listed. Set it empty
+# for the router's own limit.
 ROUTE_ITERATIONS ?= 1
 
 $(STAMPS)/route: $(RESULTS)/5_1_grt.odb $(SETUP) flow/detail_route.tcl FORCE
