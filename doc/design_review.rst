@@ -227,3 +227,14 @@ argument, and the other checks are named by the run that shows them.
        the macros sit at the centres of the quarters of the core west and
        east of it (Plan, Floorplan).
      - global route of each full run (``runs/``), floorplan check
+   * - C9
+     - With the whole request in one place, every request from the west
+       banks meets every request from the east ones in the middle of the
+       match unit: global route of run 4 left 41,980 overflow there.
+     - high
+     - The request registers and the overlap move into four output
+       slices that pass their overlap terms towards the accept logic, each
+       in a region of its own (Plan, Arbitration). The accepts are
+       unchanged.
+     - every testbench run and the mutants on the new RTL; global route of
+       run 5 (35 overflow)

@@ -89,3 +89,13 @@ is at D = 3.
      - not run
      - 14,202.2
      - ``2026-12-23-run5-output-slices.rst``
+   * - run5, full pass
+     - fde062e, scripts of fc86c88 with the route bound of 1ccf6c4
+     - GDS and one whole sign-off run (SIGNOFF FAIL)
+     - -466 in func at SS (sign-off, extracted)
+     - -287,000
+     - -173 ps at FF, 1,179 endpoints; 6,760 hold buffers, 3.13%
+     - 148
+     - 18,750 router markers after two passes
+     - 15,740.2
+     - ``2026-12-23-run5-full-pass.rst``

@@ -115,7 +115,7 @@ says = "FAIL  floorplan_macros"
 
 [[fault]]
 name = "chain_cut"
-needs = ["build/mcs_top/6_final.odb", "build/mcs_top/mcs_top.chains"]
+needs = ["build/mcs_top/6_final.odb", "build/mcs_top/6_final.v", "build/mcs_top/mcs_top.chains"]
 build = "openroad -no_init -no_splash -exit tests/cases/chain_cut.tcl"
 command = "scripts/scan_shift.sh"
 says = "scan_shift: chain 5 broken"

@@ -10,17 +10,43 @@ ASAP7 at 900 MHz, with a TAP, memory BIST and 16 scan chains.
 
 ![Routed layout](runs/layout_routed.png)
 
-*SIGNOFF_PICTURE*
+*Routed layout of run 5 (RTL of commit fde062e): the eight macros along the north edge, four on each side of the match unit, whose five regions fill the centre. The route stopped after two passes.*
 
-**Status: not signed off.** SIGNOFF_STATUS
+**Status: not signed off.** The RTL is frozen at commit fde062e (D = 3),
+with the outline fixed at 432.864 by 86.4 um. Run 5 took the design
+through every stage to GDS, and one whole `signoff` run read it: function,
+equivalence, the netlist and RTL proofs, gate simulation (MBIST through
+the TAP included), constraints, placement, grid, macros and power pass;
+timing, clocks, electrical rules, IR drop, routing, DRC, LVS, one
+crossing and three fault entries fail, and each stands in `signoff/pending`
+with its figure. The verdict is SIGNOFF FAIL. Run 5
+is a first full pass: its detailed route was stopped after two passes, and
+no repair ran after the clock tree.
 
 ## Targets and results
 
-SIGNOFF_SOURCE
+Figures are from run 5 (`runs/2026-12-23-run5-full-pass.rst`), RTL of commit fde062e and the scripts of commit 1ccf6c4, except where a row names another source. Timing is sign-off's, on its own extraction of the routed layout.
 
 | Target (specification) | Result | Source | State |
 |---|---|---|---|
-SIGNOFF_TABLE
+| 900 MHz at SS, 0.63 V, 100 C, 5% OCV | WNS -466 ps, 2,179 of 33,188 endpoints miss, in `func` at SS | `signoff` slack | open |
+| Hold also at FF | WNS -173 ps, 1,179 endpoints miss (scan links between clock-gate branches) | `signoff` slack | open |
+| TCK 25 MHz, asynchronous | constrained, crossings bounded; one synchronizer fails the structure check | `signoff` sdc, constrained, crossings | open |
+| Modes func, mbist, shift, capture closed | all four timed at SS, TT and FF; setup and hold fail in each | `signoff` slack, corners | open |
+| Setup and hold uncertainty 33 and 8 ps | in every SDC | `signoff` sdc | met |
+| Port budgets 500 and 555 ps, TAP and scan 40% | in every SDC; port-register skew 163 ps against 56 ps, `enq_ready` misses by 202 ps | `signoff` sdc, clocks, slack | open |
+| One matching per 8-cycle slot, 112.5 M cells/s per port | 8.000 cycles per slot, 112.5 M cells/s | bench `+test=workload`, also on both netlists | met in simulation |
+| Slot start to crossbar configuration at most 9 cycles | 8 cycles | bench `+test=workload` | met in simulation |
+| SLVT at most 35% of instances | 22.8% | run 5 final report | met |
+| Hold buffers under 8% of cell area | 6,760 buffers, 3.13% after the tree stage | run 5 tree stage | met (`make check-cells` on the final database) |
+| Outline about 5:1 at 46% starting utilization | die 432.864 x 86.4 um (5.01:1), 46.0% | `make check-floorplan` | met, fixed at RTL freeze |
+| Pins by edge, signals on M1 to M7, M8 and M9 for power | floorplan check passes on the final database | `make check-floorplan` | met |
+| Static IR drop 3% at 1.25 times full load (2.4% at full load) | 4.65% on VDD and 4.13% on VSS at full load, worst at macro 4 | `signoff` ir, bumps at 50 um per rail | open |
+| About 48,000 cells | 97,736 synthesized, 112,390 after the tree and repair | `signoff` size, run 5 | twice the estimate (Plan, Cell count) |
+| 16 scan chains within 2%, lockups | 972 to 973 flops a chain, 16 turn lockups and 1,311 by measured skew | `make check-chains` | met |
+| Final netlist shifts every chain | all 16 chains shift a random pattern through 1,954 cycles | `make scan-shift` | met in zero-delay simulation |
+| MBIST at 900 MHz through the TAP, on the final netlist | the bench's MBIST run passes on the final netlist from four starts | `signoff` gatesim | met |
+| Routing, DRC, LVS | 18,750 router markers after two passes; LVS finds 1,077 shorts | `signoff` routing, drc, lvs | open |
 
 ## Using the repository
 
@@ -45,7 +71,47 @@ machine (global placement at eight threads is most of it).
 
 ## What is closed and what is open
 
-SIGNOFF_OPEN
+Closed, each by the check named:
+
+- the interface specification, plan, integration notes and review table
+  with every finding and its test (`doc/`), the reference model and the
+  twelve-run testbench;
+- bench, coverage (lines and branches over 90%) and mutants, in CI;
+- equivalence of the final netlist with the synthesized one, the netlist
+  against the RTL, the netlist structure and gate simulation of every bench
+  run on both netlists, the MBIST run through the TAP included;
+- constraints for every mode (`sdc`, `constrained`, `exceptions`), all
+  four modes timed at three corners on extracted parasitics;
+- placement, taps, macros, the power grid's connectivity and power on the
+  full-load workload;
+- floorplan, pins, layers, SLVT share, hold-buffer area, chain balance and
+  lockups, and the scan shift of all 16 chains on the final netlist.
+
+Open, each in `signoff/pending` with its figure:
+
+- Setup and hold in every mode, clock skew at the port registers and
+  clock-pin slew, slew and capacitance on long nets. No repair ran after
+  the clock tree in run 5, and the tree leaves about 200 ps between
+  clock-gate branches and free ones. Next: repair on the routed database
+  as an ECO stage, and a tree that balances the gated branches.
+- Detailed routing was stopped after two passes (18,750 markers), so
+  routing, DRC and LVS (1,077 shorts) fail.
+- IR drop: 4.65% on VDD against 2.4%, worst at macro 4. Next: more M5 and
+  M6 over the macros and a denser M8/M9 mesh over the SRAM columns.
+- Crossings: two MBIST fail synchronizers had a scan lockup on the output of
+  their first stage. The stitching is fixed in the scripts but not yet run.
+- Skew and insertion of clk by the project's own script: 287 ps and 872
+  ps at SS against 95 and 600 ps (tck passes).
+- Three of the ten fault entries do not yet show their check failing (the
+  chain cut lacked the netlist in its copy, the turn-lockup fault is masked
+  by a skew lockup, and the clock detour cannot show while skew already
+  fails).
+- The cell count is about twice the estimate (Plan, Cell count and window
+  depth).
+
+Run 5's database was built by the stage scripts of commit 1ccf6c4 minus
+its chain fix; `make signoff` from this commit rebuilds from the chain
+stage with the fix.
 
 Run records and the run table are in `runs/`, the specification, plan,
 integration notes and review table in `doc/`.
