@@ -56,8 +56,11 @@ Three attempts before this one failed and were stopped:
 Sign-off
 --------
 
-One whole run, ``make signoff`` (``signoff run signoff/mcs_top.toml -j 4
---record``), on the final database of this run. Lines from its output:
+One whole run, started by ``make signoff`` (``signoff run
+signoff/mcs_top.toml -j 4 --record``), on the final database of this run.
+The project's own checks were run as their make targets on the same
+database while sign-off worked, and ``make signoff`` was stopped after its
+sign-off step. Lines from sign-off's output:
 
 .. code-block:: text
 
@@ -103,7 +106,8 @@ skew limit. The run wrote ``runs/signoff.csv`` (18 figures: die 37,399
 um2, core 35,175 um2, cells 15,740 um2, power 42.5 mW on the full-load
 workload).
 
-The project's own checks on the same database: floorplan (9 of 9), chains
+The project's own checks (``make check-floorplan-final check-chains check-cells
+scan-shift check-xprop check-clocks``): floorplan (9 of 9), chains
 (6 of 6), SLVT share 22.8% and hold-buffer area 3.13% (both pass), the
 scan shift of all 16 chains over 1,954 cycles (pass), the four-state reset
 run (pass), and skew and insertion per mode and corner (fail: clk skew 287 ps and insertion 872 ps at SS against 95 and 600 ps; tck passes).

@@ -31,7 +31,7 @@ Figures are from run 5 (`runs/2026-12-23-run5-full-pass.rst`), RTL of commit fde
 |---|---|---|---|
 | 900 MHz at SS, 0.63 V, 100 C, 5% OCV | WNS -466 ps, 2,179 of 33,188 endpoints miss, in `func` at SS | `signoff` slack | open |
 | Hold also at FF | WNS -173 ps, 1,179 endpoints miss (scan links between clock-gate branches) | `signoff` slack | open |
-| TCK 25 MHz, asynchronous | constrained, crossings bounded; one synchronizer fails the structure check | `signoff` sdc, constrained, crossings | open |
+| TCK 25 MHz, asynchronous | constrained, crossings bounded; two MBIST fail synchronizers fail the crossings check (a scan lockup on their first stage) | `signoff` sdc, constrained, crossings | open |
 | Modes func, mbist, shift, capture closed | all four timed at SS, TT and FF; setup and hold fail in each | `signoff` slack, corners | open |
 | Setup and hold uncertainty 33 and 8 ps | in every SDC | `signoff` sdc | met |
 | Port budgets 500 and 555 ps, TAP and scan 40% | in every SDC; port-register skew 163 ps against 56 ps, `enq_ready` misses by 202 ps | `signoff` sdc, clocks, slack | open |
