@@ -99,3 +99,13 @@ is at D = 3.
      - 18,750 router markers after two passes
      - 15,740.2
      - ``2026-12-23-run5-full-pass.rst``
+   * - run6, clean make signoff
+     - fde062e, scripts of 2e79ef0
+     - one ``make signoff`` from a clean clone: GDS, a whole sign-off run (SIGNOFF FAIL) and the own checks
+     - -653 in func at SS (sign-off, extracted)
+     - -392,800
+     - -92 ps at FF, 921 endpoints; 6,760 hold buffers, 3.13%
+     - 181
+     - 18,850 router markers after two passes
+     - 15,740.2
+     - ``2026-12-23-run6-clean-make-signoff.rst``

@@ -10,43 +10,45 @@ ASAP7 at 900 MHz, with a TAP, memory BIST and 16 scan chains.
 
 ![Routed layout](runs/layout_routed.png)
 
-*Routed layout of run 5 (RTL of commit fde062e): the eight macros along the north edge, four on each side of the match unit, whose five regions fill the centre. The route stopped after two passes.*
+*Routed layout of run 6 (one `make signoff` from a clean clone of commit 2e79ef0, RTL of fde062e): the eight macros along the north edge, four on each side of the match unit, whose five regions (grey) fill the centre. The route stops after two passes.*
 
 **Status: not signed off.** The RTL is frozen at commit fde062e (D = 3),
-with the outline fixed at 432.864 by 86.4 um. Run 5 took the design
-through every stage to GDS, and one whole `signoff` run read it: function,
-equivalence, the netlist and RTL proofs, gate simulation (MBIST through
-the TAP included), constraints, placement, grid, macros and power pass;
-timing, clocks, electrical rules, IR drop, routing, DRC, LVS, one
-crossing and three fault entries fail, and each stands in `signoff/pending`
-with its figure. The verdict is SIGNOFF FAIL. Run 5
-is a first full pass: its detailed route was stopped after two passes, and
-no repair ran after the clock tree.
+with the outline fixed at 432.864 by 86.4 um. Run 6 was one `make signoff`
+from a clean clone of commit 2e79ef0: it rebuilt every stage to GDS in
+1 h 38 min, ran one whole `signoff` run and every own check, 2 h 33 min in
+all. Function, equivalence, the netlist and RTL proofs, gate simulation
+(MBIST through the TAP included), constraints, placement, grid, macros,
+power and the crossings pass; timing, clocks, electrical rules, IR drop,
+routing, DRC, LVS and two fault entries fail, and each stands in
+`signoff/pending` with its figure. The verdict is SIGNOFF FAIL (two of its
+failures were pending rows with nothing left under them, now removed). The
+detailed route stops after two passes and no repair runs after the clock
+tree.
 
 ## Targets and results
 
-Figures are from run 5 (`runs/2026-12-23-run5-full-pass.rst`), RTL of commit fde062e and the scripts of commit 1ccf6c4, except where a row names another source. Timing is sign-off's, on its own extraction of the routed layout.
+Figures are from run 6 (`runs/2026-12-23-run6-clean-make-signoff.rst`), one `make signoff` from a clean clone of commit 2e79ef0 (RTL of fde062e), except where a row names another source. Timing is sign-off's, on its own extraction of the routed layout.
 
 | Target (specification) | Result | Source | State |
 |---|---|---|---|
-| 900 MHz at SS, 0.63 V, 100 C, 5% OCV | WNS -466 ps, 2,179 of 33,188 endpoints miss, in `func` at SS | `signoff` slack | open |
-| Hold also at FF | WNS -173 ps, 1,179 endpoints miss (scan links between clock-gate branches) | `signoff` slack | open |
-| TCK 25 MHz, asynchronous | constrained, crossings bounded; two MBIST fail synchronizers fail the crossings check (a scan lockup on their first stage) | `signoff` sdc, constrained, crossings | open |
+| 900 MHz at SS, 0.63 V, 100 C, 5% OCV | WNS -653 ps, 2,119 of 33,188 endpoints miss, in `func` at SS | `signoff` slack | open |
+| Hold also at FF | WNS -92 ps, 921 endpoints miss (scan links) | `signoff` slack | open |
+| TCK 25 MHz, asynchronous | constrained, crossings bounded, every synchronizer's structure passes | `signoff` sdc, constrained, crossings | met |
 | Modes func, mbist, shift, capture closed | all four timed at SS, TT and FF; setup and hold fail in each | `signoff` slack, corners | open |
 | Setup and hold uncertainty 33 and 8 ps | in every SDC | `signoff` sdc | met |
-| Port budgets 500 and 555 ps, TAP and scan 40% | in every SDC; port-register skew 163 ps against 56 ps, `enq_ready` misses by 202 ps | `signoff` sdc, clocks, slack | open |
+| Port budgets 500 and 555 ps, TAP and scan 40% | in every SDC; port-register skew 84 ps against 56 ps, `enq_ready` misses by 185 ps | `signoff` sdc, clocks, slack | open |
 | One matching per 8-cycle slot, 112.5 M cells/s per port | 8.000 cycles per slot, 112.5 M cells/s | bench `+test=workload`, also on both netlists | met in simulation |
 | Slot start to crossbar configuration at most 9 cycles | 8 cycles | bench `+test=workload` | met in simulation |
-| SLVT at most 35% of instances | 22.8% | run 5 final report | met |
-| Hold buffers under 8% of cell area | 6,760 buffers, 3.13% after the tree stage | run 5 tree stage | met (`make check-cells` on the final database) |
+| SLVT at most 35% of instances | 22.8% | `make check-cells` | met |
+| Hold buffers under 8% of cell area | 6,760 buffers, 3.13% | `make check-cells` on the final database | met |
 | Outline about 5:1 at 46% starting utilization | die 432.864 x 86.4 um (5.01:1), 46.0% | `make check-floorplan` | met, fixed at RTL freeze |
 | Pins by edge, signals on M1 to M7, M8 and M9 for power | floorplan check passes on the final database | `make check-floorplan` | met |
 | Static IR drop 3% at 1.25 times full load (2.4% at full load) | 4.65% on VDD and 4.13% on VSS at full load, worst at macro 4 | `signoff` ir, bumps at 50 um per rail | open |
-| About 48,000 cells | 97,736 synthesized, 112,390 after the tree and repair | `signoff` size, run 5 | twice the estimate (Plan, Cell count) |
-| 16 scan chains within 2%, lockups | 972 to 973 flops a chain, 16 turn lockups and 1,311 by measured skew | `make check-chains` | met |
+| About 48,000 cells | 97,736 synthesized, 112,390 after the tree and repair | `signoff` size | twice the estimate (Plan, Cell count) |
+| 16 scan chains within 2%, lockups | 972 to 974 flops a chain, 16 turn lockups and 1,311 by measured skew | `make check-chains` | met |
 | Final netlist shifts every chain | all 16 chains shift a random pattern through 1,954 cycles | `make scan-shift` | met in zero-delay simulation |
 | MBIST at 900 MHz through the TAP, on the final netlist | the bench's MBIST run passes on the final netlist from four starts | `signoff` gatesim | met |
-| Routing, DRC, LVS | 18,750 router markers after two passes; LVS finds 1,077 shorts | `signoff` routing, drc, lvs | open |
+| Routing, DRC, LVS | 18,850 router markers after two passes; LVS finds 995 shorts | `signoff` routing, drc, lvs | open |
 
 ## Using the repository
 
@@ -84,34 +86,34 @@ Closed, each by the check named:
   four modes timed at three corners on extracted parasitics;
 - placement, taps, macros, the power grid's connectivity and power on the
   full-load workload;
+- every clock-domain crossing and synchronizer (`crossings`);
 - floorplan, pins, layers, SLVT share, hold-buffer area, chain balance and
-  lockups, and the scan shift of all 16 chains on the final netlist.
+  lockups, and the scan shift of all 16 chains on the final netlist;
+- one `make signoff` from a clean checkout to GDS, a whole sign-off run in
+  every mode and the own checks (run 6).
 
 Open, each in `signoff/pending` with its figure:
 
 - Setup and hold in every mode, clock skew at the port registers and
-  clock-pin slew, slew and capacitance on long nets. No repair ran after
-  the clock tree in run 5, and the tree leaves about 200 ps between
-  clock-gate branches and free ones. Next: repair on the routed database
-  as an ECO stage, and a tree that balances the gated branches.
-- Detailed routing was stopped after two passes (18,750 markers), so
-  routing, DRC and LVS (1,077 shorts) fail.
-- IR drop: 4.65% on VDD against 2.4%, worst at macro 4. Next: more M5 and
-  M6 over the macros and a denser M8/M9 mesh over the SRAM columns.
-- Crossings: two MBIST fail synchronizers had a scan lockup on the output of
-  their first stage. The stitching is fixed in the scripts but not yet run.
-- Skew and insertion of clk by the project's own script: 287 ps and 872
-  ps at SS against 95 and 600 ps (tck passes).
-- Three of the ten fault entries do not yet show their check failing (the
-  chain cut lacked the netlist in its copy, the turn-lockup fault is masked
-  by a skew lockup, and the clock detour cannot show while skew already
-  fails).
+  clock-pin slew, slew and capacitance on long nets. No repair runs after
+  the clock tree, and single clock nets detour once routed (a leaf buffer
+  that drives four clock gates 195 um apart takes 213 ps). Next: clock
+  gates cloned by groups of registers, lockups at the launching flop, and
+  repair on the routed database as an ECO stage.
+- Detailed routing stops after two passes (18,850 markers, most on M2, the
+  pin-access layer), so routing, DRC and LVS (995 shorts) fail.
+- IR drop: 4.65% on VDD against 2.4%, worst at macro 4, where only every
+  fourth M6 strap pair stays. Keeping them all over macros 3 and 4 raised
+  the global-route overflow from 148 (run 5) to 816 (trial run 7b), so
+  that change was not taken.
+- Skew and insertion of clk by the project's own script: 238 to 249 ps
+  and 832 ps at SS against 95 and 600 ps; at FF insertion passes (579 ps)
+  and skew is 189 ps (tck passes).
+- Two of the ten fault entries do not yet show their check failing: the
+  turn-lockup fault is masked by a skew lockup near the chain's east end,
+  and the clock detour cannot show while skew already misses its limit.
 - The cell count is about twice the estimate (Plan, Cell count and window
   depth).
-
-Run 5's database was built by the stage scripts of commit 1ccf6c4 minus
-its chain fix; `make signoff` from this commit rebuilds from the chain
-stage with the fix.
 
 Run records and the run table are in `runs/`, the specification, plan,
 integration notes and review table in `doc/`.
