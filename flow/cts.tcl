@@ -9,6 +9,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
 
+# clock gates cloned by group of registers, and legalized before the tree
+source [file join [file dirname [info script]] clock_gates.tcl]
+clone_clock_gates
+global_connect
+detailed_placement
+
 # SRAM clock pins off clk
 # The tree builder gives macros a tree of their own, which clocks them well ahead of the
 # flops and costs hold buffers on every SRAM input. Their pins join the register tree

@@ -7,6 +7,16 @@ set ::env(MAX_ROUTING_LAYER) $max_routing_layer
 set ::env(MIN_CLK_ROUTING_LAYER) $min_clock_layer
 source $platform/fastroute.tcl
 
+# The platform holds back a quarter of every layer. Run 5's detailed route left 10,196 of
+# its 18,750 markers on M2, the cells' pin-access layer, which the global route had filled
+# to 65%. M2 keeps 45% back, and the upper layers, with room to spare, 15%: on run 5's
+# tree database M2's demand fell by 28% and the overflow rose from 148 to 176.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.25
+foreach layer {M4 M5 M6 M7} {
+  set_global_routing_layer_adjustment $layer 0.15
+}
+
 # The tree builder gives its nets double spacing. With them the router dropped the rule one
 # clock net at a time and began another 15 congestion iterations after each, for over an
 # hour, so the clock nets are routed at the normal rule.

@@ -128,7 +128,9 @@ foreach crossing $crossings {
   }
   set name scan_lockup_branch_$number
   set latch [odb::dbInst_create $block $latch_master $name]
-  set box [[$scan_pin getInst] getBBox]
+  # The latch stands by the launching flop, on that flop's clock leaf, so that the leaf
+  # keeps its extent; the data wire to the capturing flop takes the distance.
+  set box [$launch getBBox]
   $latch setLocation [$box xMin] [$box yMin]
   $latch setPlacementStatus PLACED
   set net [$scan_pin getNet]

@@ -7,7 +7,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 
 buffer_ports
 estimate_parasitics -placement
-repair_design
+# Run 5 ended with 3,210 pins over the slew limit at SS, on nets that were routed longer
+# than placement estimated them, so repair keeps a fifth of each limit in hand.
+repair_design -slew_margin 20 -cap_margin 20
 join_fence
 
 # Global placement leaves a few cells of other units inside the match regions, up to half

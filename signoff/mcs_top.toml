@@ -164,7 +164,7 @@ says = "FAIL  hold_buffer_area"
 
 [[fault]]
 name = "clock_detour"
-needs = ["build/mcs_top/6_final.odb", "build/mcs_top/6_final_slow.spef"]
+needs = ["build/mcs_top/6_final.odb", "build/mcs_top/6_final_fast.spef"]
 build = "openroad -no_init -no_splash -exit tests/cases/clock_detour.tcl"
-command = "CLOCK_MODE=func CLOCK_CORNER=SS openroad -no_init -no_splash -exit -threads 1 scripts/check_clocks.tcl"
-says = "FAIL  skew_clk_func_SS"
+command = "CLOCK_MODE=func CLOCK_CORNER=FF openroad -no_init -no_splash -exit -threads 1 scripts/check_clocks.tcl"
+says = "FAIL  insertion_clk_func_FF"
