@@ -130,7 +130,7 @@ cts: $(RESULTS)/4_cts.odb
 GRT_INPUT = $(RESULTS)/4_cts.odb
 
 $(STAMPS)/groute: $(GRT_INPUT) $(SDC_DEPS) $(SETUP) flow/global_route.tcl flow/reports.tcl FORCE
-	$(call stamp,input=$(GRT_INPUT))
+	$(call stamp,input=$(notdir $(GRT_INPUT)))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/groute
 	$(call run,5_1_grt,INPUT_ODB=$(GRT_INPUT) $(OPENROAD) flow/global_route.tcl)
