@@ -109,3 +109,13 @@ is at D = 3.
      - 18,850 router markers after two passes
      - 15,740.2
      - ``2026-12-23-run6-clean-make-signoff.rst``
+   * - run7, clock-gate clones
+     - fde062e, scripts of 2427ba4
+     - GDS and one whole sign-off run (SIGNOFF FAIL)
+     - -505 in func at SS (sign-off, extracted)
+     - -250,100
+     - -87 ps at FF, 823 endpoints; 6,437 hold buffers, 2.88%
+     - 171
+     - 15,730 router markers after two passes
+     - 16,295.5
+     - ``2026-12-23-run7-clock-gate-clones.rst``
