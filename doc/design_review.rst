@@ -238,3 +238,16 @@ argument, and the other checks are named by the run that shows them.
        unchanged.
      - every testbench run and the mutants on the new RTL; global route of
        run 5 (35 overflow)
+   * - C10
+     - Each of the 176 clock gates drove 56 to 74 registers spread over up
+       to 60 x 20 um, so its subtree was deep and wide, and a leaf of the
+       main tree could reach several gates far apart (in run 6 one took
+       213 ps at SS through 68 fF). Lockups took the launching flop's leaf
+       at the capturing flop's place, and carried the worst clock-pin slew.
+     - high
+     - The tree stage clones every clock gate once for each group of about
+       16 registers and places each clone among its group; lockups stand
+       by their launching flop.
+     - equivalence and gate simulation of run 7's final netlist (clock
+       gates proved as enables), scan shift of all chains, clocks and own
+       skew check of run 7 (``runs/``); skew still misses, listed as open
