@@ -115,15 +115,18 @@ and the following rules decide which heads leave:
 
 The oldest entry of all the buffers is never held back, so every entry
 leaves within eight cycles of its transfer. A cell selected in cycle t is
-registered by its bank at the end of t and written to the SRAM at the end of
-t+1. If its queue already holds 32 cells at that point, the cell is dropped
-instead and counted as a full-queue drop.
+registered by the enqueue at the end of t, carried to its bank in t+1 and
+registered there at the end of t+1, and written to the SRAM at the end of
+t+2. If its queue already holds 32 cells at that point, the cell is dropped
+instead and counted as a full-queue drop. Every cell takes the same two
+register stages, so the order of the selections is the order of the writes.
 
 Example: in cycle 0, lanes 0 and 1 take cells P and X for bank 1. In cycle
-1, bank 1 writes P, and lanes 1 and 2 take cells A and B for input 0. In
-cycle 2 the heads are X (lane 1) and B (lane 2). Bank 1 writes X. B may not
+1, bank 1 selects P, and lanes 1 and 2 take cells A and B for input 0. In
+cycle 2 the heads are X (lane 1) and B (lane 2). Bank 1 selects X. B may not
 go, because A (second entry of lane 1) is an older cell of input 0. In cycle
-3, A is at the head of lane 1 and is written, and B follows in cycle 4.
+3, A is at the head of lane 1 and is selected, and B follows in cycle 4. P
+reaches the SRAM at the end of cycle 3 and B at the end of cycle 6.
 
 Queue occupancy and enq_full
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -141,7 +144,9 @@ dropped up to the end of cycle t, number 25 or more. The neighbour must
 not offer a cell of input i in a cycle in which ``enq_full[i]`` is high.
 With that rule no cell is ever dropped for a full queue: while the bit is
 low, at most 24 cells are counted, and the two cycles that the count has
-not yet seen add at most eight. A cell offered
+not yet seen add at most eight. Cells in the buffers and on their way to
+the bank are counted too, so the write stages do not change this bound.
+A cell offered
 against the rule is still accepted and then dropped as described above.
 
 Configuration
@@ -340,7 +345,8 @@ Resets
 ``rst_n`` resets the core (the ``clk`` domain) and ``trst_n`` the TAP. Both
 are asynchronous inputs.
 
-``rst_n`` forces ``enq_ready`` low at once. It must be held low for at
+``rst_n`` forces ``enq_ready`` low at once, through a copy of the reset
+synchronizer that sits beside the enqueue pins. It must be held low for at
 least 8 cycles of ``clk`` with the clock running. After it rises, the core
 leaves reset at the fourth rising edge of ``clk`` (the fifth when the
 first synchronizer stage misses the release). The first cycle
@@ -481,3 +487,14 @@ TAP reset during MBIST                       The run finishes; its result loads 
 Start written while a run is in progress     Start is already 1, so no edge and no new run
 Core reset at a start or status crossing     No run starts; a finished result that the TAP has loaded stays
 ============================================ =====================================================
+
+Revisions
+---------
+
+The RTL was frozen at commit fde062e and opened again for two changes,
+because the routed timing of run 7 missed setup by 505 ps on the path from
+the lane heads to the write registers of banks 6 and 7, and ``enq_ready``
+by 318 ps from the core's reset synchronizer. The enqueue now registers each
+bank's selected write before carrying it across the die, which adds one
+cycle to every cell's way from a lane head to the SRAM, and ``enq_ready`` is
+gated by a reset copy of its own beside the enqueue pins.

@@ -36,9 +36,10 @@ each bank keeps copies of its departing descriptors for the release stream.
 
 For example, take a unicast cell for output 9 from input 13 on an idle
 queue. It is accepted in cycle t and sits at the head of its lane in t+1,
-where bank 3 selects it. Bank 3 writes it to the SRAM at the end of t+2,
-reads it in t+3, and it lands in window position 0 at the end of t+4. It is
-eligible from the first slot that starts at t+5 or later. If it is matched
+where the enqueue selects it for bank 3 and registers it. It crosses to bank
+3 in t+2, which writes it to the SRAM at the end of t+3, reads it in t+4,
+and it lands in window position 0 at the end of t+5. It is eligible from
+the first slot that starts at t+6 or later. If it is matched
 in that slot, ``xbar_sel`` shows {1, 13} for output 9 from the next phase 0,
 and the cell goes out on release lane 1 four cycles after ``xbar_valid``,
 because input 13 is lane 1 of bank 3.
@@ -398,10 +399,15 @@ at the pins. ``mcs_reset_sync`` asserts the core reset at once and releases
 it on ``clk``. Every core flop uses it as a synchronous reset, because no
 ASAP7 scan flop has an asynchronous one. The functional reset that the units
 see is the core reset or an active MBIST run, and units with a wide reset
-fan-out take a registered copy of it. ``enq_ready`` is also gated by the
+fan-out take a registered copy of it. ``enq_ready`` is also gated by a
 synchronized core reset, which makes it the one output that does not come
 straight from a flop. This keeps every lane from accepting while the core is
-in reset. The specification's minimum reset lengths cover the synchronizers,
+in reset. The gating term comes from a second ``mcs_reset_sync`` inside the
+enqueue, placed beside the ``enq_ready`` pins, so the path from its flop to
+the pins stays short (run 7 missed it by 318 ps from the core's synchronizer
+at the west edge). The two copies can release one cycle apart. The ready
+registers rise one cycle after the core's copy releases, which is never
+before the enqueue's copy, so the first accepting cycle is unchanged. The specification's minimum reset lengths cover the synchronizers,
 the skid buffers and the slot timer.
 
 The TAP flops use ``trst_n`` as an asynchronous reset. The MBIST start is
@@ -509,7 +515,10 @@ sit about 14 um from the fence, and that gap holds those banks' SRAM
 interface registers.
 
 The enqueue registers go in the north band and in the pockets of banks 2
-to 5, close to their pins, and the output registers in the south band.
+to 5, close to their pins, and the output registers in the south band. The
+enqueue registers every bank's selected write and the bank registers it
+again, so the wire of up to 200 um to banks 0 and 7 runs from flop to flop
+with a whole cycle (run 7 missed the single-cycle version by 505 ps).
 Configuration, MBIST and the TAP are placed further out by the placer.
 
 Pins
@@ -663,9 +672,9 @@ At D = 3 we expect about 48,000 cells, of which about 14,600 are flops.
    * - port registers
      - 281 enqueue inputs, 36 enqueue outputs, 442 crossbar and release
      - 759
-   * - skid buffers and bank write registers
-     - 4 lanes x 2 x 70, and 8 x 67
-     - 1,100
+   * - skid buffers, enqueue and bank write registers
+     - 4 lanes x 2 x 70, and 2 x 8 x 67
+     - 1,636
    * - queue pointers
      - 32 x (5 + 5 + 6)
      - 512
@@ -674,7 +683,7 @@ At D = 3 we expect about 48,000 cells, of which about 14,600 are flops.
      - 530
    * - total
      -
-     - 14,584
+     - 15,120
 
 Each step of D moves 2,112 window flops and their fit, select and
 compaction logic. D is set to the value whose cell count after the first

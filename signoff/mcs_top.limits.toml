@@ -90,3 +90,8 @@ min = 112.5
 [[goal]]
 figure = "bench_max_xbar_latency_cycles"
 max = 9
+
+# outline fixed at RTL freeze: a 5:1 rectangle at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 37400
