@@ -13,7 +13,8 @@ All functional timing is in cycles of ``clk``. The window depth ``D`` is the
 parameter ``WINDOW_DEPTH`` of ``mcs_top`` (2 to 4). The delivered value is
 given in the plan.
 
-The RTL is frozen at commit fde062e, with D = 3, and the outline with it:
+The RTL was frozen at commit fde062e, with D = 3, and opened again for the
+enqueue changes under Revisions. The outline stays as fixed at the freeze:
 the die is 432.864 by 86.4 um (37,399.5 um2) and the core 428.544 by 82.08
 um, 2.16 um inside the die on every side. A later change to the RTL needs a
 reason from a report, a review finding or a failing test.
@@ -118,8 +119,9 @@ leaves within eight cycles of its transfer. A cell selected in cycle t is
 registered by the enqueue at the end of t, carried to its bank in t+1 and
 registered there at the end of t+1, and written to the SRAM at the end of
 t+2. If its queue already holds 32 cells at that point, the cell is dropped
-instead and counted as a full-queue drop. Every cell takes the same two
-register stages, so the order of the selections is the order of the writes.
+instead (the drop cycle is t+2) and counted as a full-queue drop. Every cell
+takes the same two register stages, so the order of the selections is the
+order of the writes.
 
 Example: in cycle 0, lanes 0 and 1 take cells P and X for bank 1. In cycle
 1, bank 1 selects P, and lanes 1 and 2 take cells A and B for input 0. In
@@ -132,15 +134,14 @@ Queue occupancy and enq_full
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The occupancy of input i counts cells of input i that were transferred and
-have neither departed nor been dropped. It rises at the end of the transfer
-cycle and falls at the end of the departure cycle (phase 7) or the drop
-cycle. A queue holds at most 32 cells, counting its window and prefetch
-register.
+have neither departed nor been dropped. A queue holds at most 32 cells,
+counting its window and prefetch register.
 
-``enq_full[i]`` is registered and counts transfers one cycle late, so that
-the enqueue pins land in flops. It is high in cycle t+1 exactly when the
-cells of input i transferred up to cycle t-1, less those departed or
-dropped up to the end of cycle t, number 25 or more. The neighbour must
+``enq_full[i]`` is registered and counts every event one cycle late, so that
+the enqueue pins land in flops and the departures and drops from the far
+banks arrive from registers. It is high in cycle t+1 exactly when the cells
+of input i transferred up to cycle t-1, less those departed (phase 7) or
+dropped up to the end of cycle t-1, number 25 or more. The neighbour must
 not offer a cell of input i in a cycle in which ``enq_full[i]`` is high.
 With that rule no cell is ever dropped for a full queue: while the bit is
 low, at most 24 cells are counted, and the two cycles that the count has
@@ -181,6 +182,8 @@ priority writes go to a shadow copy, and the shadow copy becomes active at
 the end of phase 7, so the write takes effect from the next slot start. A
 write that leaves the head in phase 7 itself takes effect one slot later.
 A write to the drop counters clears both. The counters saturate at 65535.
+A drop in cycle t is counted at the end of t+1, so a drop in the cycle
+before a clearing write is lost with the clear.
 Writes to select 3 are ignored.
 
 A read takes a place in a four-entry readback queue at the end of the
@@ -345,8 +348,7 @@ Resets
 ``rst_n`` resets the core (the ``clk`` domain) and ``trst_n`` the TAP. Both
 are asynchronous inputs.
 
-``rst_n`` forces ``enq_ready`` low at once, through a copy of the reset
-synchronizer that sits beside the enqueue pins. It must be held low for at
+``rst_n`` forces ``enq_ready`` low at once. It must be held low for at
 least 8 cycles of ``clk`` with the clock running. After it rises, the core
 leaves reset at the fourth rising edge of ``clk`` (the fifth when the
 first synchronizer stage misses the release). The first cycle
@@ -354,7 +356,7 @@ out of reset is phase 0 of slot 0. ``enq_ready`` rises one cycle later, in
 phase 1 of slot 0, and a transfer in that cycle is accepted. The first
 ``xbar_valid`` follows seven cycles after that, at phase 0 of slot 1. A core reset empties every queue, window, buffer and the
 readback queue, restores the configuration registers, and aborts a running
-MBIST (see Test). It leaves the TAP, its instruction and the MBIST status
+MBIST (see Memory BIST). It leaves the TAP, its instruction and the MBIST status
 as they were.
 
 ``trst_n`` puts the TAP into Test-Logic-Reset with IDCODE selected, and
@@ -377,83 +379,347 @@ values.
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1: a 16-state controller, a 4-bit instruction
-register, BYPASS and a 32-bit IDCODE. Registers shift least significant bit
-first. ``tdo`` shows the least significant bit of the selected register in
-Shift-IR and Shift-DR, and 0 in other states. There is no boundary
-register, because the block has no chip pins.
+The TAP follows IEEE 1149.1. It has the 16-state controller, a 4-bit
+instruction register, BYPASS, a 32-bit IDCODE and two data registers of its
+own for the memory BIST. The block has no chip pins, so there is no boundary
+register and none of the boundary-scan instructions. The TAP is reached
+through the chip's internal test chain, with ``tck`` at up to 25 MHz.
 
-=============== ====== ====== ============================================
-Instruction     Code   Length Register
-=============== ====== ====== ============================================
-IDCODE          0001   32     device identification, the default
-MBIST_CONTROL   1000   1      bit 0: start
-MBIST_STATUS    1001   10     done, aborted, fail per macro
-BYPASS          1111   1      bypass; every other code selects it too
-=============== ====== ====== ============================================
+The controller and the shift registers act on the rising edge of ``tck``.
+The instruction, the MBIST start bit and ``tdo`` change on the falling edge.
+Every register shifts least significant bit first: ``tdi`` enters at the
+top bit of the selected register, and ``tdo`` shows its bit 0 in Shift-IR
+and Shift-DR. In every other state ``tdo`` is 0. It has no output enable
+and is always driven. A tester changes ``tms`` and ``tdi`` after a falling
+edge of ``tck`` and samples ``tdo`` at the next rising edge.
 
-The instruction register captures 0101. The IDCODE is 0x14D5301F: version 1,
-part number 0x4D53, manufacturer field 0x00F (a placeholder that chip
-integration replaces), and bit 0 set.
+Instructions
+~~~~~~~~~~~~
 
-The MBIST control register is updated in Update-DR and captures its current
-value. The status register captures, in Capture-DR, the bits below.
+============== ==== ====== ================== ==========================
+Instruction    Code Length Register           Captures
+============== ==== ====== ================== ==========================
+IDCODE         0001 32     identification     0x14D5301F
+MBIST_CONTROL  1000 1      MBIST start        the start bit as it stands
+MBIST_STATUS   1001 10     MBIST result       the status bits below
+BYPASS         1111 1      bypass             0
+============== ==== ====== ================== ==========================
 
-===== ======================================================================
-Bit   Meaning
-===== ======================================================================
-0     done: the last run finished and bits 9:2 hold its result
-1     aborted: the last run was cut short by a core reset
-9:2   fail: bit 2+m set when macro m (bank m) failed
-===== ======================================================================
+Every code not in the table, 0000 included, selects BYPASS as well. Only
+MBIST_CONTROL is written in Update-DR. The other data registers ignore the
+bits shifted into them.
+
+========================================== ==============================================
+Instruction register                       Value
+========================================== ==============================================
+length                                     4 bits
+captured in Capture-IR                     0101 (bits 1:0 = 01, as the standard requires)
+takes the shifted code                     at the falling edge of ``tck`` in Update-IR
+after ``trst_n`` and in Test-Logic-Reset   IDCODE
+========================================== ==============================================
+
+IDCODE
+~~~~~~
+
+======== ================ ======== ===================================
+Bits     Field            Value    Note
+======== ================ ======== ===================================
+31:28    version          0x1
+27:12    part number      0x4D53
+11:1     manufacturer     0x00F    placeholder, see below
+0        fixed            1        required by the standard
+======== ================ ======== ===================================
+
+The manufacturer field holds a placeholder and not a JEDEC code of the
+chip's owner. The value is a constant in ``mcs_tap`` (``IDCODE_VALUE``) and
+not a parameter, so the chip's own code needs a change of that line and a
+new netlist.
+
+MBIST registers
+~~~~~~~~~~~~~~~
+
+The control register is one bit, the start bit. It captures its own value,
+so a tester can read it back, and takes the shifted bit at the falling edge
+of ``tck`` in Update-DR. It is a level that stays until it is written again
+or the TAP is reset.
+
+The status register is 10 bits and read only. It captures these bits in
+Capture-DR:
+
+===== ========= ==========================================================
+Bit   Name      Meaning
+===== ========= ==========================================================
+0     done      the latest run finished and bits 9:2 hold its result
+1     aborted   the latest run was cut short by a core reset
+9:2   fail      bit 2+m set: macro m (bank m) failed
+===== ========= ==========================================================
+
+================== ====================================================
+Status (bits 9:0)  Meaning
+================== ====================================================
+0x000              no result: no run since the status was cleared, or a
+                   run still in progress
+0x001              pass: the run finished and no macro failed
+0x001 | 1 << (2+m) the run finished and macro m failed (0x081 for macro
+                   5); several failed macros set several bits
+0x002              aborted
+================== ====================================================
+
+Done and aborted are never both set, and the fail bits are set only with
+done.
+
+Resets of the TAP
+~~~~~~~~~~~~~~~~~
+
+The TAP is reset by ``trst_n`` or by entering Test-Logic-Reset through
+``tms`` (five rising edges of ``tck`` with ``tms`` high reach it from any
+state). The minimum length of ``trst_n`` is given under Resets.
+
+=================== ============================ ==================================
+Item                ``trst_n`` low               Test-Logic-Reset entered by ``tms``
+=================== ============================ ==================================
+controller          Test-Logic-Reset, and held   Test-Logic-Reset, left with ``tms``
+                    there at the first two       low
+                    rising edges of ``tck``
+                    after the release
+instruction         IDCODE                       IDCODE, set at every falling edge
+                                                 while the controller stays there
+instruction shifter 0101                         unchanged
+start bit           0                            0, held there while the controller
+                                                 stays there
+status register     0x000                        0x000, cleared on entry only
+``tdo``             0                            0
+run in progress     finishes, and its result     finishes, and its result loads
+                    loads when the reset has     even while the controller stays in
+                    ended                        Test-Logic-Reset
+=================== ============================ ==================================
+
+A core reset (``rst_n``) leaves the TAP, its instruction, the start bit and
+a loaded status as they are. Its effect on a run is under Memory BIST. With
+``test_mode`` high the TAP runs on ``clk`` and ``trst_n`` has no effect
+(see Scan).
 
 Memory BIST
 -----------
 
-MBIST runs March C- on all eight macros at once, one operation per cycle
-of ``clk``: ⇕(w0); ⇑(r0,w1); ⇑(r1,w0); ⇓(r0,w1); ⇓(r1,w0); ⇕(r0), with
-all-zero and all-one words. A run takes 1,280 operations, about 1.5 us at
-900 MHz. A read that differs from the expected word in any bit marks its
-macro as failed.
+The memory BIST runs March C- on all eight macros at once, one operation
+per cycle of ``clk``. A sequencer in the core broadcasts each operation,
+address and data bit to the eight banks, and every bank compares its own
+read data with the expected word and keeps a fail flag. The TAP starts a
+run with a rising edge of its start bit and loads the flags into the status
+register when the run has finished. While a run is in progress the
+functional logic is held in reset (see Resets).
 
-Procedure:
+Algorithm
+~~~~~~~~~
 
-1. Shift MBIST_CONTROL with start = 0 and then with start = 1. A run starts
-   only on a rising edge of start, seen by the core. Writing start = 1 from
-   0 clears the status register.
-2. Wait at least 2 us, then shift MBIST_STATUS. Done = 1 with all fail bits
-   clear is a pass.
+A macro is 128 words of 64 bits. Below, 0 and 1 stand for the all-zero and
+the all-one word. The two operations of a pair go to one address in two
+consecutive cycles, the read first.
 
-The start bit is a level, held in the TAP and reset by ``trst_n`` and by
-Test-Logic-Reset. The core starts a run on its synchronized rising edge
-only, and its edge history is reset to 1, so neither reset alone can start
-a run. A rising edge during a run restarts it. The core reports its state
-to the TAP in two bits that change one at a time: idle 00, running 01, done
-11, and 10 for one cycle on the way from done to idle. The core goes from
-done to idle when it sees start fall while it is done. A start that falls
-during a run does not stop it, and the core then stays done until the next
-rising edge.
+======== ========= ========== ================ ==========
+Element  Direction Operations Addresses        Operations
+======== ========= ========== ================ ==========
+M0       either    w0         0 up to 127      128
+M1       up        r0, w1     0 up to 127      256
+M2       up        r1, w0     0 up to 127      256
+M3       down      r0, w1     127 down to 0    256
+M4       down      r1, w0     127 down to 0    256
+M5       either    r0         0 up to 127      128
+total                                          1,280
+======== ========= ========== ================ ==========
 
-The status register loads done and the fail bits when it sees the state
-become done. It sets aborted when a run was started by a write of start = 1
-and, at the third or a later rising edge of ``tck`` after that write, it
-sees the core idle. A core reset during a run therefore shows as aborted,
-and a core reset after the status has loaded leaves it readable. A core
-reset after the run ended but before the status loaded also shows as
-aborted, since the result is lost.
+A read that differs from the expected word in any bit sets the fail flag of
+its macro. The flags are cleared when a run starts and by a core reset, but
+not by the functional reset that a run holds.
 
-A status read never shows a result from before the latest start: the write
-of start = 1 clears it, and done rises again only when that run finishes.
+Run length
+~~~~~~~~~~
+
+The start bit rises at the falling edge of ``tck`` in Update-DR. From there
+the core counts these rising edges of ``clk`` until it reports done:
+
+=================================================== ======
+Step                                                Edges
+=================================================== ======
+two-flop synchronizer of the start bit              2
+edge detector, the run starts                       1
+first operation registered onto the broadcast bus   1
+1,280 operations, one per edge                      1,280
+read data of the last read compared                 1
+state becomes done                                  1
+total                                               1,286
+=================================================== ======
+
+The total is 1,287 edges when the synchronizer's first stage misses the
+start. At 900 MHz (1.111 ns) that is at most 1,430 ns. The done state then
+crosses to ``tck`` through a two-flop synchronizer, and the status loads at
+the following rising edge, which takes at most four rising edges of
+``tck`` (160 ns at 25 MHz). The result is therefore in the status register
+at most 1,590 ns after the falling edge of ``tck`` in Update-DR.
+
+Conditions
+~~~~~~~~~~
+
+A run needs ``test_mode`` and ``scan_en`` low, ``rst_n`` and ``trst_n``
+high, and ``clk`` running. The TAP looks for the running state at the first
+rising edge of ``tck`` after the start, half a ``tck`` period later, and
+the core needs up to four cycles of ``clk`` to get there. With ``tck`` at
+25 MHz, ``clk`` must therefore run at 200 MHz or faster, or the status
+shows aborted. The procedure is verified at 900 MHz only.
+
+Procedure
+~~~~~~~~~
+
+1. Select MBIST_CONTROL and write the start bit 0, then 1. A run starts
+   only on a rising edge, and the write of 1 clears the status.
+2. Wait until the result has loaded, as computed above.
+3. Select MBIST_STATUS and read it. 0x001 is a pass.
+
+The table below gives the whole pattern from any state of the controller.
+Edges are rising edges of ``tck`` counted from 1 in each step, and ``tms``
+and ``tdi`` are applied before the edge that they are listed for. The
+strings are in edge order, and x is a don't-care.
+
+==== ============================ ===== ================= ================= ==========================
+Step Action                       Edges ``tms``           ``tdi``           ``tdo`` compared
+==== ============================ ===== ================= ================= ==========================
+1    go to Run-Test/Idle          6     111110            xxxxxx
+2    IR scan, MBIST_CONTROL       10    1100000110        xxxx0001xx        edges 5 to 8: 1010
+3    DR scan, start = 0           6     100110            xxx0xx            edge 4: the start bit
+4    DR scan, start = 1           6     100110            xxx1xx            edge 4: 0
+5    wait in Run-Test/Idle        50    0 at every edge   x
+6    IR scan, MBIST_STATUS        10    1100000110        xxxx1001xx        edges 5 to 8: 1010
+7    DR scan of the status        15    100000000000110   x at every edge   edges 4 to 13: the status
+==== ============================ ===== ================= ================= ==========================
+
+In step 1, right after ``trst_n`` the first two edges are ignored, and the
+sequence still ends in Run-Test/Idle. In the IR scans the controller passes
+Select-DR-Scan, Select-IR-Scan and Capture-IR, captures 0101 at edge 4,
+shifts at edges 5 to 8 and leaves Shift-IR with the last of them, then
+passes Update-IR at edge 9. In the DR scans it captures at edge 3, shifts
+at edges 4 up to the register length plus 3, and passes Update-DR two edges
+after the last shift. The start bit therefore rises at the falling edge
+after edge 5 of step 4.
+
+The status is captured at edge 3 of step 7, 2,540 ns after the start bit
+rose, well past the 1,590 ns above. With this sequence,
+the wait of step 5 may be shortened to 27 edges. We use 50, 2 us at 25 MHz,
+because the testbench also reads the status 2 us after the start.
+
+Expected ``tdo`` at edges 4 to 13 of step 7, bit 0 first:
+
+=========================== ========== ==========
+Result                      ``tdo``    Status
+=========================== ========== ==========
+pass                        1000000000 0x001
+macro 5 failed              1000000100 0x081
+aborted by a core reset     0100000000 0x002
+no result yet               0000000000 0x000
+=========================== ========== ==========
+
+A second run repeats steps 2 to 7. Writing 0 moves the core from done back
+to idle and leaves the status as it is, so the last result can still be
+read. Writing 1 then clears the status at the next rising edge of ``tck``,
+and a read before the new run has finished shows 0x000, never the old
+result. Writing 1 over a 1 is no edge and does nothing, so the 0 must come
+first. If the TAP was reset since the last run, the start bit is already 0
+and step 3 changes nothing.
+
+Resets and restarts during a run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================== ===================================================
+Event                                Outcome
+==================================== ===================================================
+start written 0 during a run         the run goes on, and the core stays done after it
+                                     until the next rising edge
+start written 0 and then 1 during    the run starts again from M0, and the fail flags
+a run                                and the status are cleared
+core reset during a run              the run stops and the flags are cleared; the status
+                                     shows aborted (0x002) within four rising edges of
+                                     ``tck``
+core reset after the start is        no run starts; the status shows aborted
+written, before the core sees it
+core reset after the run, before     the result is lost; the status shows aborted
+the status has loaded
+core reset after the status has      the result stays readable
+loaded
+``trst_n`` or Test-Logic-Reset       the run goes on, and its result loads as usual
+during a run
+==================================== ===================================================
+
+After a core reset the start bit is still 1, and the core's edge detector
+comes out of reset as if it had already seen a 1, so no run starts by
+itself. The next run needs the write of 0 and then 1. After a TAP reset
+the start bit is 0, and a write of 1 starts the next run.
 
 Scan
 ----
 
-With ``test_mode`` high the core's reset synchronizer is bypassed,
-``rst_n`` acts directly, and the TAP's flip-flops are clocked from ``clk``
-with their asynchronous reset held off, so that they can sit on the scan
-chains. ``scan_en`` shifts the chains. In functional use both are 0. Chain
-order and lengths are given in the integration notes once the chains are
-stitched.
+Scan test holds ``test_mode`` at 1 for the whole test. The pin is static and
+changes only while ``clk`` is stopped. With ``test_mode`` high:
+
+* the core's reset synchronizer is bypassed, so ``rst_n`` reaches every
+  core register directly as a synchronous reset;
+* the TAP registers run on ``clk`` through the TAP's clock mux and their
+  asynchronous reset is held off, so ``tck`` and ``trst_n`` have no effect,
+  ``tms`` and ``tdi`` are ordinary inputs, and ``tdo`` changes on the
+  falling edge of ``clk``;
+* ``scan_en`` high opens every clock gate and selects the scan input of
+  every chain element.
+
+======== ============= =========== ===================================
+Phase    ``test_mode`` ``scan_en`` ``clk``
+======== ============= =========== ===================================
+shift    1             1           100 MHz at most (10 ns)
+capture  1             0           900 MHz at most (1.111 ns)
+normal   0             0           900 MHz, functional use and MBIST
+======== ============= =========== ===================================
+
+Shift timing
+~~~~~~~~~~~~
+
+In shift the scan ports get 40% of the 10 ns period on each side of the
+block. ``scan_in`` and ``scan_en`` may arrive up to 4 ns after a rising
+edge of ``clk`` and must not change before it, and ``scan_out`` is valid
+4 ns before the next rising edge and does not change before the current
+one. The edge here is the mean arrival of ``clk`` at the block's registers
+(see the integration notes). ``scan_en`` drives about 15,000 scan-enable
+pins and is timed at the shift period only, never at 900 MHz. It must therefore change at least one shift
+period (10 ns) before the next rising edge of ``clk``, also before the
+first capture edge and before the first shift after capture.
+
+``rst_n`` has no effect on the chains while ``scan_en`` is high, because
+every element then takes its scan input. In capture it is a data input
+like any other, timed to reach its registers within one cycle of ``clk``.
+
+Chains
+~~~~~~
+
+There are 16 chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``,
+and its elements are numbered from ``scan_in`` (position 0). The elements
+are the core's scan flops and the rising-edge TAP flops, each behind a scan
+mux. Both kinds of cell in this kit have only an inverted output (QN), so
+every flop hands its bit on inverted. Lockup latches sit between some
+flops. Each is transparent while ``clk`` is low and passes its bit on
+uninverted half a cycle later, so it is no shift stage. The number of flops
+in each chain, their order and the latches are in the chain order table
+that the flow writes from the final database (see the integration notes).
+
+For a chain of L flops, the bit applied to ``scan_in[k]`` before shift
+edge n (n = 1 to L) ends in the flop at position L-n, inverted L-n times,
+so the first bit applied ends at the far end. On unload the flop at
+position p reaches ``scan_out[k]`` after L-1-p shift edges and arrives
+inverted L-p times, once for each flop from p to the end. A bit that passes
+a whole chain is inverted when L is odd. The chain order table marks every
+inverting element and is the reference for a pattern.
+
+Not on the chains are the flops of the reset synchronizers, which test mode
+bypasses, and the six TAP flops that run on the falling edge (the
+instruction register, the start bit and ``tdo``). The pattern tool treats
+these six as non-scan cells that load from the TAP's scan flops on the
+falling edge of ``clk``. The macros are tested by MBIST, not by scan.
 
 Full load
 ---------
@@ -496,5 +762,7 @@ because the routed timing of run 7 missed setup by 505 ps on the path from
 the lane heads to the write registers of banks 6 and 7, and ``enq_ready``
 by 318 ps from the core's reset synchronizer. The enqueue now registers each
 bank's selected write before carrying it across the die, which adds one
-cycle to every cell's way from a lane head to the SRAM, and ``enq_ready`` is
-gated by a reset copy of its own beside the enqueue pins.
+cycle to every cell's way from a lane head to the SRAM. Departures and drops
+now reach the occupancy count and the drop counters one cycle later, from
+registers, and ``enq_ready`` is gated by reset synchronizers of its own
+beside the enqueue pins.

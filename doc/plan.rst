@@ -24,8 +24,8 @@ Data flow
 
 A cell enters on one of four enqueue lanes and lands in that lane's
 two-entry skid buffer. Input i belongs to bank i/4, and each bank takes at
-most one cell per cycle from the lane heads. The bank registers the cell
-and writes it into its SRAM at address {input[1:0], place[4:0]}. From
+most one cell per cycle from the lane heads. The enqueue registers the
+cell, the bank registers it again and writes it into its SRAM at address {input[1:0], place[4:0]}. From
 there a refill read brings it into the input's list, which is a window of
 D entries followed by one prefetch register. Cells in the window at the
 start of a slot take part in that slot's matching. The window sends the
@@ -98,7 +98,8 @@ Units
    * - ``mcs_sram_128x64``, ``mcs_clock_gate``, ``mcs_clock_mux``,
        ``mcs_sync``, ``mcs_reset_sync``
      - wrappers for the macro, the ICG, the TAP clock select, two-flop
-       synchronizers and the reset synchronizer
+       synchronizers and the reset synchronizers (one for the core, one
+       beside each enqueue lane's ``enq_ready`` pin)
      - with their users
 
 ``mcs_top`` holds only instances and wiring. Configuration, MBIST and the
@@ -414,8 +415,10 @@ The TAP flops use ``trst_n`` as an asynchronous reset. The MBIST start is
 a level held in the TAP, and the core's edge detector for it resets to 1,
 so neither reset alone can start a run. The MBIST status lives in ``tck``
 flops, where a core reset after a run leaves the result readable. With
-``test_mode`` high the reset synchronizer is bypassed, and ``rst_n``
-reaches the core directly for the tester to control.
+``test_mode`` high the core's reset synchronizer is bypassed, and ``rst_n``
+reaches the core directly for the tester to control. The lane copies then
+stop gating ``enq_ready``, which leaves no path from ``rst_n`` across the
+die to the enqueue pins in capture mode.
 
 Test
 ----
@@ -438,14 +441,16 @@ queues.
 Scan
 ~~~~
 
-The core has about 14,600 flops at D = 3, and the TAP adds a few dozen
-in test mode. Over 16 chains that is about 920 flops a chain, and the
-specification's 2% spread allows about 18 flops between the longest and
-the shortest. A full load takes about 9.2 us at the 100 MHz shift clock.
+The core has about 15,100 flops at D = 3 by the count below (16,094 in
+the synthesis of the reopened RTL, trial run 8), and the TAP adds a few
+dozen in test mode. Over 16 chains that is about 1,010 flops a chain, and
+the specification's 2% spread allows about 20 flops between the longest
+and the shortest. A full load takes about 10.1 us at the 100 MHz shift
+clock.
 The chains are stitched in placement order, with heads and tails on the
 west edge. Each chain runs out along the length and comes back. Every
-``clk`` flop is on a chain except the reset synchronizer's, which
-``test_mode`` bypasses. ``scan_en`` drives the SE pin of every ICG.
+``clk`` flop is on a chain except those of the reset synchronizers, which
+``test_mode`` bypasses or silences. ``scan_en`` drives the SE pin of every ICG.
 
 Lockup latches (``DLLx1``) go where a chain passes from one clock-tree
 branch to another with more skew than the shift hold margin, and at every
@@ -648,7 +653,7 @@ paths at FF are the other main consumer.
 Cell count and window depth
 ---------------------------
 
-At D = 3 we expect about 48,000 cells, of which about 14,600 are flops.
+At D = 3 we expect about 48,000 cells, of which about 15,100 are flops.
 
 .. list-table::
    :header-rows: 1
@@ -674,7 +679,7 @@ At D = 3 we expect about 48,000 cells, of which about 14,600 are flops.
      - 759
    * - skid buffers, enqueue and bank write registers
      - 4 lanes x 2 x 70, and 2 x 8 x 67
-     - 1,636
+     - 1,632
    * - queue pointers
      - 32 x (5 + 5 + 6)
      - 512
@@ -683,7 +688,7 @@ At D = 3 we expect about 48,000 cells, of which about 14,600 are flops.
      - 530
    * - total
      -
-     - 15,120
+     - 15,116
 
 Each step of D moves 2,112 window flops and their fit, select and
 compaction logic. D is set to the value whose cell count after the first
@@ -718,7 +723,8 @@ figures below, so D = 3 is the delivered value of the parameter
      - 61,579
 
 Every depth comes out at about twice the estimate. The flop count is close
-to the plan (15,575 against 14,584, the difference being the 496 flops of
+to the plan (15,575 against the 14,584 that the table gave before the
+enqueue write stage, the difference being the 496 flops of
 the precedence matrix and the registered enqueue count), but the kit's scan
 flop and its plain twin have only an inverted output, which costs about
 13,000 inverters, and the delay-driven mapping adds about 6,000 buffers.

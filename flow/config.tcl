@@ -54,5 +54,5 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* BUF*_ASAP7_75t_SL 
 set synth_dont_use [concat $dont_use SDF*]
 
 # scan replacement
-# The reset synchronizer and the TAP keep their own flops.
-set scan_skip {u_reset_sync.* u_tap.*}
+# The reset synchronizers and the TAP keep their own flops.
+set scan_skip {u_reset_sync.* u_enqueue.g_lane_reset*.u_reset_sync.* u_tap.*}

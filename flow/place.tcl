@@ -6,6 +6,77 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_layer-$max_routing_layer
 
 buffer_ports
+
+# lane reset synchronizers beside their enq_ready pins
+# Global placement pulls them towards rst_n on the west edge. The gating term must start
+# within about 60 um of the pin, so each pair of flops, and the gates from them to the
+# pin's buffer, are put just inside the core below the lane's pin and legalized with
+# the rest.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_top [[$block getCoreArea] yMax]
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+for {set lane 0} {$lane < 4} {incr lane} {
+  set port [$block findBTerm "enq_ready\[$lane\]"]
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {$core_top - 3 * $dbu}]
+
+  # gates from the pin back to the first flops, at most four levels
+  set gates {}
+  set nets [list [$port getNet]]
+  for {set level 0} {$level < 4} {incr level} {
+    set inputs {}
+    foreach net $nets {
+      set inst [driver_inst $net]
+      if {$inst eq "NULL" || [[$inst getMaster] isSequential] || $inst in $gates} {
+        continue
+      }
+      # an input port's buffer, such as test_mode's, stays at its own pin
+      set from_port 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getBTermCount] > 0} {
+          set from_port 1
+        }
+      }
+      if {$from_port} {
+        continue
+      }
+      lappend gates $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend inputs [$iterm getNet]
+        }
+      }
+    }
+    set nets $inputs
+  }
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match "u_enqueue.g_lane_reset*$lane*.u_reset_sync.*" [$inst getName]]
+        && [[$inst getMaster] isSequential]} {
+      lappend flops $inst
+    }
+  }
+  if {[llength $flops] != 2} {
+    error "lane $lane: found [llength $flops] reset synchronizer flops, expected 2"
+  }
+  foreach inst [concat $gates $flops] {
+    $inst setLocation $x $y
+  }
+  puts "lane $lane: [llength $gates] gates and 2 flops moved below enq_ready\[$lane\]"
+}
+
 estimate_parasitics -placement
 # Run 5 ended with 3,210 pins over the slew limit at SS, on nets that were routed longer
 # than placement estimated them, so repair keeps a fifth of each limit in hand.

@@ -13,7 +13,7 @@ module mcs_bank #(
   input  logic [1:0]       wr_input,
   input  logic [63:0]      wr_desc,
   output logic             drop,
-  output logic [1:0]       drop_input,
+  output logic [3:0]       drop_queue,
   input  logic [31:0]      free_mask,
   output logic [127:0]     request,
   input  logic [3:0]       accepted,
@@ -93,10 +93,22 @@ module mcs_bank #(
   logic [1:0]      read_queue_q;
   logic [63:0]     read_data;
 
-  // A full queue drops the cell in the cycle it would be written.
-  assign drop = write_valid_q & (stored[write_queue_q] == 6'd32);
-  assign drop_input = write_queue_q;
-  assign write_enable = write_valid_q & ~drop;
+  // A full queue drops the cell in the cycle it would be written. The drop leaves the bank
+  // from a register, because the enqueue and the configuration sit up to 200 um away.
+  logic full_drop;
+
+  assign full_drop = write_valid_q & (stored[write_queue_q] == 6'd32);
+  assign write_enable = write_valid_q & ~full_drop;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      drop <= 1'b0;
+      drop_queue <= '0;
+    end else begin
+      drop <= full_drop;
+      drop_queue <= {4{full_drop}} & (4'b0001 << write_queue_q);
+    end
+  end
 
   // refill read for the lowest queue with an unread word and room in its list
   assign read_grant[0] = want_read[0];

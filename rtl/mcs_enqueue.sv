@@ -2,10 +2,12 @@
 // Every cycle each lane offers its head. A configuration packet or a cell with an empty fanout leaves
 // at once, and a cell goes to its bank when no buffer holds an older cell of its input and it is the
 // oldest head for that bank. We keep acceptance order as a 4-bit cycle stamp per entry plus the lane.
+// Each bank's write is registered here and again in the bank, so the long wire runs flop to flop.
 module mcs_enqueue (
   input  logic             clk,
   input  logic             func_rst,
-  input  logic             core_rst,
+  input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             scan_en,
   input  logic [3:0]       enq_valid,
   output logic [3:0]       enq_ready,
@@ -16,8 +18,7 @@ module mcs_enqueue (
   output logic [7:0]       wr_valid,
   output logic [7:0][1:0]  wr_input,
   output logic [7:0][63:0] wr_desc,
-  input  logic [7:0]       bank_drop,
-  input  logic [7:0][1:0]  bank_drop_input,
+  input  logic [7:0][3:0]  bank_drop_queue,
   input  logic [31:0]      matched,
   output logic             cfg_valid,
   output logic             cfg_write,
@@ -69,7 +70,23 @@ module mcs_enqueue (
   logic [3:0][1:0]       entry_load;
   logic [3:0]            leave;
 
-  assign enq_ready = ready_q & {4{~core_rst}};
+  // Each lane has its own reset synchronizer beside its pins, so that the reset term of
+  // enq_ready starts near the pin. The ready registers follow the core's reset, which is
+  // released at least two cycles after these, so they decide the first accepting cycle.
+  logic [3:0] lane_rst;
+
+  for (genvar l = 0; l < 4; l++) begin : g_lane_reset
+    mcs_reset_sync #(
+      .TEST_FOLLOWS_PIN (1'b0)
+    ) u_reset_sync (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .test_mode (test_mode),
+      .rst       (lane_rst[l])
+    );
+  end
+
+  assign enq_ready = ready_q & ~lane_rst;
   assign accept = enq_valid & enq_ready;
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
@@ -223,11 +240,16 @@ module mcs_enqueue (
   assign leave[0] = head_config | empty_fanout[0] | win[0];
   assign leave[3:1] = empty_fanout[3:1] | win[3:1];
 
-  // bank write ports
+  // bank write stage
   for (genvar b = 0; b < 8; b++) begin : g_bank_port
     logic [3:0]  pick;
     logic [1:0]  port_queue;
     logic [63:0] port_desc;
+    logic        port_valid;
+    logic        port_clk;
+    logic        valid_q;
+    logic [1:0]  queue_q;
+    logic [63:0] desc_q;
 
     for (genvar l = 0; l < 4; l++) begin : g_lane_pick
       assign pick[l] = win[l] & (head_input[l][4:2] == b);
@@ -242,9 +264,31 @@ module mcs_enqueue (
       end
     end
 
-    assign wr_valid[b] = |pick;
-    assign wr_input[b] = port_queue;
-    assign wr_desc[b] = port_desc;
+    assign port_valid = |pick;
+
+    mcs_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (port_valid),
+      .scan_en   (scan_en),
+      .gated_clk (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      queue_q <= port_queue;
+      desc_q <= port_desc;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_q) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= port_valid;
+      end
+    end
+
+    assign wr_valid[b] = valid_q;
+    assign wr_input[b] = queue_q;
+    assign wr_desc[b] = desc_q;
   end
 
   // configuration packet at the head of lane 0
@@ -255,10 +299,22 @@ module mcs_enqueue (
   assign cfg_data = head_desc[0][47:16];
   assign cfg_tag = head_desc[0][7:0];
 
+  // Removals are counted one cycle late, from registers, like the arrivals below. A late
+  // removal only holds the count up for a cycle, so the enq_full bound still holds.
+  logic [3:0] empty_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      empty_q <= '0;
+    end else begin
+      empty_q <= empty_fanout;
+    end
+  end
+
   always_comb begin
     empty_drops = '0;
     for (int l = 0; l < 4; l++) begin
-      empty_drops = empty_drops + {2'd0, empty_fanout[l]};
+      empty_drops = empty_drops + {2'd0, empty_q[l]};
     end
   end
 
@@ -302,46 +358,45 @@ module mcs_enqueue (
   // queue occupancy
   // Transfers are counted one cycle late, from registers, so that the input pins land
   // in flops; the threshold of 25 allows for the four cells of the uncounted cycle.
-  logic [3:0]      port_cell;
-  logic [3:0]      arrival_q;
-  logic [3:0][4:0] arrival_input_q;
+  // Every event is decoded to its input before it is registered, so that each input's
+  // counter sees only its own flops and the arithmetic starts at once.
+  logic [3:0] port_cell;
 
   assign port_cell[0] = accept[0] & ~enq_type;
   assign port_cell[3:1] = accept[3:1];
-
-  always_ff @(posedge clk) begin
-    if (rst_q)
-      arrival_q <= '0;
-    else
-      arrival_q <= port_cell;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < 4; l++) begin
-      arrival_input_q[l] <= enq_input[5*l +: 5];
-    end
-  end
 
   for (genvar i = 0; i < 32; i++) begin : g_input
     logic [5:0] occupancy;
     logic [5:0] occupancy_next;
     logic [2:0] arrivals;
     logic [2:0] removals;
-    logic       departed;
-    logic       full_drop;
+    logic [3:0] arrival_q;
+    logic [3:0] empty_q;
+    logic       departed_q;
 
-    assign departed = matched[i] & (phase == 3'd7);
-    assign full_drop = bank_drop[i/4] & (bank_drop_input[i/4] == 2'(i % 4));
+    always_ff @(posedge clk) begin
+      if (rst_q) begin
+        arrival_q <= '0;
+        empty_q <= '0;
+        departed_q <= 1'b0;
+      end else begin
+        for (int l = 0; l < 4; l++) begin
+          arrival_q[l] <= port_cell[l] & (enq_input[5*l +: 5] == i);
+          empty_q[l] <= empty_fanout[l] & (head_input[l] == i);
+        end
+        departed_q <= matched[i] & (phase == 3'd7);
+      end
+    end
 
     always_comb begin
       arrivals = '0;
       removals = '0;
       for (int l = 0; l < 4; l++) begin
-        arrivals = arrivals + {2'd0, arrival_q[l] & (arrival_input_q[l] == i)};
-        removals = removals + {2'd0, empty_fanout[l] & (head_input[l] == i)};
+        arrivals = arrivals + {2'd0, arrival_q[l]};
+        removals = removals + {2'd0, empty_q[l]};
       end
-      removals = removals + {2'd0, departed};
-      removals = removals + {2'd0, full_drop};
+      removals = removals + {2'd0, departed_q};
+      removals = removals + {2'd0, bank_drop_queue[i/4][i%4]};
     end
 
     assign occupancy_next = occupancy + {3'd0, arrivals} - {3'd0, removals};

@@ -1,5 +1,8 @@
-// Core reset synchronizer
-module mcs_reset_sync (
+// Reset synchronizer: asserted at once, released after two edges of clk
+module mcs_reset_sync #(
+  // With test_mode high the output follows the pin (1) or stays low (0).
+  parameter bit TEST_FOLLOWS_PIN = 1'b1
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
@@ -8,7 +11,6 @@ module mcs_reset_sync (
 
   logic [1:0] stages;
 
-  // asserted at once, released after two edges
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       stages <= 2'b11;
@@ -17,6 +19,10 @@ module mcs_reset_sync (
   end
 
   // Scan test takes the reset straight from the pin, so the tester controls it and these flops stay off the chains.
-  assign rst = test_mode ? ~rst_n : stages[1];
+  if (TEST_FOLLOWS_PIN) begin : g_pin
+    assign rst = test_mode ? ~rst_n : stages[1];
+  end else begin : g_quiet
+    assign rst = ~test_mode & stages[1];
+  end
 
 endmodule

@@ -38,7 +38,7 @@ module mcs_top #(
   logic [7:0][1:0] wr_input;
   logic [7:0][63:0] wr_desc;
   logic [7:0]      bank_drop;
-  logic [7:0][1:0] bank_drop_input;
+  logic [7:0][3:0] bank_drop_queue;
 
   // enqueue to configuration
   logic        cfg_valid;
@@ -96,7 +96,8 @@ module mcs_top #(
   mcs_enqueue u_enqueue (
     .clk             (clk),
     .func_rst        (func_rst),
-    .core_rst        (core_rst),
+    .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .scan_en         (scan_en),
     .enq_valid       (enq_valid),
     .enq_ready       (enq_ready),
@@ -107,8 +108,7 @@ module mcs_top #(
     .wr_valid        (wr_valid),
     .wr_input        (wr_input),
     .wr_desc         (wr_desc),
-    .bank_drop       (bank_drop),
-    .bank_drop_input (bank_drop_input),
+    .bank_drop_queue (bank_drop_queue),
     .matched         (matched),
     .cfg_valid       (cfg_valid),
     .cfg_write       (cfg_write),
@@ -155,7 +155,7 @@ module mcs_top #(
       .wr_input      (wr_input[b]),
       .wr_desc       (wr_desc[b]),
       .drop          (bank_drop[b]),
-      .drop_input    (bank_drop_input[b]),
+      .drop_queue    (bank_drop_queue[b]),
       .free_mask     (free_mask),
       .request       (bank_request[b]),
       .accepted      (accepted[4*b+3:4*b]),

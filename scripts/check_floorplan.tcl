@@ -14,9 +14,9 @@ set top_signal_layer M7
 set supply_layers {M8 M9}
 set west_ports {clk rst_n tck trst_n tms tdi tdo test_mode scan_en}
 
-# The reset synchronizer and the TAP keep plain flops. The TAP's rising-edge flops join
+# The reset synchronizers and the TAP keep plain flops. The TAP's rising-edge flops join
 # the chains through scan muxes in front of their data inputs.
-set plain_flops_for_good {u_reset_sync.* u_tap.*}
+set plain_flops_for_good {u_reset_sync.* u_enqueue.g_lane_reset*.u_reset_sync.* u_tap.*}
 set plain_flops_until_stitched {}
 
 proc give_up {message} {

@@ -60,7 +60,7 @@ reason = "each fail flag has its own two-flop synchronizer in the TAP, and the s
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "asserted asynchronously and released through the core's reset synchronizer"
+reason = "asserted asynchronously and released through the reset synchronizers, the core's and one beside each enqueue lane"
 
 [[crossing]]
 scheme = "reset"
@@ -79,7 +79,7 @@ reason = "in test mode the TAP runs on clk, and trst_n is released through the T
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizer, so the tester drives rst_n in step with clk as a synchronous reset"
+reason = "test_mode bypasses the core's reset synchronizer and silences the enqueue lane copies, so the tester drives rst_n in step with clk as a synchronous reset"
 
 # scan
 [[inserted]]
