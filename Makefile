@@ -84,6 +84,11 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
+# pictures, in an offscreen GUI session
+GUI = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 2 -gui -exit
+IMAGE_RUN ?= $(notdir $(RESULTS))
+export IMAGE_RUN
+
 # placement
 $(STAMPS)/global_place: $(RESULTS)/2_floorplan.odb $(SDC_DEPS) $(SETUP) flow/global_place.tcl FORCE
 	$(call stamp,)
@@ -98,7 +103,7 @@ $(STAMPS)/place: $(RESULTS)/3_1_place_gp.odb $(SDC_DEPS) $(SETUP) flow/place.tcl
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(call run,3_place,$(OPENROAD) flow/place.tcl)
-	$(call run,3_place_image,QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/image.tcl)
+	$(call run,3_place_image,INPUT_ODB=$@ IMAGE=$(RESULTS)/reports/3_place.png IMAGE_ZOOM='0 0 110 86.4' $(GUI) flow/image.tcl)
 
 place: $(RESULTS)/3_place.odb
 
@@ -139,12 +144,11 @@ groute: $(RESULTS)/5_1_grt.odb
 
 # detailed route
 # It starts from 5_1_grt.odb alone, so an interrupted route is taken up again without
-# the earlier stages. ROUTE_ITERATIONS limits the router's passes for a first look.
-# Run 5 left 76,367 violations after the router's first pass and 18,750 after its second,
-# each about 16 minutes at 13 threads and 43 GB. For this first full pass the route
-# stops after the second pass (end iteration 1) and its markers are listed. Set it empty
-# for the router's own limit.
-ROUTE_ITERATIONS ?= 1
+# the earlier stages. The router ends by itself once no violation is left. ROUTE_ITERATIONS
+# bounds its passes, so that a route that does not converge stops with its markers listed
+# instead of running for hours (run 5 left 18,750 markers after two passes of about
+# 16 minutes each at 43 GB).
+ROUTE_ITERATIONS ?= 16
 
 $(STAMPS)/route: $(RESULTS)/5_1_grt.odb $(SETUP) flow/detail_route.tcl FORCE
 	$(call stamp,iterations=$(ROUTE_ITERATIONS))
@@ -154,8 +158,23 @@ $(RESULTS)/5_2_route.odb: $(STAMPS)/route
 
 route: $(RESULTS)/5_2_route.odb
 
+# timing repair on the routed database, and the route of the changed nets
+# Repair and route are two sessions, so that the router has the memory to itself.
+# ECO_ROUTE_ITERATIONS limits the router's passes for a trial. The flow leaves it empty,
+# so the router runs to its own limit.
+ECO_ROUTE_ITERATIONS ?=
+
+$(STAMPS)/eco: $(RESULTS)/5_2_route.odb $(SDC_DEPS) $(SETUP) flow/eco.tcl FORCE
+	$(call stamp,iterations=$(ECO_ROUTE_ITERATIONS))
+
+$(RESULTS)/5_3_eco.odb: $(STAMPS)/eco
+	$(call run,5_3_eco_repair,ECO_STEP=repair $(OPENROAD) flow/eco.tcl)
+	$(call run,5_3_eco_route,ECO_STEP=route ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) $(OPENROAD) flow/eco.tcl)
+
+eco: $(RESULTS)/5_3_eco.odb
+
 # fill, netlist, DEF, SDC and SPEF
-$(STAMPS)/final: $(RESULTS)/5_2_route.odb $(SDC_DEPS) $(SETUP) flow/final.tcl flow/reports.tcl FORCE
+$(STAMPS)/final: $(RESULTS)/5_3_eco.odb $(SDC_DEPS) $(SETUP) flow/final.tcl flow/reports.tcl FORCE
 	$(call stamp,)
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final
@@ -186,20 +205,21 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 
 gds: $(RESULTS)/6_final.gds
 
-# abstract and timing views, one session a corner
-VIEW_SDC ?= constraints/func.sdc
+$(RESULTS)/images/routing.png: $(RESULTS)/6_final.odb flow/image_routed.tcl
+	@mkdir -p $(@D)
+	$(call run,image_routing,IMAGE_VIEW=routing INPUT_ODB=$< IMAGE=$@ IMAGE_ZOOM='212 0 221 6' $(GUI) flow/image_routed.tcl)
 
-$(STAMPS)/views: $(RESULTS)/6_final.odb $(VIEW_SDC) $(wildcard $(dir $(VIEW_SDC))*.tcl) flow/config.tcl \
-    flow/views.tcl FORCE
-	$(call stamp,sdc=$(VIEW_SDC))
+$(RESULTS)/images/congestion.png: $(RESULTS)/5_1_grt.odb flow/image_routed.tcl
+	@mkdir -p $(@D)
+	$(call run,image_congestion,IMAGE_VIEW=congestion INPUT_ODB=$< IMAGE=$@ $(GUI) flow/image_routed.tcl)
+	$(call run,image_congestion_horizontal,IMAGE_VIEW=congestion IMAGE_DIRECTION=Horizontal INPUT_ODB=$< \
+	  IMAGE=$(@D)/congestion_horizontal.png $(GUI) flow/image_routed.tcl)
+	$(call run,image_congestion_vertical,IMAGE_VIEW=congestion IMAGE_DIRECTION=Vertical INPUT_ODB=$< \
+	  IMAGE=$(@D)/congestion_vertical.png $(GUI) flow/image_routed.tcl)
 
-$(RESULTS)/$(DESIGN)_slow.lib: $(STAMPS)/views
-	$(call run,views_slow,VIEW_CORNER=slow VIEW_SDC=$(VIEW_SDC) $(OPENROAD) flow/views.tcl)
-	$(call run,views_fast,VIEW_CORNER=fast VIEW_SDC=$(VIEW_SDC) $(OPENROAD) flow/views.tcl)
+images: $(RESULTS)/images/routing.png $(RESULTS)/images/congestion.png
 
-views: $(RESULTS)/$(DESIGN)_slow.lib
-
-.PHONY: route final gds views
+.PHONY: route eco final gds images
 
 # CI: synthesis through scan stitching, then the constraint, macro and supply checks
 ci-flow: $(RESULTS)/3_2_chains.odb
@@ -305,3 +325,79 @@ ci:
 	[ $$failed -eq 0 ]
 
 .PHONY: check-floorplan check-xprop signoff-function signoff-early ci
+
+# pin order
+# The floorplan writes the table at its end. It is written again on its own from the
+# floorplan's database when the table is missing or its script has changed.
+PIN_TABLE = $(RESULTS)/reports/$(DESIGN).pins.txt
+
+$(PIN_TABLE): $(RESULTS)/2_floorplan.odb flow/pin_order.tcl
+	INPUT_ODB=$< openroad -no_init -no_splash -threads 1 -exit flow/pin_order.tcl
+
+pins: $(PIN_TABLE)
+	cp $< doc/$(DESIGN).pins.txt
+
+# hand-off views
+# One session a corner and mode. Every mode gets its SDC, and func and shift get a timing
+# model at each corner, since only shift times the scan ports.
+VIEWS = $(RESULTS)/views
+VIEW_MODES := func mbist shift capture
+VIEW_LIBERTY_MODES := func shift
+
+# $(call view_session,mode,corner)
+define view_session
+	$(call run,views_$(1)_$(2),VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=constraints/$(1).sdc VIEWS=$(VIEWS) \
+	  VIEW_LIBERTY_MODES='$(VIEW_LIBERTY_MODES)' $(OPENROAD) flow/views.tcl)
+
+endef
+
+$(STAMPS)/views: $(RESULTS)/6_final.odb $(wildcard constraints/*.sdc constraints/*.tcl) flow/config.tcl \
+    flow/views.tcl FORCE
+	$(call stamp,modes=$(VIEW_MODES) models=$(VIEW_LIBERTY_MODES))
+
+VIEW_FILES = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).chains.txt \
+  $(foreach corner,slow fast,$(DESIGN)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) \
+  $(foreach mode,$(VIEW_LIBERTY_MODES),$(foreach corner,slow fast,$(DESIGN)_$(mode)_$(corner).lib))
+
+$(VIEWS)/files.txt: $(STAMPS)/views $(RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS)
+	$(foreach mode,$(VIEW_MODES),$(call view_session,$(mode),slow))
+	$(foreach mode,$(VIEW_LIBERTY_MODES),$(call view_session,$(mode),fast))
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(RESULTS)/6_final_slow.spef $(VIEWS)/$(DESIGN)_slow.spef
+	cp $(RESULTS)/6_final_fast.spef $(VIEWS)/$(DESIGN)_fast.spef
+	$(MAKE) --no-print-directory chain-order
+	cd $(VIEWS) && for file in $(VIEW_FILES); do \
+	  if [ ! -s $$file ]; then echo "views: $$file is missing or empty"; exit 1; fi; \
+	done && ls -l $(VIEW_FILES) > files.txt
+
+views: $(VIEWS)/files.txt
+
+# chain order
+# Traced from scan_in to scan_out in the final database and held against the stitching's
+# own chain file. The committed copy in doc/ is refreshed with it.
+chain-order:
+	@mkdir -p $(VIEWS)
+	INPUT_ODB=$(RESULTS)/6_final.odb CHAINS_FILE=$(RESULTS)/$(DESIGN).chains OUTPUT=$(VIEWS)/$(DESIGN).chains.txt \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/write_chain_order.tcl
+	cp $(VIEWS)/$(DESIGN).chains.txt doc/$(DESIGN).chains.txt
+
+# abstract against flat timing, one corner and mode a session
+ABSTRACT_SESSIONS := func:slow func:fast shift:slow shift:fast
+
+check-abstract: $(VIEWS)/files.txt
+	@mkdir -p $(LOGS)
+	@rm -f $(RESULTS)/reports/abstract_*.txt; failed=0; \
+	for session in $(ABSTRACT_SESSIONS); do \
+	  mode=$${session%:*}; corner=$${session#*:}; \
+	  if ! VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=constraints/$$mode.sdc VIEWS=$(VIEWS) \
+	      $(OPENROAD) scripts/compare_abstract.tcl > $(LOGS)/abstract_$${mode}_$$corner.log 2>&1; then \
+	    tail -n 20 $(LOGS)/abstract_$${mode}_$$corner.log; failed=1; \
+	  fi; \
+	done; \
+	cat $(RESULTS)/reports/abstract_*.txt; \
+	[ $$failed -eq 0 ]
+
+.PHONY: pins views chain-order check-abstract

@@ -5,7 +5,9 @@ Before any design work the plan was read against the requirements alone,
 working concrete cases through it and recomputing its budgets. Findings R1
 to R12 come from that review, and C1 to C5 from a second reading of the
 revised plan. C6 and C7 came up once the RTL was timed and its crossings
-checked, and were reviewed the same way. Every fix below is in the plan and the interface
+checked, and were reviewed the same way. C11 to C16 come from a reading of
+the enqueue changes against the specification and the plan before their
+RTL was written, with run 7's routed timing as the reason. Every fix below is in the plan and the interface
 specification. Tests are runs of the testbench, named by their ``+test``
 argument, and the other checks are named by the run that shows them.
 
@@ -251,3 +253,64 @@ argument, and the other checks are named by the run that shows them.
      - equivalence and gate simulation of run 7's final netlist (clock
        gates proved as enables), scan shift of all chains, clocks and own
        skew check of run 7 (``runs/``); skew still misses, listed as open
+   * - C11
+     - The lane heads chose each bank's write and carried it about 200 um
+       to banks 0 and 7 in the same cycle: run 7 missed setup by 505 ps
+       at SS on ``g_bank[6].u_bank.write_desc_q``.
+     - high
+     - The enqueue registers every bank's selected write, behind a clock
+       gate enabled by the selection, and the bank registers it again, so
+       the long wire runs from flop to flop. Every cell takes one more
+       cycle from its lane head to the SRAM (Interface specification,
+       Writing to the queues). The model carries the same stage.
+     - TESTS_C11; placed timing of trial run 8 (``runs/``)
+   * - C12
+     - The full-queue drop left the bank from logic behind its write
+       register and reached the occupancy counters and the drop counter
+       up to 200 um away in the same cycle (run 7: -284 ps at SS into the
+       drop counter).
+     - high
+     - The bank registers the drop, decoded to its queue, and the
+       occupancy and the drop counters count it one cycle later. A late
+       removal only holds the count up, so the bound behind the threshold
+       of 25 still holds (Interface specification, Queue occupancy and
+       enq_full).
+     - TESTS_C12
+   * - C13
+     - A single reset copy cannot sit beside all four ``enq_ready`` pins,
+       which span about 150 um, and in capture mode ``rst_n`` still
+       reached them through the synchronizer's test bypass (run 7: -286
+       ps from ``rst_n`` to ``enq_ready[2]`` in capture).
+     - high
+     - Each lane has its own reset synchronizer, placed with the gates to
+       its pin below that pin, and gating both the pin and the lane's
+       accept. In test mode the lane copies stop gating, so no path runs
+       from ``rst_n`` to the enqueue pins (Plan, Resets).
+     - TESTS_C13; placed timing of trial run 8
+   * - C14
+     - The scan skip list and the floorplan check's plain-flop list named
+       only the core's synchronizer, so the lane copies' set flops would
+       have gone to scan replacement, which has no twin for them.
+     - medium
+     - Both lists name the lane copies.
+     - scan report and floorplan check of trial run 8
+   * - C15
+     - The occupancy counters decoded every lane's input number, the
+       empty-fanout drops and the departures in the cycle of their count,
+       so each of the 32 counters reached back to shared registers across
+       the north band (run 7: -369 ps at SS into ``enq_full``).
+     - medium
+     - Every event is decoded to its input before it is registered, and
+       departures and empty-fanout drops are counted one cycle late like
+       the transfers (Interface specification, Queue occupancy and
+       enq_full).
+     - TESTS_C15; placed timing of trial run 8
+   * - C16
+     - The lane copies and the core's synchronizer can release one edge
+       apart, which no RTL simulation shows by itself.
+     - medium
+     - The ready registers follow the core's reset and rise at least two
+       cycles after the lane copies release, so the first accepting cycle
+       does not change (Plan, Resets).
+     - TESTS_C16
+

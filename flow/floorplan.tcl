@@ -366,3 +366,6 @@ foreach bank [lsort -integer [array names macro_of_bank]] {
 close $handle
 
 save_stage 2_floorplan
+
+# pin order
+source [file join [file dirname [info script]] pin_order.tcl]

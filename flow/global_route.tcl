@@ -9,13 +9,15 @@ source $platform/fastroute.tcl
 
 # The platform holds back a quarter of every layer. Run 5's detailed route left 10,196 of
 # its 18,750 markers on M2, the cells' pin-access layer, which the global route had filled
-# to 65%. M2 keeps 45% back, and the upper layers, with room to spare, 15%: on run 5's
-# tree database M2's demand fell by 28% and the overflow rose from 148 to 176.
+# to 65%. M2 keeps 45% back. M4 and M6, which carry few pins, keep 8%: with 15% run 7 left
+# 171 overflow, nearly all horizontal at the macro 3 column and in the match core, and on
+# the same tree database 8% left none, at 55% and 56% demand. M5 and M7 keep 15%.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.25
-foreach layer {M4 M5 M6 M7} {
-  set_global_routing_layer_adjustment $layer 0.15
-}
+set_global_routing_layer_adjustment M4 0.08
+set_global_routing_layer_adjustment M6 0.08
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M7 0.15
 
 # The tree builder gives its nets double spacing. With them the router dropped the rule one
 # clock net at a time and began another 15 congestion iterations after each, for over an

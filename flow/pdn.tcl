@@ -17,8 +17,23 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 set m6_pitch 5.4
 set m6_offset 0.513
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 25.0 -offset 6.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0
+
+set m7_pitch 25.0
+set m7_offset 6.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $m7_pitch -offset $m7_offset
+
+# extra M7 over the middle half
+# M6 is thinned out over the middle half (below), so the cells' current runs along the
+# remaining M6 straps to the next M7 pair. A second pair halfway between the others halves
+# that run. M7 is already at the widest entry of its width table and carries few signals.
+set m7_middle [expr {$m7_offset + $m7_pitch / 2}]
+set first [expr {int(ceil(($core_width / 4 - $m7_middle) / $m7_pitch))}]
+set last [expr {int(floor((3 * $core_width / 4 - $m7_middle) / $m7_pitch))}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $m7_pitch \
+  -offset [expr {$m7_middle + $first * $m7_pitch}] -number_of_straps [expr {$last - $first + 1}]
+
+# M8 has no signals, so its straps are packed to the wide-metal spacing.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -35,9 +50,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # and reach the core grid's M6.
 define_pdn_grid -name sram -macro -cells $macro_master -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+
+# A macro draws about 2.6 mW on 8.4 um of width, ten times the power density of the
+# cells, and in the middle half a single M6 strap of each rail crosses it. Each M5 to M6
+# crossing there has one via, so the M5 straps go at 1.08 um to double those vias, all
+# within the ends of the pin bars. Two M7 pairs over the macro then take the current up
+# to M8 straight from that M6 strap, which otherwise ran up to 17 um to the core's M7.
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.33
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.096 -pitch 4.18 -offset 1.77 \
+  -number_of_straps 2
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M7 M8}
 
 pdngen
 

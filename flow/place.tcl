@@ -41,14 +41,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
       if {$inst eq "NULL" || [[$inst getMaster] isSequential] || $inst in $gates} {
         continue
       }
-      # an input port's buffer, such as test_mode's, stays at its own pin
-      set from_port 0
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getBTermCount] > 0} {
-          set from_port 1
-        }
-      }
-      if {$from_port} {
+      # an input port's buffer stays at its own pin
+      if {[string match input* [$inst getName]]} {
         continue
       }
       lappend gates $inst
@@ -63,7 +57,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
 
   set flops {}
   foreach inst [$block getInsts] {
-    if {[string match "u_enqueue.g_lane_reset*$lane*.u_reset_sync.*" [$inst getName]]
+    if {[regexp "^u_enqueue\\.g_lane_reset\\\\?\\\[$lane\\\\?\\\]\\.u_reset_sync\\." [$inst getName]]
         && [[$inst getMaster] isSequential]} {
       lappend flops $inst
     }
@@ -77,10 +71,45 @@ for {set lane 0} {$lane < 4} {incr lane} {
   puts "lane $lane: [llength $gates] gates and 2 flops moved below enq_ready\[$lane\]"
 }
 
+# bank write stage inside the enqueue's span
+# Global placement puts each bank's stage beside its bank, which leaves the long wire in
+# the selection cycle (trial run 8: -129 ps into bank 6's stage at x = 380 um). The stage
+# of bank b goes to the b-th eighth of the span of the enqueue pins instead, so the wire
+# to the bank runs from flop to flop.
+set enqueue_x0 1e12
+set enqueue_x1 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^enq_} [$bterm getName]]} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set enqueue_x0 [expr {min($enqueue_x0, [$box xMin])}]
+    set enqueue_x1 [expr {max($enqueue_x1, [$box xMax])}]
+  }
+}
+set stage_y [expr {$core_top - 3 * $dbu}]
+for {set bank 0} {$bank < 8} {incr bank} {
+  set x [expr {round($enqueue_x0 + ($bank + 0.5) * ($enqueue_x1 - $enqueue_x0) / 8.0)}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_enqueue\\.g_bank_port\\\\?\\\[$bank\\\\?\\\]\\." [$inst getName]]
+        && ([[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]])} {
+      $inst setLocation $x $stage_y
+      incr moved
+    }
+  }
+  if {$moved < 60} {
+    error "bank $bank: only $moved write stage cells found"
+  }
+  puts "bank $bank: $moved write stage cells moved to x = [expr {double($x) / $dbu}] um"
+}
+
 estimate_parasitics -placement
 # Run 5 ended with 3,210 pins over the slew limit at SS, on nets that were routed longer
 # than placement estimated them, so repair keeps a fifth of each limit in hand.
 repair_design -slew_margin 20 -cap_margin 20
+
+# A first setup repair, so that placement is judged with the sizing that the tree stage
+# would give anyway, and the worst half of the endpoints are already treated there.
+repair_timing -setup -repair_tns 50 -max_iterations 400
 join_fence
 
 # Global placement leaves a few cells of other units inside the match regions, up to half

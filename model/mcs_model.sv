@@ -56,7 +56,9 @@ package mcs_model_pkg;
     entry_t lanes[4][$];
     longint next_age;
 
-    // queue store
+    // queue store, behind the enqueue's and the bank's write registers
+    bit     write_busy[8];
+    entry_t write_word[8];
     bit     bank_busy[8];
     entry_t bank_word[8];
     entry_t store[32][$];
@@ -65,7 +67,7 @@ package mcs_model_pkg;
     entry_t read_word[32];
     int     stored[32];
     int     occupancy[32];
-    int     arrived_now[32];
+    int     counted[32];
 
     // configuration
     bit [31:0] shadow_enable;
@@ -74,6 +76,8 @@ package mcs_model_pkg;
     bit [1:0]  active_priority[32];
     int        full_drops;
     int        empty_drops;
+    int        full_drops_late;
+    int        empty_drops_late;
     readback_t readbacks[$];
 
     // matching
@@ -132,6 +136,7 @@ package mcs_model_pkg;
       end
       next_age = 0;
       for (int b = 0; b < 8; b++) begin
+        write_busy[b] = 0;
         bank_busy[b] = 0;
       end
       for (int q = 0; q < 32; q++) begin
@@ -140,6 +145,7 @@ package mcs_model_pkg;
         read_busy[q] = 0;
         stored[q] = 0;
         occupancy[q] = 0;
+        counted[q] = 0;
         shadow_priority[q] = 0;
         active_priority[q] = 0;
         matched[q] = 0;
@@ -155,6 +161,8 @@ package mcs_model_pkg;
       active_enable = '1;
       full_drops = 0;
       empty_drops = 0;
+      full_drops_late = 0;
+      empty_drops_late = 0;
       readbacks.delete();
       for (int p = 0; p < 4; p++) begin
         pointer[p] = 0;
@@ -229,6 +237,15 @@ package mcs_model_pkg;
       endcase
     endfunction
 
+    function int drops_noted(event_kind_t kind);
+      int count;
+      count = 0;
+      foreach (events[n]) begin
+        count += int'(events[n].kind == kind);
+      end
+      return count;
+    endfunction
+
     function void note(event_kind_t kind, entry_t entry);
       event_t item;
       item.kind = kind;
@@ -251,8 +268,6 @@ package mcs_model_pkg;
       bit [1:0]  config_select;
       bit [31:0] config_data;
       bit [4:0]  config_input;
-      int     full_count;
-      int     empty_count;
       int     next_phase;
       entry_t stream_next[32];
       bit     stream_next_busy[32];
@@ -262,8 +277,6 @@ package mcs_model_pkg;
       write_config = 0;
       read_config = 0;
       clear_drops = 0;
-      full_count = 0;
-      empty_count = 0;
 
       // lane heads
       for (int b = 0; b < 8; b++) begin
@@ -292,7 +305,6 @@ package mcs_model_pkg;
             end
           end else if (fanout_of(head.desc) == 0) begin
             leaves[l] = 1;
-            empty_count++;
             occupancy[head.input_number]--;
             note(EVENT_DROP_EMPTY, head);
           end else begin
@@ -343,7 +355,6 @@ package mcs_model_pkg;
           int q;
           q = bank_word[b].input_number;
           if (stored[q] >= 32) begin
-            full_count++;
             occupancy[q]--;
             note(EVENT_DROP_FULL, bank_word[b]);
           end else begin
@@ -399,12 +410,14 @@ package mcs_model_pkg;
         read_word[q] = issued[q];
       end
 
-      // lanes into bank registers
+      // lane heads into the enqueue's write registers, and those into the banks'
       for (int b = 0; b < 8; b++) begin
-        bank_busy[b] = 0;
+        bank_busy[b] = write_busy[b];
+        bank_word[b] = write_word[b];
+        write_busy[b] = 0;
         if (chosen[b] >= 0) begin
-          bank_busy[b] = 1;
-          bank_word[b] = lanes[chosen[b]][0];
+          write_busy[b] = 1;
+          write_word[b] = lanes[chosen[b]][0];
         end
       end
       for (int l = 0; l < 4; l++) begin
@@ -413,10 +426,12 @@ package mcs_model_pkg;
         end
       end
 
-      // transfers
+      // enq_full sees the occupancy as it stood after the previous edge
       for (int q = 0; q < 32; q++) begin
-        arrived_now[q] = 0;
+        enq_full[q] = counted[q] >= 25;
       end
+
+      // transfers
       for (int l = 0; l < 4; l++) begin
         if (valid[l] && enq_ready[l]) begin
           entry_t item;
@@ -428,7 +443,6 @@ package mcs_model_pkg;
           item.lead_slot = -1;
           if (!item.is_config) begin
             occupancy[item.input_number]++;
-            arrived_now[item.input_number]++;
             note(EVENT_ACCEPT, item);
           end
           lanes[l].push_back(item);
@@ -444,13 +458,17 @@ package mcs_model_pkg;
           default: ;
         endcase
       end
+      // drops are counted one edge after their cycle, and a clear at that edge loses them
       if (clear_drops) begin
         full_drops = 0;
         empty_drops = 0;
       end else begin
-        full_drops = (full_drops + full_count > 65535) ? 65535 : full_drops + full_count;
-        empty_drops = (empty_drops + empty_count > 65535) ? 65535 : empty_drops + empty_count;
+        full_drops = (full_drops + full_drops_late > 65535) ? 65535 : full_drops + full_drops_late;
+        empty_drops = (empty_drops + empty_drops_late > 65535) ? 65535 : empty_drops + empty_drops_late;
       end
+      // Counted from the events: Verilator 5.046 folded a local count of this cycle's drops to zero here.
+      full_drops_late = drops_noted(EVENT_DROP_FULL);
+      empty_drops_late = drops_noted(EVENT_DROP_EMPTY);
 
       // next cycle, a read leaving the head now shows two cycles later at the earliest
       next_phase = (phase + 1) % 8;
@@ -471,7 +489,7 @@ package mcs_model_pkg;
         enq_ready[0] = 0;
       end
       for (int q = 0; q < 32; q++) begin
-        enq_full[q] = occupancy[q] - arrived_now[q] >= 25;
+        counted[q] = occupancy[q];
       end
       if (phase == 0) begin
         match_slot();

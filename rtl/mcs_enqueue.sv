@@ -358,31 +358,44 @@ module mcs_enqueue (
   // queue occupancy
   // Transfers are counted one cycle late, from registers, so that the input pins land
   // in flops; the threshold of 25 allows for the four cells of the uncounted cycle.
-  // Every event is decoded to its input before it is registered, so that each input's
-  // counter sees only its own flops and the arithmetic starts at once.
-  logic [3:0] port_cell;
+  // Removals are decoded to their input before they are registered, so that each input's
+  // counter sees only its own flops for them. Transfers are registered by their lane as they
+  // arrive, because their decode would not fit behind the pins' input delay.
+  logic [3:0]      port_cell;
+  logic [3:0]      arrival_q;
+  logic [3:0][4:0] arrival_input_q;
 
   assign port_cell[0] = accept[0] & ~enq_type;
   assign port_cell[3:1] = accept[3:1];
+
+  always_ff @(posedge clk) begin
+    if (rst_q)
+      arrival_q <= '0;
+    else
+      arrival_q <= port_cell;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      arrival_input_q[l] <= enq_input[5*l +: 5];
+    end
+  end
 
   for (genvar i = 0; i < 32; i++) begin : g_input
     logic [5:0] occupancy;
     logic [5:0] occupancy_next;
     logic [2:0] arrivals;
     logic [2:0] removals;
-    logic [3:0] arrival_q;
-    logic [3:0] empty_q;
+    logic [3:0] empty_hit_q;
     logic       departed_q;
 
     always_ff @(posedge clk) begin
       if (rst_q) begin
-        arrival_q <= '0;
-        empty_q <= '0;
+        empty_hit_q <= '0;
         departed_q <= 1'b0;
       end else begin
         for (int l = 0; l < 4; l++) begin
-          arrival_q[l] <= port_cell[l] & (enq_input[5*l +: 5] == i);
-          empty_q[l] <= empty_fanout[l] & (head_input[l] == i);
+          empty_hit_q[l] <= empty_fanout[l] & (head_input[l] == i);
         end
         departed_q <= matched[i] & (phase == 3'd7);
       end
@@ -392,8 +405,8 @@ module mcs_enqueue (
       arrivals = '0;
       removals = '0;
       for (int l = 0; l < 4; l++) begin
-        arrivals = arrivals + {2'd0, arrival_q[l]};
-        removals = removals + {2'd0, empty_q[l]};
+        arrivals = arrivals + {2'd0, arrival_q[l] & (arrival_input_q[l] == i)};
+        removals = removals + {2'd0, empty_hit_q[l]};
       end
       removals = removals + {2'd0, departed_q};
       removals = removals + {2'd0, bank_drop_queue[i/4][i%4]};

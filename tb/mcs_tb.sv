@@ -144,6 +144,8 @@ module mcs_tb;
   cell_record_t outstanding[int];
   int           flow_cells[int][$];
   longint       depart_slot[int];
+  longint       accept_slot[int];
+  int           accept_phase[int];
   longint       eligible_slot[int];
   longint       accepted_cells = 0;
   longint       released_cells = 0;
@@ -157,6 +159,8 @@ module mcs_tb;
   longint       readbacks_seen = 0;
   longint       count_from_slot = -1;
   longint       count_to_slot = -1;
+  bit           first_accept_checked = 1;
+  int           first_accepts = 0;
   int           departures_counted[32];
 
   typedef struct {
@@ -208,6 +212,14 @@ module mcs_tb;
       case (item.kind)
         EVENT_ACCEPT: begin
           cell_record_t record;
+          // with offers in every cycle, the first transfer after a reset is in phase 1 of slot 0
+          if (!first_accept_checked) begin
+            first_accept_checked = 1;
+            first_accepts++;
+            if (offer_every_cycle && (item.slot != 0 || item.cycle != 1)) begin
+              fail($sformatf("first transfer after reset in slot %0d cycle %0d", item.slot, item.cycle));
+            end
+          end
           if (outstanding.exists(pointer)) begin
             fail($sformatf("pointer %h accepted while still outstanding", pointer));
           end
@@ -216,6 +228,8 @@ module mcs_tb;
           record.flow = flow_of(item.entry.desc);
           record.sequence_tag = item.entry.desc[7:0];
           outstanding[pointer] = record;
+          accept_slot[pointer] = item.slot;
+          accept_phase[pointer] = item.cycle % 8;
           flow_cells[flow_key(record.input_number, record.flow)].push_back(pointer);
           accepted_cells++;
         end
@@ -323,6 +337,59 @@ module mcs_tb;
 
   longint slot_start_cycle = 0;
 
+  // Occupancy as enq_full counts it, from transfers at the pins, departures in xbar_sel and the
+  // model's drops. enq_full in cycle k must show the count after the edge that ended k-2.
+  int       port_count[32];
+  bit [3:0] ready_before = '0;
+  bit [31:0] full_before_cycle = '0;
+  int       full_rises[32];
+  int       full_falls[32];
+
+  function automatic void clear_port_count();
+    for (int i = 0; i < 32; i++) begin
+      port_count[i] = 0;
+    end
+  endfunction
+
+  function automatic void track_occupancy();
+    bit [31:0] departed;
+    for (int i = 0; i < 32; i++) begin
+      if (enq_full[i] !== (port_count[i] >= 25)) begin
+        fail($sformatf("enq_full[%0d] %b with %0d cells counted two edges back", i, enq_full[i], port_count[i]));
+      end
+      if (enq_full[i] && !full_before_cycle[i]) begin
+        full_rises[i]++;
+      end
+      if (!enq_full[i] && full_before_cycle[i]) begin
+        full_falls[i]++;
+      end
+    end
+    full_before_cycle = enq_full;
+
+    // events at the edge that ended the previous cycle
+    for (int l = 0; l < 4; l++) begin
+      if (enq_valid[l] && ready_before[l] && !(l == 0 && enq_type)) begin
+        port_count[enq_input[5 * l +: 5]]++;
+      end
+    end
+    departed = '0;
+    if (xbar_valid) begin
+      for (int o = 0; o < 32; o++) begin
+        if (xbar_sel[6 * o + 5]) begin
+          departed[xbar_sel[6 * o +: 5]] = 1'b1;
+        end
+      end
+    end
+    for (int i = 0; i < 32; i++) begin
+      port_count[i] -= int'(departed[i]);
+    end
+    foreach (model.events[n]) begin
+      if (model.events[n].kind == EVENT_DROP_EMPTY || model.events[n].kind == EVENT_DROP_FULL) begin
+        port_count[model.events[n].entry.input_number]--;
+      end
+    end
+  endfunction
+
   // ---------------------------------------------------------------------------------------------
   // Traffic generator
 
@@ -357,6 +424,7 @@ module mcs_tb;
   int           empty_rate = 0;
   int           broadcast_rate = 0;
   bit           refused_offers = 1;
+  bit           offer_every_cycle = 0;
   bit           lanes_held = 0;
   bit           all_lanes_next = 0;
   bit           burst_mark = 0;
@@ -489,7 +557,7 @@ module mcs_tb;
 
     for (int l = 0; l < 4; l++) begin
       if (!running) begin
-        if (traffic_on && refused_offers && chance(50)) begin
+        if (traffic_on && refused_offers && (offer_every_cycle || chance(50))) begin
           drive_garbage(l);
         end
         continue;
@@ -645,13 +713,51 @@ module mcs_tb;
     return "";
   endfunction
 
+  // resets that found cells in the enqueue's and in the banks' write registers
+  int resets_in_enqueue_stage[2] = '{0, 0};
+  int resets_in_bank_stage[2] = '{0, 0};
+
+  // 1: a cell in an enqueue write register only, 2: in a bank write register only, 3: both
+  int reset_when_stage = 0;
+
+  function automatic bit enqueue_stage_busy();
+    for (int b = 0; b < 8; b++) begin
+      if (model.write_busy[b]) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit bank_stage_busy();
+    for (int b = 0; b < 8; b++) begin
+      if (model.bank_busy[b]) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit write_stage_is(int stage);
+    case (stage)
+      1: return enqueue_stage_busy() && !bank_stage_busy();
+      2: return bank_stage_busy() && !enqueue_stage_busy();
+      default: return enqueue_stage_busy() && bank_stage_busy();
+    endcase
+  endfunction
+
   function automatic void enter_reset(bit by_mbist);
+    resets_in_enqueue_stage[by_mbist] += int'(enqueue_stage_busy());
+    resets_in_bank_stage[by_mbist] += int'(bank_stage_busy());
+
     core_state = CORE_RESET;
     reset_age = 0;
     in_mbist = by_mbist;
     mbist_window = 0;
     lose_all_cells();
     model.reset();
+    clear_port_count();
+    full_before_cycle = '0;
     if (by_mbist) begin
       mbist_entries++;
       mbist_entry_cycle = bench_cycle;
@@ -663,6 +769,8 @@ module mcs_tb;
     string difference;
     model.reset();
     model.step('0, 1'b0, '0, '0);
+    clear_port_count();
+    first_accept_checked = 0;
     core_state = CORE_RUN;
     core_wakes++;
     last_wake_edges = wake_edges;
@@ -697,6 +805,7 @@ module mcs_tb;
             fail($sformatf("cycle %0d slot %0d phase %0d: %s", model.cycle, model.slot, model.phase, difference));
           end
         end else begin
+          track_occupancy();
           score_model_events();
           score_releases();
         end
@@ -727,6 +836,11 @@ module mcs_tb;
       end
     endcase
 
+    if (reset_when_stage != 0 && core_state == CORE_RUN && rst_n && write_stage_is(reset_when_stage)) begin
+      rst_pulse_request = RESET_CYCLES;
+      reset_when_stage = 0;
+    end
+
     // rst_n changes only here, half a cycle away from the edges
     if (!rst_n) begin
       if (rst_pulse_left > 0) begin
@@ -754,6 +868,7 @@ module mcs_tb;
     enq_type = driven_type;
     enq_input = driven_input;
     enq_desc = driven_desc;
+    ready_before = enq_ready;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -914,6 +1029,14 @@ module mcs_tb;
     seen = tdo;
   endtask
 
+  // The state is read at the falling edge, after the mirror has taken the last rising one.
+  task automatic tap_walk(input bit mode);
+    @(negedge tck);
+    tms = mode;
+    tdi = (tap_state == SHIFT_IR) ? 1'b1 : random_below(2);
+    @(posedge tck);
+  endtask
+
   task automatic tap_move(input bit mode);
     bit seen;
     tap_clock(mode, random_below(2), seen);
@@ -1019,6 +1142,28 @@ module mcs_tb;
         return;
       end
     end
+  endtask
+
+  // A minimum-length reset as soon as the write registers hold cells as asked
+  task automatic reset_at_write_stage(input int stage);
+    int waited;
+    reset_when_stage = stage;
+    waited = 0;
+    while (reset_when_stage != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("the write registers never held cells as case %0d asks", stage));
+        reset_when_stage = 0;
+        return;
+      end
+    end
+    lanes_held = 0;
+    @(posedge clk);
+    while (rst_pulse_request != 0 || rst_pulse_left != 0 || !rst_n) begin
+      @(posedge clk);
+    end
+    wait_running(20);
   endtask
 
   task automatic pulse_rst(input int length);
@@ -1450,6 +1595,42 @@ module mcs_tb;
     if (depart_slot[cell_a] >= depart_slot[cell_b]) begin
       fail("cell A, four cycles older, did not leave before cell B");
     end
+
+    // four lanes with cells of one input and one flow in one cycle leave in lane order
+    for (int n = 0; n < 4; n++) begin
+      int cells[4];
+      wait_lanes_empty();
+      wait_phase(0);
+      for (int l = 0; l < 4; l++) begin
+        cells[l] = send_cell(l, 8 * n + 3, 32'd1 << (5 * n + l), 0, 2 * n + 1);
+      end
+      drain(16);
+      for (int l = 0; l < 3; l++) begin
+        if (depart_slot[cells[l]] >= depart_slot[cells[l + 1]]) begin
+          fail($sformatf("cells of input %0d from lanes %0d and %0d left in slots %0d and %0d", 8 * n + 3, l, l + 1,
+                         depart_slot[cells[l]], depart_slot[cells[l + 1]]));
+        end
+      end
+    end
+
+    // Four cells into one idle bank in one cycle are written one cycle apart, and each reaches
+    // its window six cycles after its transfer plus one cycle per lane ahead of it.
+    for (int p = 0; p < 8; p++) begin
+      int cells[4];
+      wait_phase((p + 7) % 8);
+      for (int l = 0; l < 4; l++) begin
+        cells[l] = send_cell(l, 4 * p + ((p % 2 == 1) ? 3 - l : l), 32'd1 << ((4 * p + 9 + l) % 32), 0, p);
+      end
+      drain(16);
+      for (int l = 0; l < 4; l++) begin
+        longint expected;
+        expected = accept_slot[cells[l]] + (p + 6 + l + 7) / 8;
+        if (accept_phase[cells[l]] != p || depart_slot[cells[l]] != expected) begin
+          fail($sformatf("lane %0d cell sent in phase %0d: accepted in phase %0d, left in slot %0d, expected %0d", l, p,
+                         accept_phase[cells[l]], depart_slot[cells[l]], expected));
+        end
+      end
+    end
   endtask
 
   task automatic test_config();
@@ -1557,6 +1738,18 @@ module mcs_tb;
     if (readbacks_seen < 30 || lane_zero_high - lane_zero_low > 1 || lost != model.masked_total - masked_before) begin
       fail("readback masking did not share the lost matches evenly");
     end
+
+    // one read and then three, still under saturation, so that an odd count waits at a slot start
+    config_read(0, 0, '1);
+    readback_log.delete();
+    for (int n = 0; n < 3; n++) begin
+      send_config(0, 1, 4 * n, '0, 8'h60 + n, -1);
+    end
+    wait_directed(100);
+    slots(4);
+    if (readback_log.size() != 3 || readback_log[2].tag != 8'h62 || readback_log[2].value != 32'd0) begin
+      fail($sformatf("%0d of three reads under saturation returned", readback_log.size()));
+    end
     drain(64);
 
     // priority: input 0 at 3 on output 0 against input 3 at 1, inputs 1 and 2 at 0 alternate on output 5
@@ -1615,6 +1808,22 @@ module mcs_tb;
     end
     config_read(2, 0, {full_dropped[15:0], 16'd0});
 
+    // The cell sent in phase 2 is dropped in phase 5 and counted at the end of phase 6, so a
+    // read leaving the head in phase 6 shows the old count and one in phase 7 the new.
+    wait_lanes_empty();
+    wait_phase(0);
+    full_before = full_dropped;
+    readback_log.delete();
+    void'(send_cell(1, 9, 32'h200, 0, 2));
+    send_config(0, 2, 0, '0, 8'h51, 5);
+    send_config(0, 2, 0, '0, 8'h52, 6);
+    wait_directed(40);
+    cycles(8);
+    if (full_dropped != full_before + 1 || readback_log.size() != 2 ||
+        readback_log[0].value != {full_before[15:0], 16'd0} || readback_log[1].value != {full_before[15:0] + 16'd1, 16'd0}) begin
+      fail($sformatf("full-queue drop in phase 5 not counted at the end of phase 6 (%0d readbacks)", readback_log.size()));
+    end
+
     // a write to the full queue at the edge where its first cell departs
     if (model.stored[9] != 32) begin
       fail("queue of input 9 not full before the departure case");
@@ -1623,7 +1832,7 @@ module mcs_tb;
     send_config(1, 0, 0, '1, 8'h41, 2);
     wait_directed(40);
     wait_phase(6);
-    void'(send_cell(1, 9, 32'h200, 0, 5));
+    void'(send_cell(1, 9, 32'h200, 0, 4));
     wait_directed(40);
     cycles(8);
     if (full_dropped != full_before + 1) begin
@@ -1658,17 +1867,26 @@ module mcs_tb;
     end
     config_read(2, 0, {full_dropped[15:0], empty_dropped[15:0]});
 
-    // a clearing write and an empty-fanout drop in one cycle: the clear wins
+    // An empty-fanout drop one cycle ahead of a clearing write is counted at the clear's edge
+    // and lost. One in the clear's own cycle is counted after it.
     wait_lanes_empty();
+    wait_phase(0);
+    void'(send_cell(1, 13, 32'd0, 0, 2));
     send_config(1, 2, 0, '0, 8'h31, 3);
-    void'(send_cell(1, 13, 32'd0, 0, 3));
     wait_directed(40);
     cycles(4);
     config_read(2, 0, 32'h0);
-    void'(send_cell(2, 13, 32'd0, 0, -1));
+    wait_lanes_empty();
+    wait_phase(0);
+    void'(send_cell(1, 13, 32'd0, 0, 3));
+    send_config(1, 2, 0, '0, 8'h32, 3);
     wait_directed(40);
     cycles(4);
     config_read(2, 0, 32'h1);
+    void'(send_cell(2, 13, 32'd0, 0, -1));
+    wait_directed(40);
+    cycles(4);
+    config_read(2, 0, 32'h2);
 
     // all four lanes on one input up to the threshold
     full_before = full_dropped;
@@ -1679,11 +1897,22 @@ module mcs_tb;
     input_set = 32'h4000_0000;
     lane_rate = 70;
     slots(12);
-    traffic_off();
     if (full_dropped != full_before || !model.enq_full[30]) begin
       fail("four lanes at the threshold lost cells or did not fill the queue");
     end
+
+    // One departure a slot, and the neighbour holds the queue at 25, so the count crosses the
+    // threshold down and up again in every slot.
+    full_rises[30] = 0;
+    full_falls[30] = 0;
+    occupancy_limit = 25;
     config_write(0, 0, '1);
+    slots(20);
+    traffic_off();
+    if (full_dropped != full_before || full_rises[30] < 10 || full_falls[30] < 10) begin
+      fail($sformatf("enq_full of input 30 rose %0d and fell %0d times around the threshold, %0d drops",
+                     full_rises[30], full_falls[30], full_dropped - full_before));
+    end
     drain(64);
     config_write(2, 0, '0);
     config_read(2, 0, 32'h0);
@@ -1724,10 +1953,10 @@ module mcs_tb;
     // every state and every arc, Shift-IR fed with ones so that no MBIST instruction is loaded
     tap_instruction(IR_IDCODE);
     for (int n = 0; n < 44; n++) begin
-      tap_clock(EVERY_ARC[n], (tap_state == SHIFT_IR) ? 1'b1 : random_below(2), seen);
+      tap_walk(EVERY_ARC[n]);
     end
     for (int n = 0; n < 120; n++) begin
-      tap_clock(chance(35), (tap_state == SHIFT_IR) ? 1'b1 : random_below(2), seen);
+      tap_walk(chance(35));
     end
     for (int s = 0; s < 16; s++) begin
       if (!arc_seen[s][0] || !arc_seen[s][1]) begin
@@ -1791,6 +2020,39 @@ module mcs_tb;
     finish_mbist();
     wait_until_time(mbist_start_time + 2000.0);
     expect_status(STATUS_PASS, "second run");
+
+    // starts that find a cell in the write registers, which the run clears like a core reset
+    for (int d = 0; d < 4; d++) begin
+      int waited;
+      write_start(0);
+      lanes_held = 1;
+      wait_lanes_empty();
+      cycles(4);
+      mbist_window = 1;
+      fork
+        write_start(1);
+        begin
+          @(update_dr_entered);
+          cycles(start_latency - 4 + d);
+          void'(send_cell(1, 9 + d, 32'd1 << d, 0, -1));
+        end
+      join
+      mbist_start_time = update_dr_time;
+      waited = 0;
+      while (!in_mbist && core_state == CORE_RUN && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      lanes_held = 0;
+      finish_mbist();
+      wait_until_time(mbist_start_time + 2000.0);
+      expect_status(STATUS_PASS, "run started over a cell in the write registers");
+    end
+    if (resets_in_enqueue_stage[1] + resets_in_bank_stage[1] == 0) begin
+      fail("no MBIST start met a cell in the write registers");
+    end
+    $display("MBIST starts over the write registers: %0d with a cell in an enqueue register, %0d in a bank register",
+             resets_in_enqueue_stage[1], resets_in_bank_stage[1]);
 
     // a stuck bit in macro 3 fails macro 3 only
     start_mbist(3);
@@ -1915,6 +2177,44 @@ module mcs_tb;
     read_idcode(0);
     wait_running(20);
     slots(10);
+
+    // Minimum-length resets with cells in the write registers, in full traffic and with a lone
+    // cell in an enqueue register or in a bank register. Every lane offers in every cycle of
+    // the reset and after it.
+    default_traffic();
+    fanout_kind = FANOUT_MULTICAST;
+    flows = 4;
+    occupancy_limit = 12;
+    offer_every_cycle = 1;
+    for (int n = 0; n < 6; n++) begin
+      int accepts;
+      accepts = first_accepts;
+      if (n % 3 == 0) begin
+        slots(3);
+      end else begin
+        lanes_held = 1;
+        wait_lanes_empty();
+        cycles(4);
+        void'(send_cell(n % 4, 4 * n + 1, 32'd1 << n, 0, -1));
+      end
+      reset_at_write_stage((n % 3 == 0) ? 3 : n % 3);
+      cycles(2);
+      if (first_accepts != accepts + 1) begin
+        fail("no transfer in the first accepting cycle after the reset");
+      end
+      slots(4);
+    end
+    offer_every_cycle = 0;
+    if (resets_in_enqueue_stage[0] < 4 || resets_in_bank_stage[0] < 4) begin
+      fail($sformatf("%0d resets met cells in the enqueue registers and %0d in the bank registers",
+                     resets_in_enqueue_stage[0], resets_in_bank_stage[0]));
+    end
+    default_traffic();
+    fanout_kind = FANOUT_MULTICAST;
+    lane_rate = 60;
+    flows = 4;
+    config_rate = 5;
+    occupancy_limit = 12;
 
     // random points of traffic and of a TAP shift
     for (int n = 0; n < 4; n++) begin

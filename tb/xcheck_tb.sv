@@ -1,4 +1,4 @@
-// Four-state reset check of mcs_top: no control output may be unknown once both resets have been applied
+// Four-state reset check of mcs_top: no control output unknown after the resets, and no transfer while the enqueue is in reset
 `timescale 1ps / 1ps
 
 module xcheck_tb;
@@ -125,6 +125,7 @@ module xcheck_tb;
   // enqueue traffic
   // Lane inputs other than enq_valid are left unknown whenever the lane offers nothing.
   logic traffic = 1'b0;
+  logic offer_all = 1'b0;
   int   sent [0:3];
   int   offer_cycle = 0;
 
@@ -175,7 +176,7 @@ module xcheck_tb;
     for (int lane = 0; lane < 4; lane++) begin
       logic [4:0] number;
       number = cell_input(lane, sent[lane]);
-      if (traffic && (offer_cycle + 3 * lane) % 5 < 3 && enq_full[number] !== 1'b1) begin
+      if ((offer_all || (traffic && (offer_cycle + 3 * lane) % 5 < 3)) && enq_full[number] !== 1'b1) begin
         enq_valid[lane] = 1'b1;
         enq_input[5 * lane +: 5] = number;
         enq_desc[64 * lane +: 64] = packet_desc(lane, sent[lane]);
@@ -190,6 +191,101 @@ module xcheck_tb;
       end
     end
   end
+
+  // Release skew between the core's reset synchronizer and the enqueue's lane copies. The
+  // cycles are counted from the rising edge of rst_n, and the first accepting cycle must be the
+  // one after edge 5 (phase 1 of slot 0), seven cycles ahead of the first xbar_valid.
+  int          release_edges = -1;
+  int          first_accept [0:3];
+  int          first_pulse = -1;
+  int          accepts_in_reset = 0;
+  int          skew_failures = 0;
+  logic [15:0] first_pointers [$];
+  logic [15:0] released_pointers [$];
+
+  always @(negedge clk) begin
+    logic [3:0] accepting;
+    accepting = enq_valid & enq_ready;
+    if (release_edges >= 0) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (accepting[lane] === 1'b1 && first_accept[lane] < 0) begin
+          first_accept[lane] = release_edges;
+          if (enq_desc[64 * lane + 16 +: 32] != 32'd0)
+            first_pointers.push_back(enq_desc[64 * lane + 48 +: 16]);
+        end
+      end
+      if (xbar_valid === 1'b1 && first_pulse < 0)
+        first_pulse = release_edges;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (rel_valid[lane] === 1'b1 && !(lane == 0 && rel_type === 1'b1))
+        released_pointers.push_back(rel_ptr[16 * lane +: 16]);
+    end
+
+    // no lane accepts while the enqueue's logic or its lane copy is in reset
+    if (checking && accepting !== 4'd0 && (u_dut.u_enqueue.rst_q !== 1'b0 || u_dut.u_enqueue.func_rst !== 1'b0 ||
+        (accepting & u_dut.u_enqueue.lane_rst) !== 4'd0)) begin
+      if (accepts_in_reset < 5)
+        $display("xcheck: lanes %b accept at %0t ps with the enqueue in reset", accepting, $time);
+      accepts_in_reset++;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (release_edges >= 0)
+      release_edges <= release_edges + 1;
+  end
+
+  // Each copy releases one edge early (1), one edge late (2), or lanes 0 and 2 early and 1 and 3
+  // late (3). The forced values last across one edge and then the flops run on.
+  task automatic skewed_reset(input int skew);
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    release_edges = 0;
+    for (int lane = 0; lane < 4; lane++)
+      first_accept[lane] = -1;
+    first_pulse = -1;
+    first_pointers.delete();
+    @(posedge clk);
+    #1;
+    if (skew == 1 || skew == 3) begin
+      force u_dut.u_enqueue.\g_lane_reset[0].u_reset_sync .stages = 2'b00;
+      force u_dut.u_enqueue.\g_lane_reset[2].u_reset_sync .stages = 2'b00;
+    end
+    if (skew == 1) begin
+      force u_dut.u_enqueue.\g_lane_reset[1].u_reset_sync .stages = 2'b00;
+      force u_dut.u_enqueue.\g_lane_reset[3].u_reset_sync .stages = 2'b00;
+    end
+    @(posedge clk);
+    #1;
+    release u_dut.u_enqueue.\g_lane_reset[0].u_reset_sync .stages;
+    release u_dut.u_enqueue.\g_lane_reset[1].u_reset_sync .stages;
+    release u_dut.u_enqueue.\g_lane_reset[2].u_reset_sync .stages;
+    release u_dut.u_enqueue.\g_lane_reset[3].u_reset_sync .stages;
+    if (skew == 2 || skew == 3) begin
+      force u_dut.u_enqueue.\g_lane_reset[1].u_reset_sync .stages = 2'b10;
+      force u_dut.u_enqueue.\g_lane_reset[3].u_reset_sync .stages = 2'b10;
+    end
+    if (skew == 2) begin
+      force u_dut.u_enqueue.\g_lane_reset[0].u_reset_sync .stages = 2'b10;
+      force u_dut.u_enqueue.\g_lane_reset[2].u_reset_sync .stages = 2'b10;
+    end
+    @(negedge clk);
+    release u_dut.u_enqueue.\g_lane_reset[0].u_reset_sync .stages;
+    release u_dut.u_enqueue.\g_lane_reset[1].u_reset_sync .stages;
+    release u_dut.u_enqueue.\g_lane_reset[2].u_reset_sync .stages;
+    release u_dut.u_enqueue.\g_lane_reset[3].u_reset_sync .stages;
+    repeat (20) @(negedge clk);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (first_accept[lane] != 5 || first_pulse != 12) begin
+        $display("xcheck: skew case %0d, lane %0d first accepts in the cycle after edge %0d, first xbar_valid after edge %0d",
+                 skew, lane, first_accept[lane], first_pulse);
+        skew_failures++;
+      end
+    end
+  endtask
 
   // resets
   task automatic core_reset;
@@ -277,8 +373,32 @@ module xcheck_tb;
       end
     join
 
+    // skewed releases of the enqueue's reset copies, with every lane offering in every cycle
+    offer_all = 1'b1;
+    for (int skew = 0; skew < 4; skew++) begin
+      skewed_reset(skew);
+      repeat (DRAIN_CYCLES) @(negedge clk);
+    end
+    offer_all = 1'b0;
+    repeat (4 * DRAIN_CYCLES) @(negedge clk);
+    foreach (first_pointers[n]) begin
+      bit found;
+      found = 0;
+      foreach (released_pointers[m])
+        found |= released_pointers[m] == first_pointers[n];
+      if (!found) begin
+        $display("xcheck: cell %h, accepted in the first cycle after the last reset, was never released", first_pointers[n]);
+        skew_failures++;
+      end
+    end
+
     $display("xcheck: %0d cycles checked, %0d transfers, %0d configurations, %0d releases, %0d readbacks",
              cycles, transfers, configurations, releases, readbacks);
+    if (accepts_in_reset > 0 || skew_failures > 0) begin
+      $display("xcheck: FAIL, %0d transfers accepted with the enqueue in reset, %0d skewed-release failures",
+               accepts_in_reset, skew_failures);
+      $fatal(1);
+    end
     if (unknowns > 0 || ready_in_reset > 0) begin
       $display("xcheck: FAIL, %0d unknown control output samples, %0d cycles of enq_ready high in core reset",
                unknowns, ready_in_reset);

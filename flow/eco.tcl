@@ -1,0 +1,382 @@
+# Timing repair of the routed mcs_top and the route of the nets it changed
+source [file join [file dirname [info script]] setup.tcl]
+
+# The stage runs in two sessions, ECO_STEP=repair and then ECO_STEP=route. The router
+# alone needs up to 43 GB, so its session carries neither the timer nor the parasitics
+# of the repair.
+set eco_step $::env(ECO_STEP)
+set steps_report $reports/5_3_eco_steps_$eco_step.txt
+set step_start [clock seconds]
+file delete $steps_report
+
+proc step_done {name} {
+  global steps_report step_start
+  set peak 0
+  set handle [open /proc/self/status]
+  regexp -line {^VmHWM:\s+(\d+)} [read $handle] -> peak
+  close $handle
+  set now [clock seconds]
+  set handle [open $steps_report a]
+  puts $handle [format "%-28s %6d s   peak %5.1f GB" $name [expr {$now - $step_start}] \
+    [expr {$peak / 1048576.0}]]
+  close $handle
+  set step_start $now
+}
+
+# load_stage reads the SDC as before the tree, so it is read again with port budgets from
+# the registers' mean clock arrival. The timer's graph is dropped first, because a second
+# set_load on the supply ports crashes it.
+proc read_tree_constraints {} {
+  set ::clock_tree_built 1
+  sta::network_changed
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+# The kit has one set of extraction rules, so both corners get the same parasitics. The
+# timer keeps them reduced, and the extractor's own network is dropped from the database
+# once written, so that it is not saved with the database.
+proc extract_routes {} {
+  global platform results
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/5_3_eco.spef
+  foreach net [[ord::get_db_block] getNets] {
+    $net destroyParasitics
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner -reduce $results/5_3_eco.spef
+  }
+}
+
+# Setup and hold of each corner in ps, and the pins over their slew or capacitance limit
+proc timing_figures {} {
+  set figures [dict create]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach {check min_max} {setup max hold min} {
+      dict set figures $corner $check wns [expr {1e12 * min(0, [sta::worst_slack_scene $scene $min_max])}]
+      dict set figures $corner $check tns [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $min_max]}]
+      dict set figures $corner $check endpoints [llength [find_timing_paths -path_delay $min_max \
+        -scenes $corner -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]]
+    }
+    tee -variable text -quiet [list report_check_types -scenes $corner -violators -max_slew -max_capacitance]
+    foreach check {slew capacitance} {
+      dict set figures $corner $check pins 0
+      dict set figures $corner $check worst 0.0
+    }
+    set check ""
+    foreach line [split $text \n] {
+      if {[regexp {^max (slew|capacitance)} $line -> check]} {
+        continue
+      }
+      if {$check ne "" && [regexp {^\S+\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \(VIOLATED\)} $line -> limit value]} {
+        dict with figures $corner $check {
+          incr pins
+          set worst [expr {max($worst, $value)}]
+        }
+      }
+    }
+  }
+  return $figures
+}
+
+proc destroy_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy $wire
+  return 1
+}
+
+set figures_file $results/5_3_eco_repair.figures
+
+# repair session
+if {$eco_step eq "repair"} {
+  load_stage $results/5_2_route.odb
+  set_dont_use $dont_use
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_clock_layer-$max_routing_layer
+  read_tree_constraints
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  step_done load
+
+  extract_routes
+  step_done extraction
+  set before_repair [timing_figures]
+  step_done "timing before repair"
+
+  proc cell_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+  }
+
+  # Added, resized and removed cells between two snapshots
+  proc cell_changes {before after} {
+    set added 0
+    set resized 0
+    dict for {name master} $after {
+      if {![dict exists $before $name]} {
+        incr added
+      } elseif {[dict get $before $name] ne $master} {
+        incr resized
+      }
+    }
+    set removed 0
+    dict for {name master} $before {
+      if {![dict exists $after $name]} {
+        incr removed
+      }
+    }
+    return [list $added $resized $removed]
+  }
+
+  proc pin_list {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+  }
+
+  # cells and net pins before repair
+  set original_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set original_cells [$inst getName] \
+      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set original_pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set original_pins [$net getName] [pin_list $net]
+    }
+  }
+
+  global_route -start_incremental
+
+  # repair at both corners
+  # Slew and capacitance come first, since the long routed nets are most of the setup miss.
+  set masters(start) [cell_masters]
+  repair_design -verbose
+  set masters(design) [cell_masters]
+  step_done "slew and capacitance repair"
+
+  # Every move on a routed database costs a reroute, so setup repair is held to the worst
+  # half of the endpoints and half the moves of the tree stage.
+  repair_timing -setup -repair_tns 50 -max_iterations 400 -verbose
+  set masters(setup) [cell_masters]
+  step_done "setup repair"
+
+  # The margin covers the step from the reduced parasitics of the old wires to the new route.
+  repair_timing -hold -hold_margin 5 -verbose
+  set masters(hold) [cell_masters]
+  step_done "hold repair"
+
+  set after_repair [timing_figures]
+  step_done "timing after repair"
+
+  # legalization of new and resized cells
+  # Unchanged cells are locked so that the placer leaves their routes alone, and placed
+  # again afterwards.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $original_cells $name]
+        && [lindex [dict get $original_cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  join_fence
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  step_done "detailed placement"
+
+  # wires of changed nets
+  # A net loses its wires when its pins changed, or when one of its cells moved or was
+  # resized. New nets have none.
+  set changed_cells [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $original_cells $name] || [dict get $original_cells $name] ne $state} {
+      dict set changed_cells $name 1
+    }
+  }
+  set rerouted 0
+  set new_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $original_pins $name]} {
+      incr new_nets
+      continue
+    }
+    set changed [expr {[dict get $original_pins $name] ne [pin_list $net]}]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+        set changed 1
+        break
+      }
+    }
+    if {$changed} {
+      incr rerouted [destroy_wire $net]
+    }
+  }
+  puts "wires removed from $rerouted changed nets, $new_nets new nets"
+  step_done "changed nets"
+
+  global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+  step_done "incremental global route"
+
+  save_stage 5_3_eco_repair
+  step_done save
+
+  # repair report
+  set cell_area 0.0
+  set hold_area 0.0
+  set hold_count 0
+  set stage_hold_area 0.0
+  set stage_hold_count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    set name [$inst getName]
+    if {[regexp {^hold\d+$} $name]} {
+      incr hold_count
+      set hold_area [expr {$hold_area + $area}]
+    }
+    if {[dict exists $masters(hold) $name] && ![dict exists $masters(setup) $name]} {
+      incr stage_hold_count
+      set stage_hold_area [expr {$stage_hold_area + $area}]
+    }
+  }
+
+  set handle [open $reports/5_3_eco_repair.txt w]
+  puts $handle [format "%-24s %8s %8s %8s" repair added resized removed]
+  foreach {label from to} {"slew and capacitance" start design setup design setup hold setup hold} {
+    puts $handle [format "%-24s %8d %8d %8d" $label {*}[cell_changes $masters($from) $masters($to)]]
+  }
+  puts $handle ""
+  puts $handle [format "hold buffers added      %d, %.1f um2, %.2f%% of %.1f um2 of cells" \
+    $stage_hold_count $stage_hold_area [expr {100 * $stage_hold_area / $cell_area}] $cell_area]
+  puts $handle [format "hold buffers in all     %d, %.1f um2, %.2f%% of cells (limit 8%%)" \
+    $hold_count $hold_area [expr {100 * $hold_area / $cell_area}]]
+  puts $handle [format "nets to route           %d changed, %d new" $rerouted $new_nets]
+  close $handle
+  puts [exec cat $reports/5_3_eco_repair.txt]
+
+  set handle [open $figures_file w]
+  puts $handle [list $before_repair $after_repair]
+  close $handle
+} else {
+  # route session
+  read_db $results/5_3_eco_repair.odb
+  set block [ord::get_db_block]
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_clock_layer-$max_routing_layer
+  step_done load
+
+  # The router can stop with DRT-1231, a pin without an access point, on a net that repair
+  # did not touch. That net loses its wires too and the route is run once more.
+  set route_options [list -output_drc $reports/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
+  if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
+    lappend route_options -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+  }
+  set route_log $reports/5_3_eco_route.log
+  if {[catch {tee -file $route_log [list detailed_route {*}$route_options]} message]} {
+    set handle [open $route_log]
+    set lines [regexp -all -inline -line {^.*DRT-1231.*$} [read $handle]]
+    close $handle
+    set stranded 0
+    foreach line $lines {
+      foreach word [regexp -all -inline {[^\s(),]+/[^\s(),]+} $line] {
+        set iterm [$block findITerm $word]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          incr stranded [destroy_wire [$iterm getNet]]
+        }
+      }
+    }
+    if {$stranded == 0} {
+      error "detailed route failed: $message"
+    }
+    puts "DRT-1231: wires removed from $stranded more nets"
+    tee -file $route_log [list detailed_route {*}$route_options]
+  }
+  step_done "detailed route"
+
+  save_stage 5_3_eco
+  file delete $results/5_3_eco_repair.odb
+  step_done save
+
+  read_constraints
+  source $platform/setRC.tcl
+  read_tree_constraints
+  extract_routes
+  set after_route [timing_figures]
+  step_done "timing after route"
+
+  # summary
+  set markers 0
+  if {[file exists $reports/5_3_eco_drc.rpt]} {
+    set handle [open $reports/5_3_eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+  }
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      incr unrouted
+    }
+  }
+  set handle [open $figures_file]
+  lassign [read $handle] before_repair after_repair
+  close $handle
+
+  set summary $reports/5_3_eco_summary.txt
+  set handle [open $summary w]
+  puts $handle [format "router markers          %d" $markers]
+  puts $handle [format "unrouted nets           %d" $unrouted]
+  if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
+    puts $handle [format "router passes           %d (bounded)" [expr {$::env(ECO_ROUTE_ITERATIONS) + 1}]]
+  }
+  puts $handle ""
+  puts $handle "Parasitics are extracted with the kit's rules before repair and after the route. The"
+  puts $handle "middle column keeps the old extraction for the nets that repair changed."
+  puts $handle ""
+  puts $handle [format "%-6s %-30s %12s %12s %12s" corner figure before "after repair" "after route"]
+  foreach corner {slow fast} {
+    foreach {check key label} {
+      setup wns "setup WNS (ps)" setup tns "setup TNS (ps)" setup endpoints "setup failing endpoints"
+      hold wns "hold WNS (ps)" hold tns "hold TNS (ps)" hold endpoints "hold failing endpoints"
+      slew pins "pins over slew limit" slew worst "worst slew (ps)"
+      capacitance pins "pins over capacitance limit" capacitance worst "worst capacitance (fF)"
+    } {
+      set line [format "%-6s %-30s" $corner $label]
+      set style [expr {$key in {endpoints pins} ? " %12.0f" : " %12.1f"}]
+      foreach figures [list $before_repair $after_repair $after_route] {
+        append line [format $style [dict get $figures $corner $check $key]]
+      }
+      puts $handle $line
+    }
+  }
+  close $handle
+  puts [exec cat $summary]
+}
