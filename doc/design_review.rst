@@ -263,7 +263,9 @@ argument, and the other checks are named by the run that shows them.
        the long wire runs from flop to flop. Every cell takes one more
        cycle from its lane head to the SRAM (Interface specification,
        Writing to the queues). The model carries the same stage.
-     - TESTS_C11; placed timing of trial run 8 (``runs/``)
+     - ``+test=burst`` (four cells into an idle bank in each phase, first
+       slot), ``+test=mbist`` (a start meeting each write register),
+       ``+test=reset``; placed timing of run 8 (``runs/``)
    * - C12
      - The full-queue drop left the bank from logic behind its write
        register and reached the occupancy counters and the drop counter
@@ -275,7 +277,8 @@ argument, and the other checks are named by the run that shows them.
        removal only holds the count up, so the bound behind the threshold
        of 25 still holds (Interface specification, Queue occupancy and
        enq_full).
-     - TESTS_C12
+     - ``+test=full`` (drop counted one cycle late, lost to a clear), the
+       ``enq_full`` monitor of every test
    * - C13
      - A single reset copy cannot sit beside all four ``enq_ready`` pins,
        which span about 150 um, and in capture mode ``rst_n`` still
@@ -286,25 +289,29 @@ argument, and the other checks are named by the run that shows them.
        its pin below that pin, and gating both the pin and the lane's
        accept. In test mode the lane copies stop gating, so no path runs
        from ``rst_n`` to the enqueue pins (Plan, Resets).
-     - TESTS_C13; placed timing of trial run 8
+     - ``+test=reset`` (first transfer in phase 1 of slot 0 after six
+       minimum-length resets); placed timing of run 8
    * - C14
      - The scan skip list and the floorplan check's plain-flop list named
        only the core's synchronizer, so the lane copies' set flops would
        have gone to scan replacement, which has no twin for them.
      - medium
      - Both lists name the lane copies.
-     - scan report and floorplan check of trial run 8
+     - scan report and floorplan check of run 8
    * - C15
      - The occupancy counters decoded every lane's input number, the
        empty-fanout drops and the departures in the cycle of their count,
        so each of the 32 counters reached back to shared registers across
        the north band (run 7: -369 ps at SS into ``enq_full``).
      - medium
-     - Every event is decoded to its input before it is registered, and
-       departures and empty-fanout drops are counted one cycle late like
-       the transfers (Interface specification, Queue occupancy and
-       enq_full).
-     - TESTS_C15; placed timing of trial run 8
+     - Removals (empty-fanout drops, departures and full-queue drops) are
+       decoded to their input before they are registered, and counted one
+       cycle late like the transfers (Interface specification, Queue
+       occupancy and enq_full). Transfers stay registered by lane at the
+       pins, because their decode did not fit behind the input delay
+       (placement trial 8b: -122 ps).
+     - the ``enq_full`` monitor of every test, ``+test=full`` (queue held
+       at 25, no drop); placed timing of run 8
    * - C16
      - The lane copies and the core's synchronizer can release one edge
        apart, which no RTL simulation shows by itself.
@@ -312,5 +319,6 @@ argument, and the other checks are named by the run that shows them.
      - The ready registers follow the core's reset and rise at least two
        cycles after the lane copies release, so the first accepting cycle
        does not change (Plan, Resets).
-     - TESTS_C16
+     - four-state reset run, ``make check-xprop`` (lane copies one edge
+       early, late and mixed, every lane offering in every cycle)
 

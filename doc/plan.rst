@@ -441,8 +441,8 @@ queues.
 Scan
 ~~~~
 
-The core has about 15,100 flops at D = 3 by the count below (16,094 in
-the synthesis of the reopened RTL, trial run 8), and the TAP adds a few
+The core has about 15,100 flops at D = 3 by the count below (16,218 in
+the synthesis of the reopened RTL, run 8), and the TAP adds a few
 dozen in test mode. Over 16 chains that is about 1,010 flops a chain, and
 the specification's 2% spread allows about 20 flops between the longest
 and the shortest. A full load takes about 10.1 us at the 100 MHz shift
