@@ -44,23 +44,19 @@ if {[llength $macros] != 8} {
   error "expected 8 $macro_master macros, found [llength $macros]"
 }
 
-set height_step 2.16
+# The outline was sized at RTL freeze (commit fde062e), from that netlist's area at the
+# starting utilization, as the 5:1 rectangle whose height is a whole number of 2.16 um
+# steps (eight rows), so that a macro flush with the north edge has its pins on M4
+# tracks. It stays fixed for later RTL. The enqueue write stage took the reopened RTL to
+# 47.1%, which the floorplan check reports against its bar of 46 +-1; the flow itself
+# stops only beyond two points.
+set core_width 428.544
 set macro_x_grid 0.432
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-
-# The outline is the die, so of the row heights near the target we take the one whose die,
-# margins included, comes closest to 5:1.
-set height_target [expr {sqrt($core_area / $aspect_ratio)}]
-set best_error 1e9
-foreach step {-2 -1 0 1 2} {
-  set height [expr {[snap $height_target $height_step] + $step * $height_step}]
-  set width [snap [expr {ceil($core_area / $height / $macro_x_grid) * $macro_x_grid}] $macro_x_grid]
-  set error [expr {abs(($width + 2 * $core_margin) / ($height + 2 * $core_margin) - $aspect_ratio)}]
-  if {$error < $best_error} {
-    set best_error $error
-    set core_height $height
-    set core_width $width
-  }
+set core_height 82.08
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($utilization - $core_utilization) > 0.02} {
+  error [format "the netlist fills %.1f%% of the fixed core, against %.0f%%" \
+    [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
 }
 
 set core_x0 $core_margin

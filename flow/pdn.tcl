@@ -52,10 +52,10 @@ define_pdn_grid -name sram -macro -cells $macro_master -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 
 # A macro draws about 2.6 mW on 8.4 um of width, ten times the power density of the
-# cells, and in the middle half a single M6 strap of each rail crosses it. Each M5 to M6
+# cells, and in the middle half only two M6 straps of each rail cross it. Each M5 to M6
 # crossing there has one via, so the M5 straps go at 1.08 um to double those vias, all
 # within the ends of the pin bars. Two M7 pairs over the macro then take the current up
-# to M8 straight from that M6 strap, which otherwise ran up to 17 um to the core's M7.
+# to M8 straight from those M6 straps, instead of along M6 to the core's M7.
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.33
 add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.096 -pitch 4.18 -offset 1.77 \
   -number_of_straps 2
@@ -69,8 +69,11 @@ pdngen
 # sparse M6 over the middle half
 # Over the middle half only every fourth M6 strap pair stays, because the long east-west
 # nets have M6 as their only horizontal layer beside the macros. The others are cut back
-# to the outer columns, with their vias.
+# to the outer columns, with their vias. The third pair of each four stays, so that two
+# pairs cross the macro row and the top cell rows beside the macros are 6 um from one
+# (16.5 um with the first pair of each four).
 set sparse_every 4
+set sparse_keep 2
 set sparse_x0 [expr {round(($core_x0 + $core_width / 4) * $dbu)}]
 set sparse_x1 [expr {round(($core_x1 - $core_width / 4) * $dbu)}]
 set m6 [[ord::get_db_tech] findLayer M6]
@@ -98,7 +101,7 @@ foreach net_name {VDD VSS} {
       }
       set centre [microns [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
       set strap [expr {int(floor(($centre - $core_y0 - $m6_offset + 0.5) / $m6_pitch))}]
-      if {$strap % $sparse_every == 0 || [$sbox xMax] <= $sparse_x0 || [$sbox xMin] >= $sparse_x1} {
+      if {$strap % $sparse_every == $sparse_keep || [$sbox xMax] <= $sparse_x0 || [$sbox xMin] >= $sparse_x1} {
         continue
       }
       lappend cut_straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]

@@ -75,6 +75,7 @@ module mcs_tb;
   real period_ns = 1.111;
   real clk_low_ns;
   real clk_high_ns;
+  bit  clk_running = 1;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -83,7 +84,10 @@ module mcs_tb;
     clk_low_ns = $floor(period_ns * 500.0) / 1000.0;
     clk_high_ns = period_ns - clk_low_ns;
     forever begin
-      #(clk_low_ns) clk = 1'b1;
+      #(clk_low_ns);
+      if (clk_running) begin
+        clk = 1'b1;
+      end
       #(clk_high_ns) clk = 1'b0;
     end
   end
@@ -823,14 +827,14 @@ module mcs_tb;
       end
       default: begin
         wake_edges++;
-        if (enq_ready === 4'hF && (wake_edges == 4 || wake_edges == 5)) begin
+        if (enq_ready === 4'hF && (test_mode ? wake_edges == 3 : wake_edges == 4 || wake_edges == 5)) begin
           wake_model();
         end else begin
           difference = reset_difference(1);
           if (difference != "") begin
             fail($sformatf("%0d edges after rst_n rose: %s", wake_edges, difference));
-          end else if (wake_edges >= 5) begin
-            fail("enq_ready did not rise by the fifth edge after rst_n rose");
+          end else if (wake_edges >= (test_mode ? 3 : 5)) begin
+            fail($sformatf("enq_ready did not rise by edge %0d after rst_n rose", test_mode ? 3 : 5));
           end
         end
       end
@@ -893,6 +897,7 @@ module mcs_tb;
   realtime    trst_fall_time = -1.0;
   int         trst_hold = 2;
   realtime    update_dr_time = 0;
+  realtime    capture_dr_time = 0;
   longint     update_dr_cycle = 0;
   bit         start_rose = 0;
   event       update_dr_entered;
@@ -945,6 +950,7 @@ module mcs_tb;
           tap_start = 0;
         end
         CAPTURE_DR: begin
+          capture_dr_time = $realtime;
           dr_known = '1;
           case (tap_ir)
             IR_IDCODE: begin
@@ -1120,6 +1126,26 @@ module mcs_tb;
     end
   endtask
 
+  // Capture-DR of the status at the first rising tck edge at or after a given time. A DR scan
+  // from Run-Test/Idle captures at its third edge.
+  task automatic expect_status_at(input realtime when, input bit [9:0] expected, input string context_text);
+    bit [31:0] captured;
+    if (tap_ir != IR_STATUS) begin
+      tap_instruction(IR_STATUS);
+    end
+    while ($realtime + 3.0 * TCK_PERIOD < when) begin
+      tap_move(0);
+    end
+    tap_dr_scan(10, random_word(), captured);
+    if (capture_dr_time < when || capture_dr_time >= when + TCK_PERIOD) begin
+      fail($sformatf("%s: status captured at %0.1f ns, not at the first edge after %0.1f ns", context_text,
+                     capture_dr_time, when));
+    end
+    if (captured[9:0] != expected) begin
+      fail($sformatf("%s: MBIST status %b, expected %b", context_text, captured[9:0], expected));
+    end
+  endtask
+
   // ---------------------------------------------------------------------------------------------
   // Test helpers
 
@@ -1164,6 +1190,18 @@ module mcs_tb;
       @(posedge clk);
     end
     wait_running(20);
+  endtask
+
+  // test_mode changes only while clk is stopped, and tck is low too so that the TAP's clock mux
+  // makes no edge
+  task automatic set_test_mode(input bit value);
+    @(negedge clk);
+    clk_running = 0;
+    @(negedge tck);
+    #1.0;
+    test_mode = value;
+    #1.0;
+    clk_running = 1;
   endtask
 
   task automatic pulse_rst(input int length);
@@ -2005,9 +2043,14 @@ module mcs_tb;
     config_write(0, 0, ~32'h10);
     config_write(1, 3, 2);
     slots(8);
+    // The start bit rises at the falling tck edge after the edge into Update-DR, and the result
+    // must be in the status 1,590 ns later. A longer march loads it at least one tck period late.
     start_mbist();
     expect_status(10'd0, "right after the first start");
-    finish_mbist();
+    fork
+      finish_mbist();
+      expect_status_at(mbist_start_time + TCK_PERIOD / 2.0 + 1590.0, STATUS_PASS, "first run at its latest load");
+    join
     wait_until_time(mbist_start_time + 2000.0);
     expect_status(STATUS_PASS, "first run");
     config_read(0, 0, '1);
@@ -2319,6 +2362,43 @@ module mcs_tb;
         fail($sformatf("trst_n %0d cycles into the start crossing: no run but status %b", offset, status));
       end
     end
+    drain(1000);
+
+    // Capture mode: rst_n bypasses the core's synchronizer and acts as a synchronous reset, so
+    // the core must hold in reset while it is low and leave it at the second edge after it
+    // rises. The TAP runs on clk and is parked in Test-Logic-Reset by tms, so its mirror is
+    // off until trst_n puts both back in step.
+    tap_armed = 0;
+    @(negedge tck);
+    tms = 1'b1;
+    rst_hold = 1;
+    cycles(RESET_CYCLES);
+    set_test_mode(1);
+    cycles(2 * RESET_CYCLES);
+    default_traffic();
+    fanout_kind = FANOUT_MULTICAST;
+    flows = 4;
+    occupancy_limit = 12;
+    offer_every_cycle = 1;
+    rst_hold = 0;
+    wait_running(20);
+    if (last_wake_edges != 3) begin
+      fail($sformatf("core out of reset at rising edge %0d after rst_n rose in test mode", last_wake_edges - 1));
+    end
+    slots(12);
+    offer_every_cycle = 0;
+    drain(200);
+
+    // back to functional use with the core running
+    set_test_mode(0);
+    default_traffic();
+    fanout_kind = FANOUT_MULTICAST;
+    flows = 4;
+    occupancy_limit = 12;
+    slots(6);
+    pulse_trst();
+    tap_armed = 1;
+    read_idcode(0);
     drain(1000);
   endtask
 
