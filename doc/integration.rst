@@ -164,8 +164,8 @@ parasitics (SPEF), slow and fast       extracted from the routed layout; the kit
 constraints (SDC), one per mode        ``func``, ``mbist``, ``shift`` and ``capture``, with the
                                        port delays against the reference register
 timing models (Liberty)                ``func`` and ``shift``, each at the slow (SS) and fast
-                                       (FF) corner; only the ``shift`` models have arcs on the
-                                       scan ports
+                                       (FF) corner, without OCV; only the ``shift`` models
+                                       have arcs on the scan ports
 chain order table                      every chain element from ``scan_in`` to ``scan_out``,
                                        traced in the final database
 ====================================== ========================================================
@@ -177,9 +177,13 @@ corner, the SRAM's Liberty, that corner's parasitics and the mode's
 constraints, with propagated clocks. The timing model carries the block's
 own insertion delay and no source latency. It is written without a driving
 cell on any port, because the timer would otherwise count the constraint's
-``BUFx4_ASAP7_75t_R`` into every arc. That adds about 25 ps on the clock
-and makes hold at the chip level look better than it is. The chip times the ports
-with its own drivers. The mode SDCs still list the driving cells by port,
+``BUFx4_ASAP7_75t_R`` into every arc. On run 7's database that added about
+62 ps at SS (20 ps at FF) on ``clk`` and 33 ps on ``tck``, and would make
+hold at the chip level look better than it is. The chip times the ports
+with its own drivers and applies its own OCV, since the models leave out the
+constraints' derates. The timer passes no clock edge through a clock gate
+whose SE is held at 1, so the ``shift`` models are written with ``scan_en``
+left free, and they hold the functional arcs as well. The mode SDCs still list the driving cells by port,
 for timing the block on its own. The abstract is written by the slow
 ``func`` session, with the obstructions widened over every occupied layer.
 
@@ -318,12 +322,37 @@ typical-only model.
 Timing abstract against flat timing
 -----------------------------------
 
-This section holds the comparison of the timing models with flat timing
-of the final database, port by port and arc by arc, at both corners. No
-comparison is recorded here yet, so the table below is empty.
+``make check-abstract`` compares each timing model with flat timing of the
+same database and parasitics, one mode and corner a session, for a few ports
+of every interface. The table gives run 7's database in ``func`` at SS (ps;
+setup and hold as the required margin at the port, outputs as clock to
+output). The flat figures use the mode's SDC as it stands. With its derates
+and driving cells taken out, every arc equals the model's to within 0.1 ps,
+which is what the check holds (2 ps at most). The differences below are
+therefore the OCV that the models leave out, the driver on ``clk`` that
+they leave out, and on outputs the 4 fF load that the table counts on top
+of the arrival.
 
-+------+-----+----------+------+------------+
-| Port | Arc | Abstract | Flat | Difference |
-+======+=====+==========+======+============+
-|      |     |          |      |            |
-+------+-----+----------+------+------------+
+============== ============ ================= ================= ===============
+Port           Arc          Model             Flat              Difference
+============== ============ ================= ================= ===============
+enq_valid[0]   setup r / f  -141.6 / -164.6   -135.4 / -160.6   -6.2 / -4.0
+enq_valid[0]   hold r / f   453.8 / 459.8     536.7 / 543.9     -82.9 / -84.1
+enq_desc[5]    setup r / f  -507.8 / -493.4   -499.8 / -486.4   -8.0 / -7.0
+enq_desc[5]    hold r / f   555.5 / 547.3     639.9 / 634.5     -84.5 / -87.2
+tdi            setup r / f  5.8 / 23.8        13.3 / 32.1       -7.6 / -8.4
+tdi            hold r / f   57.3 / 76.1       79.2 / 99.0       -21.9 / -22.9
+enq_ready[2]   output r / f 1461.1 / 1480.6   1582.4 / 1604.8   -121.3 / -124.2
+enq_full[3]    output r / f 746.2 / 745.6     831.8 / 833.1     -85.6 / -87.5
+xbar_sel[17]   output r / f 811.2 / 800.6     899.8 / 890.5     -88.6 / -89.9
+rel_ptr[9]     output r / f 831.4 / 822.7     920.9 / 913.5     -89.5 / -90.8
+rel_valid[0]   output r / f 783.6 / 774.7     870.9 / 863.3     -87.3 / -88.6
+tdo            output r / f 371.2 / 367.7     408.0 / 406.2     -36.8 / -38.5
+============== ============ ================= ================= ===============
+
+At FF the differences are smaller: about -20 ps on enqueue setup, -37 to
+-40 ps on enqueue hold and about -38 ps on the outputs. The ``shift`` model
+of run 7 had arcs on only 5 of the 16 ``scan_in`` and ``scan_out`` ports,
+because the timer stopped the clock at the gates with ``scan_en`` held at 1.
+The models are now written with ``scan_en`` free. This comparison has not yet
+been made on a database of the reopened RTL.

@@ -600,6 +600,48 @@ copy in the build area, and it is not committed. With the placeholder left
 in, each macro would count about 7.3 mW, nearly three times its share, and
 the drop would exceed the limit.
 
+The grid is sized by region, because the middle half keeps only every
+fourth M6 strap pair for the east-west nets. A macro draws about 2.6 mW
+(3.8 mA) at full load over 8.4 by 33.6 um, about ten times the density of
+the cells around it (1.0 W/mm2 in the middle half), so the macros and the
+cell rows beside them set the plan. In run 7's grid a single M6 strap of
+each rail crossed each middle macro, and all of its current passed four
+two-cut vias where the M5 straps met that strap (about 8 mV) and then ran
+up to 14 um along the 0.288 um strap to M7 (about 17 mV), which gave 4.68%
+on VDD. The vertical layers had room, so the current now goes up through
+M5 and M7 instead of along M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - M5
+     - M6
+     - M7
+     - M8
+   * - outer quarters
+     - pairs every 5.4 um
+     - every pair, 5.4 um
+     - pairs every 25 um
+     - pairs every 5.4 um
+   * - middle half
+     - pairs every 5.4 um
+     - the third pair of each four, 21.6 um
+     - pairs every 12.5 um
+     - pairs every 5.4 um
+   * - over each macro
+     - pairs every 1.08 um
+     - as the region
+     - two pairs 4.18 um apart
+     - pairs every 5.4 um
+
+Keeping the third M6 pair of each four, rather than the first, puts two
+pairs across the macro row, so the top cell rows beside macros 3 and 4 are
+6 um from M6 instead of 16.5 um. M9 keeps one strap of each rail every 25
+um under the bumps. On run 7's routed database this grid drops 2.08% on VDD
+and 2.04% on VSS at full load (grid trial 3, in ``runs/``), and its global
+route has no overflow with the flow's layer adjustments.
+
 Timing budgets
 --------------
 
