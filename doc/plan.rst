@@ -386,6 +386,20 @@ east end at about 1 ps/um, plus about 170 ps for the clock gates and the local
 levels of the tree. ``tck`` only reaches the TAP at the west end and is held
 to the same figures.
 
+The tree is still the tree builder's, from the ``clk`` pin, with BUFx12 and
+BUFx16f buffers estimated on M5, the clock gates cloned by groups of about
+16 registers, and the SRAM clock pins hung on the register leaves after the
+tree is built. The tree builder puts the 770 clock gates on a tree of their
+own and the registers on another. At the tree stage the register arrivals
+spread over 157 ps at SS with the latest at 638 ps (run 8). Once routed the
+spread roughly doubles (run 7: 182 ps estimated, 230 ps after routing with
+an insertion of 843 ps), because single clock nets then run on whatever
+tracks the signals leave. The structure that the outline asks for is a
+trunk from the west pin along the length, with non-default width and
+spacing on M5 to M7, balanced taps for the bank pockets, the match slices
+and the port bands, and a local tree below each tap, routed ahead of the
+signals. It is not built yet, so both limits stay open.
+
 TAP and scan ports get 40% of their periods. ``tdo`` changes on the
 falling edge of ``tck`` at 20 ns, which leaves it 4 ns before the 16 ns
 output delay. In shift the scan ports have 4 ns on each side. In the scan

@@ -83,3 +83,97 @@ of the floorplan check.
    setup TNS at SS        -4.1 ps
     slack ps  paths  depth  from -> to
         -4.1      1      9  u_enqueue.g_lane_reset.u_reset_sync.stages -> enq_ready
+
+Clock tree
+----------
+
+The tree stage took 24.2 minutes (run 7: 19.0). Its setup repair spent its
+800 moves on the TAP's ``tms`` and ``tdi`` paths, which the flow's SDC times
+against ``clk`` as in capture, and sign-off's own capture mode passed them
+in run 7 (``u_tap.state_fresh`` +273 ps). Outside the TAP the worst path is
+``enq_valid`` into a lane's clock-gate enable (-38.4 ps).
+
+.. code-block:: text
+
+   cells                  117341
+   cell area              16794.8 um2
+   setup WNS at SS        -85.5 ps
+    -85.5      8      5  tms -> u_tap.status_fail
+    -38.4      1      7  enq_valid -> u_enqueue.g_lane.g_entry.u_gate.u_icg_clone1
+   hold buffers           6767, 493.3 um2, 2.94% of 16794.8 um2 of cells (limit 8%)
+   clk mean arrival slow  557.3 ps
+      480.7         network latency u_tap.g_fail_sync[2].u_sync.q$_DFF_PN0_/CLK
+              637.6 network latency g_bank[4].u_bank.g_queue[2].u_window.release_ptr[4]$_DFF_P_/CLK
+   lockups: 16273 links measured, worst skew 75.1 ps, 1702 lockups added
+
+With the clock-gate leaves kept to 30 um the tree builder made 194 leaf
+groups of the 770 clock gates (run 7: 183 of 730), so that change did
+little. The estimated spread of register arrivals is 157 ps at SS (run 7:
+182 ps), and the latest register is clocked 638 ps after the pin.
+
+Bench, coverage and mutants on the reopened RTL
+-----------------------------------------------
+
+The model carries the same write stage and late counting as the RTL. The old
+model against the new RTL, and the new bench against the RTL of fde062e,
+each fail all twelve runs. On the reopened RTL the twelve runs pass, lines
+are 100% (609 of 609) and branches 99.26% covered, and the default mutant
+draw is caught in full (30 of 30 and 20 of 20). The four-state reset run
+(``make check-xprop``) passes, with the lane copies released one edge early,
+one edge late and mixed.
+
+A second draw (``--seed 2``) left five survivors. Two now fail tests: the
+inverted test-mode reset of ``mcs_reset_sync`` (``+test=reset`` ends with a
+capture-mode reset and traffic) and the doubled first march element of
+``mcs_mbist`` (``+test=mbist`` reads the status at the latest load time
+that the specification gives). The other three are equivalent at the ports,
+by the following reasoning, which was not proved by a tool:
+
+* ``mcs_bank`` writing the SRAM on a full-queue drop (banks 4 and 7): the
+  write goes to the tail place, which holds no unread cell, because a queue
+  with 32 unread cells would need 32 writes without a refill read, and the
+  lower queues win the read port only while their lists have room. The
+  place is read again only after a real write there.
+* ``mcs_match`` capturing the requests in phase 7 as well (slice 0): those
+  registers are loaded again at the end of phase 1 before anything reads
+  them, since the accepts count only in phases 2, 4 and 6 and the owners
+  are cleared in phase 0.
+
+Gate simulation of the new tests on a netlist of the reopened RTL has not
+been run.
+
+Global route
+------------
+
+18.5 minutes, no overflow on any layer (run 7: 171), at 66% on M2, 59% on
+M4 and 59% on M6. The congestion map is ``run8_congestion.png``.
+
+.. code-block:: text
+
+   M2              626472        415269           66.29%             0 /  0 /  0
+   M4             1151358        681551           59.20%             0 /  0 /  0
+   M6              831409        486366           58.50%             0 /  0 /  0
+   Total          5553970       2474267           44.55%             0 /  0 /  0
+   setup WNS at SS        -420.0 ps
+   setup TNS at SS        -177743.1 ps
+    -420.0    512     17  u_enqueue.read_pointer -> u_enqueue.g_bank_port.desc_q
+    -297.9    910     17  u_match.free_mask -> u_match.g_slice.u_slice.request_q
+    -187.3      4     11  u_enqueue.g_lane_reset.u_reset_sync.stages -> enq_ready
+
+The placed -4.1 ps became -420 ps on the global route's parasitics, about
+the loss of run 7 (-261.5 to -431.8 ps). The worst path, from a lane's read
+pointer into bank 1's write stage, reads three causes:
+
+* clock skew against it: the read pointer is clocked at 709 ps and the
+  stage's gated registers at 614 ps, 95 ps earlier, because the gated
+  subtree is shallower than the free one, which the tree builder pads with
+  a chain of ten delay buffers from the pin;
+* weak cells on long nets that no repair has seen since the tree stage
+  (``AND5x1`` into 21 fF, 147 ps; ``AO21x1`` into 24 fF, 106 ps), because
+  the tree stage's setup repair spent its 800 moves on the TAP ports;
+* a repair buffer of the stage's input legalized 60 um away from both of
+  its pins, in the crowded north band where the write stages sit.
+
+The ECO stage is the first repair on routed parasitics; on run 7's routed
+database it took setup from -505 to -212 ps. The stage placement and the
+tree stage's repair budget are the next changes at placement.
