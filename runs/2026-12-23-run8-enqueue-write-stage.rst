@@ -177,3 +177,55 @@ pointer into bank 1's write stage, reads three causes:
 The ECO stage is the first repair on routed parasitics; on run 7's routed
 database it took setup from -505 to -212 ps. The stage placement and the
 tree stage's repair budget are the next changes at placement.
+
+Detailed route
+--------------
+
+The route ran at 10 threads, bounded at 16 passes, and peaked at 43.5 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Time
+     - Markers, run 8
+     - Markers, run 7
+   * - 0
+     - 20.4 min
+     - 63,825
+     - 65,791
+   * - 1
+     - 25.2 min
+     - 19,363
+     - 15,730
+   * - 2
+     - 20.4 min
+     - 16,402
+     - not run
+
+.. code-block:: text
+
+   pass 1     Viol/Layer   M2     V2     M3     V3     M4     V4     M5
+              EOL          1263   0      435    0      513    0      35
+              Metal Spac.  430    0      1914   0      584    0      26
+              Short        1276   46     650    4      894    5      49
+              eolKeepOut   5595   0      1478   0      2386   0      179
+
+Half of the markers after pass 1 are end-of-line keep-outs, most on M2, the
+pin-access layer, and then on M4. With no overflow in global route the
+markers fell to 30% of the first pass's, but more stay than in run 7 (19,363
+against 15,730), with 2.7% more cells after the tree and 8% instead of 15%
+held back on M4 and M6. Pass 2 took them to 16,402, and the route was
+stopped in pass 3, at 22:51 UTC, to land the work of this session: it saves
+its database only at its end, so run 8 has no routed database, and the ECO
+stage, the final stage, GDS and sign-off were not run on it. The rate
+(-67%, then -15%) does not yet show whether the route would reach zero
+within its 16 passes.
+
+Not checked
+-----------
+
+Sign-off, the own checks on a routed database, the ECO stage's route, the
+views, the abstract comparison and gate simulation were not run on any
+database of the reopened RTL. Run 7's sign-off figures remain the last
+signed-off ones.

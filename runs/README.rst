@@ -119,3 +119,33 @@ is at D = 3.
      - 15,730 router markers after two passes
      - 16,295.5
      - ``2026-12-23-run7-clock-gate-clones.rst``
+   * - grid trials 1 to 3
+     - fde062e, run 7's routed database with each grid rebuilt
+     - ``signoff --only ir`` and global route of run 7's tree database
+     - 
+     - 
+     - 
+     - 190 (trial 1), 318 (trial 2), 204 (trial 3) at 15% on M4 to M7; 0 at the flow's 8% on M4 and M6
+     - not run
+     - 
+     - ``2026-12-23-grid-by-region.rst``
+   * - run8 placement trials 8a, 8b, 8c
+     - reopened RTL (8a, 8b) and eb16b20 (8c), scripts before 34a42d7
+     - detailed placement
+     - -96.8, -188.0, -27.8
+     - -3,808, -18,964, -154
+     - not run
+     - not run
+     - not run
+     - 14,650.6 (8a), 14,737.2 (8b, 8c)
+     - ``2026-12-23-run8-enqueue-write-stage.rst``
+   * - run8
+     - eb16b20, scripts of 34a42d7
+     - global route (placed -4.1 ps); detailed route in the record
+     - -420.0 at global route
+     - -177,743
+     - 6,767 hold buffers, 2.94%, after the tree
+     - 0
+     - 19,363 router markers after two passes, 16,402 after three; stopped in pass 4
+     - 16,794.8 after the tree
+     - ``2026-12-23-run8-enqueue-write-stage.rst``

@@ -25,7 +25,7 @@ Run 7 (RTL of fde062e) is the last run signed off by `make signoff`, and the
 targets table below gives its figures. Run 8 builds the reopened RTL with
 the regional power grid, the global-route settings and the post-route ECO
 stage of the current scripts. It places at -4.1 ps (run 7: -261.5 ps) and
-RUN8_STATUS It has not been through sign-off, so no figure of the current
+routes globally with no overflow (run 7: 171), at -420 ps on the global route's parasitics before any repair on routed wires. Its detailed route went from 63,825 markers after the first pass to 16,402 after the third and was stopped there, without a saved database. It has not been through sign-off, so no figure of the current
 RTL is signed off yet. Run 6 was the last `make signoff` from a clean
 clone (commit 2e79ef0, 2 h 33 min).
 
@@ -35,8 +35,8 @@ Sign-off figures are from run 7 (`runs/2026-12-23-run7-clock-gate-clones.rst`), 
 
 | Target (specification) | Run 7, signed off | Run 8, flow | Source | State |
 |---|---|---|---|---|
-| 900 MHz at SS, 0.63 V, 100 C, 5% OCV | WNS -505 ps, 2,048 of 34,241 endpoints miss, in `func` at SS | placed -4.1 ps; RUN8_SETUP | `signoff` slack | open |
-| Hold also at FF | WNS -87 ps, 823 endpoints miss (scan links) | RUN8_HOLD | `signoff` slack | open |
+| 900 MHz at SS, 0.63 V, 100 C, 5% OCV | WNS -505 ps, 2,048 of 34,241 endpoints miss, in `func` at SS | placed -4.1 ps, -420 ps at global route (flow SDC, no repair after the tree yet) | `signoff` slack | open |
+| Hold also at FF | WNS -87 ps, 823 endpoints miss (scan links) | not measured after routing | `signoff` slack | open |
 | TCK 25 MHz, asynchronous | constrained, crossings bounded, every synchronizer's structure passes | | `signoff` sdc, constrained, crossings | met |
 | Modes func, mbist, shift, capture closed | all four timed at SS, TT and FF; setup and hold fail in each | | `signoff` slack, corners | open |
 | Setup and hold uncertainty 33 and 8 ps | in every SDC | | `signoff` sdc | met |
@@ -52,7 +52,7 @@ Sign-off figures are from run 7 (`runs/2026-12-23-run7-clock-gate-clones.rst`), 
 | 16 scan chains within 2%, lockups | 972 to 974 flops a chain, 16 turn lockups and 1,811 by measured skew | 1,702 lockups by measured skew | `make check-chains` | met on run 7 |
 | Final netlist shifts every chain | all 16 chains shift a random pattern through 1,956 cycles | | `make scan-shift` | met in zero-delay simulation |
 | MBIST at 900 MHz through the TAP, on the final netlist | the bench's MBIST run passes on the final netlist from four starts | | `signoff` gatesim | met on run 7 |
-| Routing, DRC, LVS | 15,730 router markers after two passes; LVS finds 817 shorts | RUN8_ROUTE | `signoff` routing, drc, lvs | open |
+| Routing, DRC, LVS | 15,730 router markers after two passes; LVS finds 817 shorts | global route without overflow; 16,402 router markers after three passes, then stopped | `signoff` routing, drc, lvs | open |
 | Clock skew 95 ps and insertion 600 ps (plan) | 230 and 843 ps at SS | 157 and 638 ps at the tree stage, estimated | `make check-clocks` | open |
 
 ## Using the repository
@@ -106,8 +106,9 @@ Open, each in `signoff/pending` with its figure:
   ones. The post-route ECO stage repaired run 7's extracted routing from
   -505 to -212 ps of setup and from -87 to -7 ps of hold in a trial, but its
   route was never completed there, and run 8 is its first full use.
-- Routing, DRC and LVS: run 7's route stopped after two passes; run 8's is
-  bounded at 16 and its result is in its record.
+- Routing, DRC and LVS: run 7's route stopped after two passes (15,730
+  markers); run 8's, bounded at 16 passes, was stopped after three with
+  16,402, mostly end-of-line keep-outs on M2 and M4.
 - IR drop: the regional grid of trial 3 drops 2.08% and 2.04% on run 7's
   routed layout against 2.4%, but no run built with it has been signed off.
 - Skew and insertion of clk: 230 and 843 ps at SS after routing (run 7)
