@@ -16,3 +16,13 @@ source [file join [file dirname [info script]] common.tcl]
 # delay. At the func period the paths to its 15,000 scan-enable pins cannot close, and they
 # are not functional paths.
 set_max_delay 6000 -from [get_ports scan_en]
+
+# With test_mode free the TAP registers are also clocked by tck, so tms and tdi, which this
+# SDC delays from clk, reach tck registers under the clk-to-tck crossing bound of one clk
+# period, and tdo leaves a tck register against clk. Neither pairing exists in any mode:
+# capture and shift clock the TAP by clk alone (test_mode at 1), and func and mbist delay
+# the TAP ports from tck. Without this exception the tree stage's setup repair spent its
+# 800 moves on them (run 8: tms to u_tap.status_fail at -85.5 ps) while sign-off's capture
+# mode passed the same registers on clk by 273 ps (run 7).
+set_false_path -from [get_ports {tms tdi}] -to [get_clocks tck]
+set_false_path -from [get_clocks tck] -to [get_ports tdo]

@@ -55,9 +55,22 @@ if {$tree_built} {
   set_dont_use $dont_use
   estimate_parasitics -global_routing
 
-  # Repair here is left out for now. With the global route's parasitics, repair_design
-  # made no progress on 113,207 nets in 16 minutes (run 5), so the design goes to detailed
-  # routing with the repair of the tree stage, and the remaining violations are listed.
+  # Setup and hold repair on the global route's parasitics, with an incremental route
+  # of the nets that it changes. Run 8 lost 380 ps from the tree stage to the global
+  # route (-38 to -420 ps outside the TAP), on weak cells driving long nets that no repair
+  # had seen since the tree stage, and went to detailed routing with it. repair_design is
+  # left out: on these parasitics it made no progress on 113,207 nets in 16 minutes
+  # (run 5), and the ECO stage repairs slew and capacitance on the routed database.
+  report_worst_slack -max -digits 1
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 50 -max_iterations 600 -verbose
+  repair_timing -hold -hold_margin 10 -verbose
+  join_fence
+  detailed_placement -max_displacement {1300 100}
+  global_route -end_incremental -congestion_report_file $reports/5_1_grt_incremental_congestion.rpt \
+    -allow_congestion
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
 
   # The kit has no antenna rules and no diode cell, so antennas are only checked.
   check_placement -verbose

@@ -75,7 +75,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # Global placement puts each bank's stage beside its bank, which leaves the long wire in
 # the selection cycle (trial run 8: -129 ps into bank 6's stage at x = 380 um). The stage
 # of bank b goes to the b-th eighth of the span of the enqueue pins instead, so the wire
-# to the bank runs from flop to flop.
+# to the bank runs from flop to flop. Run 8 put each stage on one point, and legalization
+# piled its 67 cells into a clump in the north band, where a repair buffer of a stage
+# input then found room only 60 um away. Each stage is spread instead on a grid of slots
+# over its eighth and the upper 20 rows of the band, which the stage fills to about a fifth.
 set enqueue_x0 1e12
 set enqueue_x1 0
 foreach bterm [$block getBTerms] {
@@ -85,21 +88,37 @@ foreach bterm [$block getBTerms] {
     set enqueue_x1 [expr {max($enqueue_x1, [$box xMax])}]
   }
 }
-set stage_y [expr {$core_top - 3 * $dbu}]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set band_rows 20
+set eighth [expr {($enqueue_x1 - $enqueue_x0) / 8.0}]
 for {set bank 0} {$bank < 8} {incr bank} {
-  set x [expr {round($enqueue_x0 + ($bank + 0.5) * ($enqueue_x1 - $enqueue_x0) / 8.0)}]
-  set moved 0
+  set stage {}
   foreach inst [$block getInsts] {
     if {[regexp "^u_enqueue\\.g_bank_port\\\\?\\\[$bank\\\\?\\\]\\." [$inst getName]]
         && ([[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]])} {
-      $inst setLocation $x $stage_y
-      incr moved
+      lappend stage $inst
     }
   }
-  if {$moved < 60} {
-    error "bank $bank: only $moved write stage cells found"
+  if {[llength $stage] < 60} {
+    error "bank $bank: only [llength $stage] write stage cells found"
   }
-  puts "bank $bank: $moved write stage cells moved to x = [expr {double($x) / $dbu}] um"
+  # slots in rows of every other row of the band, from the core's top down
+  set rows [expr {$band_rows / 2}]
+  set columns [expr {int(ceil(double([llength $stage]) / $rows))}]
+  set step_x [expr {($eighth - 2 * $dbu) / $columns}]
+  set index 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $stage] {
+    set row [expr {$index % $rows}]
+    set column [expr {$index / $rows}]
+    set x [expr {round($enqueue_x0 + $bank * $eighth + $dbu + ($column + 0.5) * $step_x)}]
+    set y [expr {$core_top - (2 * $row + 1) * $row_height}]
+    $inst setLocation $x $y
+    incr index
+  }
+  puts [format "bank %d: %d write stage cells spread over x = %.1f to %.1f um, %d rows" $bank \
+    [llength $stage] [expr {($enqueue_x0 + $bank * $eighth) / $dbu}] \
+    [expr {($enqueue_x0 + ($bank + 1) * $eighth) / $dbu}] $rows]
 }
 
 estimate_parasitics -placement
