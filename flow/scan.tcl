@@ -39,7 +39,9 @@ proc skipped {name} {
 }
 
 # Each group of flops of one unit shares one tie for its scan inputs until the chains
-# are stitched, and one buffer for its scan enable.
+# are stitched, and one buffer for its scan enable. Their output nets take a suffix,
+# because a Verilog netlist cannot give a cell and a net one name (run 9's netlist had
+# both for every tie and scan enable buffer, and Yosys refused it).
 proc scan_tie {unit} {
   global block tie_master tie_pin tie_count
   if {![info exists tie_count($unit)]} {
@@ -47,7 +49,7 @@ proc scan_tie {unit} {
   }
   set name $unit.scan_tie_[incr tie_count($unit)]
   set cell [odb::dbInst_create $block $tie_master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_y]
   [$cell findITerm $tie_pin] connect $net
   return $net
 }
@@ -58,7 +60,7 @@ proc scan_enable_buffer {unit level} {
   global block buffer_master buffer_count
   set name $unit.scan_enable_${level}_[incr buffer_count($unit/$level)]
   set buffer [odb::dbInst_create $block $buffer_master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_y]
   [$buffer findITerm Y] connect $net
   return [list [$buffer findITerm A] $net]
 }
