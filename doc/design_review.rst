@@ -7,7 +7,8 @@ to R12 come from that review, and C1 to C5 from a second reading of the
 revised plan. C6 and C7 came up once the RTL was timed and its crossings
 checked, and were reviewed the same way. C11 to C16 come from a reading of
 the enqueue changes against the specification and the plan before their
-RTL was written, with run 7's routed timing as the reason. Every fix below is in the plan and the interface
+RTL was written, with run 7's routed timing as the reason, and C17 to C21
+from a reading of run 7's routed layout, clock tree and reports. Every fix below is in the plan and the interface
 specification. Tests are runs of the testbench, named by their ``+test``
 argument, and the other checks are named by the run that shows them.
 
@@ -321,4 +322,51 @@ argument, and the other checks are named by the run that shows them.
        does not change (Plan, Resets).
      - four-state reset run, ``make check-xprop`` (lane copies one edge
        early, late and mixed, every lane offering in every cycle)
-
+   * - C17
+     - The clock tree is the tree builder's default, and its skew is set
+       by how single clock nets route: run 7 had 230 ps of skew and 843 ps
+       of insertion at SS against 95 and 600 ps, 105 ps of port-register
+       skew against 56 ps, and 249 ps of clock-pin slew at TT against
+       60 ps.
+     - high
+     - A trunk from the west pin along the length on the upper layers, with
+       balanced taps and a local tree below each (Plan, Clocks and modes).
+       Not built. The tree stage now spends its repair on real paths
+       instead of the TAP ports.
+     - clocks check of sign-off and ``make check-clocks``; open, listed in
+       the pending rows with the figures of the last routed run
+   * - C18
+     - The detailed route was cut off after two passes, so routing, DRC and
+       LVS could not pass (run 7: 15,730 markers, 817 LVS shorts), and the
+       global route overflowed by 171 at the macro 3 column.
+     - high
+     - Global route holds back 8% of M4 and M6, the write stages are spread
+       over their eighth of the north band, and the detailed route runs to
+       its own end, bounded at 16 passes.
+     - run 9 record (``runs/``), routing, DRC and LVS checks of sign-off
+   * - C19
+     - Over the middle half only every fourth M6 strap pair stayed and M7
+       straps were 25 um apart, so macro 4 dropped 4.68% on VDD against
+       2.4%.
+     - high
+     - Regional grid: dense M7 straps over the middle half and the macros,
+       tied down by stacked vias, with M6 left sparse for the east-west
+       nets (Plan, Power grid and IR drop).
+     - grid record (``runs/``, trial 3: 2.08% and 2.04% on run 7's
+       layout); IR check of sign-off on the run that is signed off
+   * - C20
+     - Nothing repaired the routed database: hold missed by 87 ps at FF on
+       823 scan links and 2,311 pins broke the slew limit in run 7.
+     - high
+     - A scripted ECO stage (``make eco``) repairs slew, capacitance, setup
+       and hold at SS and FF on extracted wires and routes the changed nets
+       incrementally. Global route also repairs setup and hold on its own
+       parasitics before the detailed route.
+     - ECO trial on run 7 (run 8 record); global-route repair of run 9
+   * - C21
+     - The routed picture showed mostly the power grid and fill.
+     - low
+     - Placement picture by unit with the regions, routed picture with the
+       grid hidden, and a congestion map, each named by its run
+       (``make images``).
+     - run 8 and run 9 pictures in ``runs/``
