@@ -149,3 +149,13 @@ is at D = 3.
      - 19,363 router markers after two passes, 16,402 after three; stopped in pass 4
      - 16,794.8 after the tree
      - ``2026-12-23-run8-enqueue-write-stage.rst``
+   * - run9
+     - eb16b20, scripts of 1ce8c7e
+     - global route with repair (placed -5.6 ps, tree stage -25.8 ps); detailed route stopped in its second pass
+     - -286.1 at global route after repair (-314.2 before)
+     - -29,795
+     - 6,386 hold buffers, 2.78%, after the tree
+     - 6 (M4)
+     - 69,155 router markers after the first pass
+     - 16,921.3 after global route
+     - ``2026-12-24-run9-route-to-end.rst``

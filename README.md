@@ -22,12 +22,16 @@ fixed at the freeze (432.864 by 86.4 um). The testbench, coverage, mutants
 and the four-state reset run pass on the reopened RTL.
 
 Run 7 (RTL of fde062e) is the last run signed off by `make signoff`, and the
-targets table below gives its figures. Run 8 builds the reopened RTL with
-the regional power grid, the global-route settings and the post-route ECO
-stage of the current scripts. It places at -4.1 ps (run 7: -261.5 ps) and
-routes globally with no overflow (run 7: 171), at -420 ps on the global route's parasitics before any repair on routed wires. Its detailed route went from 63,825 markers after the first pass to 16,402 after the third and was stopped there, without a saved database. It has not been through sign-off, so no figure of the current
-RTL is signed off yet. Run 6 was the last `make signoff` from a clean
-clone (commit 2e79ef0, 2 h 33 min).
+targets table below gives its figures. Runs 8 and 9 build the reopened RTL
+with the regional power grid and the current scripts; neither has a
+detailed route that ran to its end, so no figure of the current RTL is
+signed off. Run 9 (scripts of commit 1ce8c7e) places at -5.6 ps, leaves the
+tree stage at -25.8 ps, and repairs setup and hold on the global route's
+parasitics, which leaves -286.1 ps with 6 overflow on M4. Its one-pass
+detailed route left 69,155 markers and was taken through fill, GDS and part
+of sign-off as a measurement (`runs/2026-12-24-run9-route-to-end.rst`).
+Run 6 was the last `make signoff` from a clean clone (commit 2e79ef0,
+2 h 33 min).
 
 ## Targets and results
 
