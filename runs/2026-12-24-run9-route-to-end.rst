@@ -163,3 +163,36 @@ The flow's extracted timing at SS:
    -251.7    780     18  u_match.free_mask -> u_match.g_slice.u_slice.request_q
    -177.2     32     25  u_match.g_slice.u_slice.request_q -> u_match.free_mask
    -173.9     11     21  u_enqueue.arrival_input_q -> u_enqueue.enq_full
+
+Sign-off's own figures on the same copy (``signoff run --only
+ir,slack,clocks,electrical,routing`` into its own folder):
+
+.. code-block:: text
+
+   OPEN  slack        66 of 90 items passed
+     setup/func/SS: -0.42662 ns, u_enqueue.read_pointer[0] to u_enqueue.g_bank_port[6].desc_q[0];
+       1504 of 35504 endpoints miss
+     output_setup/func/SS: -0.32555 ns, u_enqueue.g_lane_reset[3].u_reset_sync.stages[1] to enq_ready[3]
+     hold/func/SS: -0.048161 ns, g_bank_port[7].desc_q[36] to g_bank_port[7].desc_q[15]/SI; 26 endpoints
+     hold/func/FF: -0.042659 ns, u_enqueue.cycle_stamp[0] to g_lane[3].g_entry[1].stamp[0]; 654 endpoints
+   OPEN  electrical   0 of 25 items passed
+     slew/func/SS: 2811 pins over; worst 0.8513 ns (at most 0.32)
+     capacitance/func/SS: 15 pins over; worst 33.85 fF (at most 23.04)
+
+Against run 7's sign-off (-505 ps setup, -87 ps hold at FF on 823
+endpoints, 2,311 slew pins), the reopened RTL on a one-pass route misses
+setup by 427 ps on the same class, hold by 43 ps, and has more slew misses,
+all before any ECO. The ECO stage, which repaired run 7's hold from -87 to
+-7 ps in its trial, did not run on this copy.
+
+The IR, clocks and routing checks of that sign-off run had not reported
+when this record was committed (VDD's analysis had ended, VSS's was
+running), so the regional grid still has no sign-off figure on a layout of
+the reopened RTL.
+
+Not run
+-------
+
+The ECO stage, ``make signoff``, the views, the chain order, scan shift
+and gate simulation were not run on any database of run 9. Whether the
+detailed route converges within its 16 passes is still unknown.

@@ -8,9 +8,9 @@ multicast matching of 32 inputs to 32 outputs. The matching leaves as a
 crossbar configuration and a release stream. The block is built flat in
 ASAP7 at 900 MHz, with a TAP, memory BIST and 16 scan chains.
 
-![Placement of run 8](runs/run8_placement.png)
+![Placement of run 9](runs/run9_placement.png)
 
-*Placement of run 8 (RTL of commit eb16b20, scripts of 34a42d7): the eight macros along the north edge, four on each side of the match unit, whose five regions (grey frames) fill the centre; units coloured as in the legend.*
+*Placement of run 9 (RTL of commit eb16b20, scripts of 1ce8c7e): the eight macros along the north edge, four on each side of the match unit, whose five regions (grey frames) fill the centre; units coloured as in the legend.*
 
 **Status: not signed off.** The RTL was frozen at commit fde062e and
 opened again for the enqueue, with run 7's routed timing as the reason
@@ -35,29 +35,29 @@ Run 6 was the last `make signoff` from a clean clone (commit 2e79ef0,
 
 ## Targets and results
 
-Sign-off figures are from run 7 (`runs/2026-12-23-run7-clock-gate-clones.rst`), scripts of commit 2427ba4 and RTL of fde062e, signed off by `make signoff`, except where a row names another source. Timing is sign-off's, on its own extraction of the routed layout. The column for run 8 gives the flow's own figures for the current RTL and scripts (`runs/2026-12-23-run8-enqueue-write-stage.rst`), not sign-off's.
+Sign-off figures are from run 7 (`runs/2026-12-23-run7-clock-gate-clones.rst`), scripts of commit 2427ba4 and RTL of fde062e, signed off by `make signoff`, except where a row names another source. Timing is sign-off's, on its own extraction of the routed layout. The column for run 9 gives the flow's own figures for the current RTL and the scripts of commit 1ce8c7e (`runs/2026-12-24-run9-route-to-end.rst`), and, where it says so, sign-off's figures on a copy of its one-pass route, which is not a signed-off database.
 
-| Target (specification) | Run 7, signed off | Run 8, flow | Source | State |
+| Target (specification) | Run 7, signed off | Run 9, flow | Source | State |
 |---|---|---|---|---|
-| 900 MHz at SS, 0.63 V, 100 C, 5% OCV | WNS -505 ps, 2,048 of 34,241 endpoints miss, in `func` at SS | placed -4.1 ps, -420 ps at global route (flow SDC, no repair after the tree yet) | `signoff` slack | open |
+| 900 MHz at SS, 0.63 V, 100 C, 5% OCV | WNS -505 ps, 2,048 of 34,241 endpoints miss, in `func` at SS | placed -5.6 ps; -286.1 ps at global route after repair; -426.6 ps on the flow's extraction of a one-pass route | `signoff` slack | open |
 | Hold also at FF | WNS -87 ps, 823 endpoints miss (scan links) | not measured after routing | `signoff` slack | open |
 | TCK 25 MHz, asynchronous | constrained, crossings bounded, every synchronizer's structure passes | | `signoff` sdc, constrained, crossings | met |
 | Modes func, mbist, shift, capture closed | all four timed at SS, TT and FF; setup and hold fail in each | | `signoff` slack, corners | open |
 | Setup and hold uncertainty 33 and 8 ps | in every SDC | | `signoff` sdc | met |
-| Port budgets 500 and 555 ps, TAP and scan 40% | in every SDC; port-register skew 105 ps against 56 ps, `enq_ready` misses by 318 ps | `enq_ready` placed at -4.1 ps from its lane's own reset copy | `signoff` sdc, clocks, slack | open |
+| Port budgets 500 and 555 ps, TAP and scan 40% | in every SDC; port-register skew 105 ps against 56 ps, `enq_ready` misses by 318 ps | `enq_ready` -309.9 ps on the one-pass route, from its lane's reset copy | `signoff` sdc, clocks, slack | open |
 | One matching per 8-cycle slot, 112.5 M cells/s per port | 8.000 cycles per slot, 112.5 M cells/s | same on the reopened RTL | bench `+test=workload`, also on both netlists | met in simulation |
 | Slot start to crossbar configuration at most 9 cycles | 8 cycles | same | bench `+test=workload` | met in simulation |
-| SLVT at most 35% of instances | 22.3% | 21.7% after the tree | `make check-cells` | met |
-| Hold buffers under 8% of cell area | 6,437 buffers, 2.88% | 6,767 buffers, 2.94% after the tree | `make check-cells` on the final database | met |
+| SLVT at most 35% of instances | 22.3% | 22.1% after global route | `make check-cells` | met |
+| Hold buffers under 8% of cell area | 6,437 buffers, 2.88% | 6,386 buffers, 2.78% after the tree | `make check-cells` on the final database | met |
 | Outline about 5:1 at 46% starting utilization | die 432.864 x 86.4 um (5.01:1), 46.0% | same outline, 47.1% at the floorplan | `make check-floorplan` | outline met; utilization open since the RTL reopened |
 | Pins by edge, signals on M1 to M7, M8 and M9 for power | floorplan check passes on the final database | passes on the placed database | `make check-floorplan` | met |
-| Static IR drop 3% at 1.25 times full load (2.4% at full load) | 4.68% on VDD and 4.15% on VSS at full load, worst at macro 4 | grid trial 3 on run 7's layout: 2.08% and 2.04% | `signoff` ir, bumps at 50 um per rail | open until a run with the new grid is signed off |
-| About 48,000 cells | 97,736 synthesized, 114,250 after the tree and repair | 99,770 synthesized, 117,341 after the tree | `signoff` size | twice the estimate (Plan, Cell count) |
-| 16 scan chains within 2%, lockups | 972 to 974 flops a chain, 16 turn lockups and 1,811 by measured skew | 1,702 lockups by measured skew | `make check-chains` | met on run 7 |
+| Static IR drop 3% at 1.25 times full load (2.4% at full load) | 4.68% on VDD and 4.15% on VSS at full load, worst at macro 4 | not measured: sign-off's IR run on run 9's one-pass copy had not finished when this was written | `signoff` ir, bumps at 50 um per rail | open until a run with the new grid is signed off |
+| About 48,000 cells | 97,736 synthesized, 114,250 after the tree and repair | 99,770 synthesized, 119,221 after global route | `signoff` size | twice the estimate (Plan, Cell count) |
+| 16 scan chains within 2%, lockups | 972 to 974 flops a chain, 16 turn lockups and 1,811 by measured skew | 1,550 lockups by measured skew | `make check-chains` | met on run 7 |
 | Final netlist shifts every chain | all 16 chains shift a random pattern through 1,956 cycles | | `make scan-shift` | met in zero-delay simulation |
 | MBIST at 900 MHz through the TAP, on the final netlist | the bench's MBIST run passes on the final netlist from four starts | | `signoff` gatesim | met on run 7 |
-| Routing, DRC, LVS | 15,730 router markers after two passes; LVS finds 817 shorts | global route without overflow; 16,402 router markers after three passes, then stopped | `signoff` routing, drc, lvs | open |
-| Clock skew 95 ps and insertion 600 ps (plan) | 230 and 843 ps at SS | 157 and 638 ps at the tree stage, estimated | `make check-clocks` | open |
+| Routing, DRC, LVS | 15,730 router markers after two passes; LVS finds 817 shorts | 6 overflow in global route; 69,155 router markers after one pass, the 16-pass route stopped in its second | `signoff` routing, drc, lvs | open |
+| Clock skew 95 ps and insertion 600 ps (plan) | 230 and 843 ps at SS | 186 ps at the tree stage (estimated, SS), latest 649 ps | `make check-clocks` | open |
 
 ## Using the repository
 
