@@ -31,10 +31,17 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {$core_top - 3 * $dbu}]
 
-  # gates from the pin back to the first flops, at most four levels
+  # gates from the pin back to the first flops
+  # Run 9 stopped this walk at four levels, one short of the synchronizer's output gate,
+  # which stayed beside the test_mode pin on the west edge (-325 ps routed on enq_ready[3]).
+  # The walk now ends only at flops and input ports, and fails if the cone is larger than
+  # the few gates that it should hold.
   set gates {}
   set nets [list [$port getNet]]
-  for {set level 0} {$level < 4} {incr level} {
+  for {set level 0} {[llength $nets] > 0} {incr level} {
+    if {$level >= 10} {
+      error "lane $lane: the cone of enq_ready\[$lane\] is deeper than 10 levels"
+    }
     set inputs {}
     foreach net $nets {
       set inst [driver_inst $net]
@@ -69,56 +76,6 @@ for {set lane 0} {$lane < 4} {incr lane} {
     $inst setLocation $x $y
   }
   puts "lane $lane: [llength $gates] gates and 2 flops moved below enq_ready\[$lane\]"
-}
-
-# bank write stage inside the enqueue's span
-# Global placement puts each bank's stage beside its bank, which leaves the long wire in
-# the selection cycle (trial run 8: -129 ps into bank 6's stage at x = 380 um). The stage
-# of bank b goes to the b-th eighth of the span of the enqueue pins instead, so the wire
-# to the bank runs from flop to flop. Run 8 put each stage on one point, and legalization
-# piled its 67 cells into a clump in the north band, where a repair buffer of a stage
-# input then found room only 60 um away. Each stage is spread instead on a grid of slots
-# over its eighth and the upper 20 rows of the band, which the stage fills to about a fifth.
-set enqueue_x0 1e12
-set enqueue_x1 0
-foreach bterm [$block getBTerms] {
-  if {[regexp {^enq_} [$bterm getName]]} {
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set enqueue_x0 [expr {min($enqueue_x0, [$box xMin])}]
-    set enqueue_x1 [expr {max($enqueue_x1, [$box xMax])}]
-  }
-}
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
-set band_rows 20
-set eighth [expr {($enqueue_x1 - $enqueue_x0) / 8.0}]
-for {set bank 0} {$bank < 8} {incr bank} {
-  set stage {}
-  foreach inst [$block getInsts] {
-    if {[regexp "^u_enqueue\\.g_bank_port\\\\?\\\[$bank\\\\?\\\]\\." [$inst getName]]
-        && ([[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]])} {
-      lappend stage $inst
-    }
-  }
-  if {[llength $stage] < 60} {
-    error "bank $bank: only [llength $stage] write stage cells found"
-  }
-  # slots in rows of every other row of the band, from the core's top down
-  set rows [expr {$band_rows / 2}]
-  set columns [expr {int(ceil(double([llength $stage]) / $rows))}]
-  set step_x [expr {($eighth - 2 * $dbu) / $columns}]
-  set index 0
-  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $stage] {
-    set row [expr {$index % $rows}]
-    set column [expr {$index / $rows}]
-    set x [expr {round($enqueue_x0 + $bank * $eighth + $dbu + ($column + 0.5) * $step_x)}]
-    set y [expr {$core_top - (2 * $row + 1) * $row_height}]
-    $inst setLocation $x $y
-    incr index
-  }
-  puts [format "bank %d: %d write stage cells spread over x = %.1f to %.1f um, %d rows" $bank \
-    [llength $stage] [expr {($enqueue_x0 + $bank * $eighth) / $dbu}] \
-    [expr {($enqueue_x0 + ($bank + 1) * $eighth) / $dbu}] $rows]
 }
 
 estimate_parasitics -placement

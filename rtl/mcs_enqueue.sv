@@ -2,7 +2,8 @@
 // Every cycle each lane offers its head. A configuration packet or a cell with an empty fanout leaves
 // at once, and a cell goes to its bank when no buffer holds an older cell of its input and it is the
 // oldest head for that bank. We keep acceptance order as a 4-bit cycle stamp per entry plus the lane.
-// Each bank's write is registered here and again in the bank, so the long wire runs flop to flop.
+// Each bank's choice of lane is registered here and its write again in the bank, so the long
+// wire to the bank starts from a register.
 module mcs_enqueue (
   input  logic             clk,
   input  logic             func_rst,
@@ -241,54 +242,55 @@ module mcs_enqueue (
   assign leave[3:1] = empty_fanout[3:1] | win[3:1];
 
   // bank write stage
+  // Each bank's choice of lane is registered beside the lanes, and the cell is read from
+  // the lane buffer in the next cycle through a select by those registers. A cell's entry
+  // is written again at the earliest at the end of the cycle after the cell left, since
+  // the lane's ready for that cycle already counted the entry as full, so it still holds
+  // the cell while the select reads it. The bank registers the write, so the long wire to
+  // the bank runs from the choice registers through one select.
+  logic [3:0]       read_pointer_q;
+  logic [3:0][1:0]  left_queue;
+  logic [3:0][63:0] left_desc;
+
+  always_ff @(posedge clk) begin
+    read_pointer_q <= read_pointer;
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_left
+    assign left_queue[l] = entry_input[l][read_pointer_q[l]][1:0];
+    assign left_desc[l] = entry_desc[l][read_pointer_q[l]];
+  end
+
   for (genvar b = 0; b < 8; b++) begin : g_bank_port
     logic [3:0]  pick;
+    logic [3:0]  pick_q;
     logic [1:0]  port_queue;
     logic [63:0] port_desc;
-    logic        port_valid;
-    logic        port_clk;
-    logic        valid_q;
-    logic [1:0]  queue_q;
-    logic [63:0] desc_q;
 
     for (genvar l = 0; l < 4; l++) begin : g_lane_pick
       assign pick[l] = win[l] & (head_input[l][4:2] == b);
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_q) begin
+        pick_q <= '0;
+      end else begin
+        pick_q <= pick;
+      end
     end
 
     always_comb begin
       port_queue = '0;
       port_desc = '0;
       for (int l = 0; l < 4; l++) begin
-        port_queue = port_queue | ({2{pick[l]}} & head_queue[l]);
-        port_desc = port_desc | ({64{pick[l]}} & head_desc[l]);
+        port_queue = port_queue | ({2{pick_q[l]}} & left_queue[l]);
+        port_desc = port_desc | ({64{pick_q[l]}} & left_desc[l]);
       end
     end
 
-    assign port_valid = |pick;
-
-    mcs_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (port_valid),
-      .scan_en   (scan_en),
-      .gated_clk (port_clk)
-    );
-
-    always_ff @(posedge port_clk) begin
-      queue_q <= port_queue;
-      desc_q <= port_desc;
-    end
-
-    always_ff @(posedge clk) begin
-      if (rst_q) begin
-        valid_q <= 1'b0;
-      end else begin
-        valid_q <= port_valid;
-      end
-    end
-
-    assign wr_valid[b] = valid_q;
-    assign wr_input[b] = queue_q;
-    assign wr_desc[b] = desc_q;
+    assign wr_valid[b] = |pick_q;
+    assign wr_input[b] = port_queue;
+    assign wr_desc[b] = port_desc;
   end
 
   // configuration packet at the head of lane 0
