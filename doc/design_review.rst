@@ -7,8 +7,11 @@ to R12 come from that review, and C1 to C5 from a second reading of the
 revised plan. C6 and C7 came up once the RTL was timed and its crossings
 checked, and were reviewed the same way. C11 to C16 come from a reading of
 the enqueue changes against the specification and the plan before their
-RTL was written, with run 7's routed timing as the reason, and C17 to C21
-from a reading of run 7's routed layout, clock tree and reports. Every fix below is in the plan and the interface
+RTL was written, with run 7's routed timing as the reason, C17 to C21
+from a reading of run 7's routed layout, clock tree and reports, C22
+and C23 from run 9's global route and its one-pass detailed route, and
+C24 to C27 from a reading of the C22 change against the specification and
+the plan by an engineer who had no part in it. Every fix below is in the plan and the interface
 specification. Tests are runs of the testbench, named by their ``+test``
 argument, and the other checks are named by the run that shows them.
 
@@ -370,3 +373,75 @@ argument, and the other checks are named by the run that shows them.
        grid hidden, and a congestion map, each named by its run
        (``make images``).
      - run 8 and run 9 pictures in ``runs/``
+   * - C22
+     - The write stage of C11 registered the selected cell in the same
+       cycle as the choice of lane, so the choice, the 64-bit select and
+       the clock-gate enable of eight stages spread over 200 um stayed in
+       one cycle: run 9 missed setup by 286 ps at global route and by
+       427 ps on its one-pass route, 19 to 21 cells deep.
+     - high
+     - The enqueue registers only each bank's choice of lane, and a valid
+       bit, beside the lanes. In the next cycle the cell is read from the
+       entry that it left, which is not written again before that cycle
+       ends, and selected by the choice into the bank's write register.
+       The bank is written on the same edge as before, so no cycle count
+       changes (Interface specification, Writing to the queues). An
+       assertion in the enqueue fails if an entry is loaded in the cycle
+       in which its cell leaves.
+     - every test of the bench unchanged (``+test=burst``, ``+test=full``,
+       ``+test=reset``, ``+test=mbist``), coverage and mutants of the
+       function checks; the assertion fired in ``+test=burst`` on a copy
+       whose lanes accepted with both entries full; placed and
+       global-route timing of run 10
+   * - C23
+     - Placement moved the gates from each ``enq_ready`` pin back to the
+       lane's reset synchronizer for at most four levels. Timing-driven
+       global placement had added buffers in that cone, so the
+       synchronizer's output gate was left beside ``test_mode`` on the
+       west edge, about 245 um from its pin (run 9: -187 ps at global
+       route, -326 ps routed on ``enq_ready[3]``).
+     - high
+     - The walk follows the cone to its flops and input ports, and stops
+       the flow if the cone is deeper than ten levels.
+     - a trial of the walk on run 9's globally placed database (five or
+       six gates per lane, the output gate included); placed and routed
+       timing of ``enq_ready`` in run 10
+   * - C24
+     - ``wr_valid`` came from an OR of the four choice bits and drove the
+       bank's write clock gates up to 200 um away. Run 9's worst path
+       spent 404 ps in such an OR driving gate clones.
+     - medium
+     - Each bank's valid bit is registered beside its choice.
+     - bench and mutants of the function checks; global-route timing of
+       run 10
+   * - C25
+     - Nothing kept the choice registers beside the lanes. Each drives the
+       select of 66 write bits, so global placement could pull it towards
+       its bank and put the long wire back into the choice cycle, as in
+       trial 8b.
+     - medium
+     - Placement moves the 40 choice flops to the middle of the span of
+       the enqueue pins, in the north band, and stops if it does not find
+       exactly 40.
+     - placement log and placed timing of run 10
+   * - C26
+     - The plan's flop table still counted the 536 flops of the old write
+       stage.
+     - low
+     - The table counts 40 choice flops, the bank write registers and the
+       four read pointer copies (1,140 in that row, 14,624 in all).
+     - the plan
+   * - C27
+     - Notes without a fault: the data passes an entry read and the
+       choice's select, not a second register; ``wr_desc`` now returns to
+       zero between writes, which the bank ignores while ``wr_valid`` is
+       low but which adds switching on the long wires; the read pointer
+       copy always equals the inverted read pointer when it is used, and
+       keeps load off the worst run 9 start point.
+     - low
+     - The RTL comment and the documents say how the entry stays valid in
+       both buffer states. The rest is kept as it is.
+     - side-by-side simulation of the old and new enqueue, six seeds of
+       400,000 cycles with mid-traffic core and MBIST resets, no difference
+       in about 4.3 million writes, and identical four-state traces (run
+       for this reading, not kept in the repository)

@@ -115,10 +115,11 @@ and the following rules decide which heads leave:
    order is written.
 
 The oldest entry of all the buffers is never held back, so every entry
-leaves within eight cycles of its transfer. A cell selected in cycle t is
-registered by the enqueue at the end of t, carried to its bank in t+1 and
-registered there at the end of t+1, and written to the SRAM at the end of
-t+2. If its queue already holds 32 cells at that point, the cell is dropped
+leaves within eight cycles of its transfer. For a cell selected in cycle t
+the enqueue registers the choice of lane at the end of t. In t+1 the cell is
+read from the lane entry that it left, which is not written again before the
+end of t+1, and carried to its bank, which registers it at the end of t+1
+and writes it to the SRAM at the end of t+2. If its queue already holds 32 cells at that point, the cell is dropped
 instead (the drop cycle is t+2) and counted as a full-queue drop. Every cell
 takes the same two register stages, so the order of the selections is the
 order of the writes.
@@ -762,7 +763,11 @@ because the routed timing of run 7 missed setup by 505 ps on the path from
 the lane heads to the write registers of banks 6 and 7, and ``enq_ready``
 by 318 ps from the core's reset synchronizer. The enqueue now registers each
 bank's selected write before carrying it across the die, which adds one
-cycle to every cell's way from a lane head to the SRAM. Departures and drops
+cycle to every cell's way from a lane head to the SRAM. Run 9 then missed setup
+by 427 ps on the same selection, registered with the cell, so the enqueue
+now registers only each bank's choice of lane and reads the cell from its
+lane entry in the following cycle. That change keeps every cycle count of
+this specification. Departures and drops
 now reach the occupancy count and the drop counters one cycle later, from
 registers, and ``enq_ready`` is gated by reset synchronizers of its own
 beside the enqueue pins.

@@ -25,7 +25,8 @@ Data flow
 A cell enters on one of four enqueue lanes and lands in that lane's
 two-entry skid buffer. Input i belongs to bank i/4, and each bank takes at
 most one cell per cycle from the lane heads. The enqueue registers the
-cell, the bank registers it again and writes it into its SRAM at address {input[1:0], place[4:0]}. From
+bank's choice of lane, reads the cell from that lane's entry in the next
+cycle, and the bank registers it and writes it into its SRAM at address {input[1:0], place[4:0]}. From
 there a refill read brings it into the input's list, which is a window of
 D entries followed by one prefetch register. Cells in the window at the
 start of a slot take part in that slot's matching. The window sends the
@@ -36,8 +37,8 @@ each bank keeps copies of its departing descriptors for the release stream.
 
 For example, take a unicast cell for output 9 from input 13 on an idle
 queue. It is accepted in cycle t and sits at the head of its lane in t+1,
-where the enqueue selects it for bank 3 and registers it. It crosses to bank
-3 in t+2, which writes it to the SRAM at the end of t+3, reads it in t+4,
+where the enqueue selects it for bank 3 and registers that choice. It is
+read from its lane entry and crosses to bank 3 in t+2, which writes it to the SRAM at the end of t+3, reads it in t+4,
 and it lands in window position 0 at the end of t+5. It is eligible from
 the first slot that starts at t+6 or later. If it is matched
 in that slot, ``xbar_sel`` shows {1, 13} for output 9 from the next phase 0,
@@ -535,9 +536,12 @@ interface registers.
 
 The enqueue registers go in the north band and in the pockets of banks 2
 to 5, close to their pins, and the output registers in the south band. The
-enqueue registers every bank's selected write and the bank registers it
-again, so the wire of up to 200 um to banks 0 and 7 runs from flop to flop
-with a whole cycle (run 7 missed the single-cycle version by 505 ps).
+enqueue registers every bank's choice of lane, and in the next cycle the
+cell is read from its lane entry and selected by that choice into the
+bank's write register, so the wire of up to 200 um to banks 0 and 7 starts from a
+register and has a whole cycle. Run 7 missed the version without the
+register by 505 ps, and run 9 missed the one that registered the selected
+cell in the same cycle as the choice by 427 ps.
 Configuration, MBIST and the TAP are placed further out by the placer.
 
 Pins
@@ -709,7 +713,7 @@ paths at FF are the other main consumer.
 Cell count and window depth
 ---------------------------
 
-At D = 3 we expect about 48,000 cells, of which about 15,100 are flops.
+At D = 3 we expect about 48,000 cells, of which about 14,600 are flops.
 
 .. list-table::
    :header-rows: 1
@@ -733,9 +737,9 @@ At D = 3 we expect about 48,000 cells, of which about 15,100 are flops.
    * - port registers
      - 281 enqueue inputs, 36 enqueue outputs, 442 crossbar and release
      - 759
-   * - skid buffers, enqueue and bank write registers
-     - 4 lanes x 2 x 70, and 2 x 8 x 67
-     - 1,632
+   * - skid buffers, bank choice and bank write registers
+     - 4 lanes x 2 x 70, 8 x 5 choice, 8 x 67 bank write, 4 read pointer copies
+     - 1,140
    * - queue pointers
      - 32 x (5 + 5 + 6)
      - 512
@@ -744,7 +748,7 @@ At D = 3 we expect about 48,000 cells, of which about 15,100 are flops.
      - 530
    * - total
      -
-     - 15,116
+     - 14,624
 
 Each step of D moves 2,112 window flops and their fit, select and
 compaction logic. D is set to the value whose cell count after the first

@@ -78,6 +78,37 @@ for {set lane 0} {$lane < 4} {incr lane} {
   puts "lane $lane: [llength $gates] gates and 2 flops moved below enq_ready\[$lane\]"
 }
 
+# bank choice registers at the centre of the enqueue's span
+# Each bank's choice register drives the select of its 66 write bits, which pulls it
+# towards its bank in global placement (trial 8b: a write stage beside bank 6 at
+# x = 380 um, -129 ps), and the choice itself would then carry the long wire. The 40 flops
+# go to the middle of the span of the enqueue pins, in the north band, where the lane heads
+# are compared.
+set enqueue_x0 1e12
+set enqueue_x1 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^enq_} [$bterm getName]]} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set enqueue_x0 [expr {min($enqueue_x0, [$box xMin])}]
+    set enqueue_x1 [expr {max($enqueue_x1, [$box xMax])}]
+  }
+}
+set choice_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_enqueue\.g_bank_port\\?\[[0-7]\\?\]\.(pick_q|valid_q)} [$inst getName]]} {
+    lappend choice_flops $inst
+  }
+}
+if {[llength $choice_flops] != 40} {
+  error "found [llength $choice_flops] bank choice flops, expected 40"
+}
+set x [expr {($enqueue_x0 + $enqueue_x1) / 2}]
+set y [expr {$core_top - 6 * $dbu}]
+foreach inst $choice_flops {
+  $inst setLocation $x $y
+}
+puts [format "bank choice flops: %d moved to x = %.1f um" [llength $choice_flops] [expr {double($x) / $dbu}]]
+
 estimate_parasitics -placement
 # Run 5 ended with 3,210 pins over the slew limit at SS, on nets that were routed longer
 # than placement estimated them, so repair keeps a fifth of each limit in hand.

@@ -242,18 +242,27 @@ module mcs_enqueue (
   assign leave[3:1] = empty_fanout[3:1] | win[3:1];
 
   // bank write stage
-  // Each bank's choice of lane is registered beside the lanes, and the cell is read from
-  // the lane buffer in the next cycle through a select by those registers. A cell's entry
-  // is written again at the earliest at the end of the cycle after the cell left, since
-  // the lane's ready for that cycle already counted the entry as full, so it still holds
-  // the cell while the select reads it. The bank registers the write, so the long wire to
-  // the bank runs from the choice registers through one select.
+  // Each bank's choice of lane is registered beside the lanes, and in the next cycle the
+  // cell is read from the lane entry that it left and selected by those registers. That
+  // entry is written again at the end of that next cycle at the earliest: with both
+  // entries full the lane's ready was low, and with one full its write pointer was on the
+  // other entry. The bank registers the write, so the long wire to the bank starts from
+  // the choice registers.
   logic [3:0]       read_pointer_q;
   logic [3:0][1:0]  left_queue;
   logic [3:0][63:0] left_desc;
 
   always_ff @(posedge clk) begin
     read_pointer_q <= read_pointer;
+  end
+
+  // no entry loaded in the cycle its cell leaves
+  for (genvar l = 0; l < 4; l++) begin : g_left_check
+    always_ff @(posedge clk) begin
+      if (!rst_q) begin
+        assert (!(leave[l] && entry_load[l][read_pointer[l]]));
+      end
+    end
   end
 
   for (genvar l = 0; l < 4; l++) begin : g_left
@@ -264,6 +273,7 @@ module mcs_enqueue (
   for (genvar b = 0; b < 8; b++) begin : g_bank_port
     logic [3:0]  pick;
     logic [3:0]  pick_q;
+    logic        valid_q;
     logic [1:0]  port_queue;
     logic [63:0] port_desc;
 
@@ -274,8 +284,10 @@ module mcs_enqueue (
     always_ff @(posedge clk) begin
       if (rst_q) begin
         pick_q <= '0;
+        valid_q <= 1'b0;
       end else begin
         pick_q <= pick;
+        valid_q <= |pick;
       end
     end
 
@@ -288,7 +300,7 @@ module mcs_enqueue (
       end
     end
 
-    assign wr_valid[b] = |pick_q;
+    assign wr_valid[b] = valid_q;
     assign wr_input[b] = port_queue;
     assign wr_desc[b] = port_desc;
   end
