@@ -31,10 +31,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "non-default rules taken off: $cleared nets"
 
-global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -congestion_iterations 15 \
-  -allow_congestion -verbose
-
-# repair on global-route parasitics
+# tree or placement
 # Only a database with its clock tree is repaired. A placed database, whose clk port still
 # drives registers, is routed for its congestion alone.
 set block [ord::get_db_block]
@@ -46,13 +43,24 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
 }
 if {$tree_built} {
   # load_stage reads the SDC as before the tree, so it is read again for port budgets
-  # from the registers' mean clock arrival. The timer's graph is dropped first, because
-  # a second set_load on the supply ports crashes it.
+  # from the registers' mean clock arrival, before the route orders its nets by slack.
+  # The timer's graph is dropped first, because a second set_load on the supply ports
+  # crashes it.
   set ::clock_tree_built 1
   sta::network_changed
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   set_dont_use $dont_use
+}
+
+# The most critical tenth of the nets is routed first and on the upper, less resistive
+# layers. On run 9's tree database that took the first route from -354.8 to -281.1 ps and
+# its TNS from -108.9 to -62.4 ns, with 2 overflow against 3 (run 10 record, route trials).
+global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -congestion_iterations 15 \
+  -critical_nets_percentage 10 -resistance_aware -allow_congestion -verbose
+
+# repair on global-route parasitics
+if {$tree_built} {
   estimate_parasitics -global_routing
 
   # Setup and hold repair on the global route's parasitics, with an incremental route
