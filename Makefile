@@ -119,7 +119,7 @@ chains: $(RESULTS)/3_2_chains.odb
 .PHONY: chains
 
 # clock tree
-$(STAMPS)/cts: $(RESULTS)/3_2_chains.odb $(SDC_DEPS) $(SETUP) flow/cts.tcl flow/clock_gates.tcl $(wildcard flow/lockups.tcl) \
+$(STAMPS)/cts: $(RESULTS)/3_2_chains.odb $(SDC_DEPS) $(SETUP) flow/cts.tcl flow/clock_tree.tcl flow/clock_gates.tcl $(wildcard flow/lockups.tcl) \
     flow/reports.tcl FORCE
 	$(call stamp,)
 

@@ -34,14 +34,7 @@ puts "SRAM clock pins taken off clk: [llength $sram_clock_pins]"
 # The platform estimates clock wires at 51 ohm/um, and the tree is estimated on M5 at 19.
 set_wire_rc -clock -layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-# About 180 clock gates feed the window and lane registers. Balanced levels keep their
-# branches about as deep as the free ones; without it run 4 had 216 ps of skew at SS.
-# The tree builder puts the clock gates on a tree of their own and by default groups them
-# by four within 67 um. After routing, such leaves were the slowest (run 7: 213 ps on a
-# leaf to four gates 195 um apart with its buffer), so their groups are kept to 30 um.
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_enable -balance_levels -repair_clock_nets \
-  -macro_clustering_size 4 -macro_clustering_max_diameter 30
+source [file join [file dirname [info script]] clock_tree.tcl]
 set_propagated_clock [all_clocks]
 
 # SRAM clock pins onto the register tree
