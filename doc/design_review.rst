@@ -334,7 +334,9 @@ argument, and the other checks are named by the run that shows them.
      - high
      - A trunk from the west pin along the length on the upper layers, with
        balanced taps and a local tree below each (Plan, Clocks and modes).
-       Not built. The tree stage now spends its repair on real paths
+       The trunk is not built. Since run 10 each macro has a clock leaf of
+       its own and early branches get delay buffers, which took the
+       estimated spread on run 9's placement from 102.8 to 83.7 ps at SS. The tree stage now spends its repair on real paths
        instead of the TAP ports.
      - clocks check of sign-off and ``make check-clocks``; open, listed in
        the pending rows with the figures of the last routed run
@@ -391,8 +393,9 @@ argument, and the other checks are named by the run that shows them.
      - every test of the bench unchanged (``+test=burst``, ``+test=full``,
        ``+test=reset``, ``+test=mbist``), coverage and mutants of the
        function checks; the assertion fired in ``+test=burst`` on a copy
-       whose lanes accepted with both entries full; placed and
-       global-route timing of run 10
+       whose lanes loaded their head entry; run 10, where the choice
+       ends at -96.7 ps at global route before repair (run 9's trial on
+       the same kind of route: -354.8 ps)
    * - C23
      - Placement moved the gates from each ``enq_ready`` pin back to the
        lane's reset synchronizer for at most four levels. Timing-driven
@@ -404,8 +407,8 @@ argument, and the other checks are named by the run that shows them.
      - The walk follows the cone to its flops and input ports, and stops
        the flow if the cone is deeper than ten levels.
      - a trial of the walk on run 9's globally placed database (five or
-       six gates per lane, the output gate included); placed and routed
-       timing of ``enq_ready`` in run 10
+       six gates per lane, the output gate included); run 10, where
+       ``enq_ready`` is among no failing class at placement or global route
    * - C24
      - ``wr_valid`` came from an OR of the four choice bits and drove the
        bank's write clock gates up to 200 um away. Run 9's worst path
@@ -423,7 +426,8 @@ argument, and the other checks are named by the run that shows them.
      - Placement moves the 40 choice flops to the middle of the span of
        the enqueue pins, in the north band, and stops if it does not find
        exactly 40.
-     - placement log and placed timing of run 10
+     - placement log of run 10 (40 flops moved to x = 212.8 um); the
+       choice flops' inputs end at -62.7 ps at global route
    * - C26
      - The plan's flop table still counted the 536 flops of the old write
        stage.

@@ -53,11 +53,12 @@ if {$tree_built} {
   set_dont_use $dont_use
 }
 
-# The most critical tenth of the nets is routed first and on the upper, less resistive
-# layers. On run 9's tree database that took the first route from -354.8 to -281.1 ps and
-# its TNS from -108.9 to -62.4 ns, with 2 overflow against 3 (run 10 record, route trials).
+# Routing the most critical tenth of the nets first on the upper layers
+# (-critical_nets_percentage 10 -resistance_aware) took run 9's first route from -354.8 to
+# -281.1 ps, but with it run 10's setup repair made no move in 70 minutes, each parasitics
+# update stuck in the incremental maze route, so it is left out until that is understood.
 global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -congestion_iterations 15 \
-  -critical_nets_percentage 10 -resistance_aware -allow_congestion -verbose
+  -allow_congestion -verbose
 
 # repair on global-route parasitics
 if {$tree_built} {

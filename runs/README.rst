@@ -159,3 +159,13 @@ is at D = 3.
      - 69,155 router markers after the first pass
      - 16,921.3 after global route
      - ``2026-12-24-run9-route-to-end.rst``
+   * - run10
+     - 871f7fa, scripts of 1c871b1 and f9b1eed
+     - global route (placed -45.3 ps, tree stage -10.0 ps); repair at global route stopped after 70 minutes without a move
+     - -337.8 at global route before repair
+     - -128,670
+     - 5,510 hold buffers, 2.44%, after the tree
+     - 8 (6 on M4)
+     - not run
+     - 16,457.9 after the tree
+     - ``2026-12-24-run10-choice-registers.rst``

@@ -1,0 +1,257 @@
+Run 10: bank choice registers, whole enq_ready cone, SRAM clock leaves
+=======================================================================
+
+RTL of commit 871f7fa. Stage scripts of commit 1c871b1 up to the clock tree
+and f9b1eed for the global route (the tree and route scripts are the same at
+7acc0d5), built from synthesis in an empty folder by ``make chains`` at 8
+threads and ``make groute`` at 10 threads.
+
+Changes against run 9, each from run 9's reports:
+
+* the enqueue registers only each bank's choice of lane and a valid bit (40
+  flops), and reads the cell from its lane entry in the next cycle, so the
+  536 write-stage flops and their eight clock gates are gone (review rows
+  C22 and C24 to C27); placement moves the 40 choice flops to the middle of
+  the enqueue pins' span;
+* placement follows the cone of each ``enq_ready`` pin to its flops instead
+  of four levels, so the lane synchronizer's output gate now moves with its
+  flops (review row C23);
+* the tree stage gives each macro a clock leaf of its own and delays clock
+  branches that arrive more than 25 ps before the mean;
+* the first global route orders its nets by slack and routes the most
+  critical tenth on the upper layers, with the tree's SDC read before it.
+
+Function checks
+---------------
+
+On the RTL of 871f7fa the bench's twelve runs, coverage and the default
+mutant draw pass (``signoff run --only lock,design,bench,coverage,mutants``),
+and so does the four-state reset run (``make check-xprop``, 1,300 cycles).
+The new assertion in the enqueue was seen to fail once: in a copy whose
+lanes loaded their head entry instead of the write pointer's, ``+test=burst``
+stopped at 131 ns on it. An independent reading of the change (rows C24 to
+C27) also compared the old and new enqueue side by side in its own harness,
+six seeds of 400,000 cycles with core and MBIST resets, without a difference
+in about 4.3 million writes. That harness is not kept.
+
+Synthesis and placement
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 9
+     - Run 10
+   * - flops
+     - 16,323
+     - 15,831
+   * - cell area with scan at synthesis
+     - 14,079.8 um2
+     - 13,926.2 um2
+   * - utilization at the floorplan (target 46 +-1)
+     - 47.1%
+     - 46.6%
+   * - placed cells, area
+     - 105,495, 14,784.4 um2
+     - 104,338, 14,558.4 um2
+   * - placed WNS, TNS at SS
+     - -5.6 ps, -5.6 ps
+     - -45.3 ps, -179.9 ps
+   * - global placement, detailed placement
+     - 33.9 min (12 threads), 8.9 min
+     - 39.0 min (8 threads), 13.7 min
+
+The floorplan check passes on the chained database, utilization included
+(46.6% at the floorplan, 47.7% after placement). The placement's setup repair
+reached +0.6 ps before legalization, which moved cells up to 34.9 um and left
+two classes:
+
+.. code-block:: text
+
+   -45.3      4     13  g_bank.u_bank.phase -> u_output.rel_ptr
+    -1.1      1     15  u_enqueue.read_pointer -> u_enqueue.g_bank_port.valid_q
+
+The first is the release bus. Each bank gates its bus with its own turn and
+valid, and the output unit gates every lane again with the OR of the eight
+banks' valid bits, which adds that OR and a fan-out of 57 to a path that
+already crosses the die. The second gating changes no value, because a lane
+whose valid is low carries only zeros, so it can go in the next RTL change.
+
+Clock tree
+----------
+
+The tree script was tried first on run 9's placed database, without lockups
+or repair, measuring each register halfway between its early and late
+arrival (the plan's measure, the 5% derate taken off). Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Skew SS
+     - Latency SS
+     - Skew FF
+     - Clock-pin slew SS / TT
+   * - t0
+     - the tree builder's call as in run 9
+     - 102.8 ps
+     - 503.9 to 606.8 ps
+     - 72.4 ps
+     - 108.2 / 94.0 ps
+   * - t2
+     - ``-no_insertion_delay``
+     - 217.9 ps
+     - 359.1 to 576.9 ps
+     - 139.7 ps
+     - 95.2 ps / not measured
+   * - t3
+     - register clusters of 12 within 25 um
+     - 99.6 ps
+     - 503.9 to 603.6 ps
+     - 66.0 ps
+     - 92.9 ps / not measured
+   * - t4
+     - t0 and a clock leaf for each macro
+     - 104.5 ps
+     - 503.9 to 608.5 ps
+     - 61.3 ps
+     - 60.9 ps / not measured
+   * - t8
+     - t4 and delay buffers on branches more than 25 ps early
+     - 83.7 ps
+     - 524.8 to 608.5 ps
+     - 49.5 ps
+     - 60.9 / 45.8 ps
+   * - t10
+     - t8 with a margin of 15 ps
+     - 74.1 ps
+     - 534.4 to 608.5 ps
+     - 46.9 ps
+     - 60.9 / 45.8 ps
+
+The macros' clock pins load 25 fF each and caused every clock-slew miss on
+the register leaf that they shared. The gated and free registers were only
+10 ps apart on average in t0, so the spread comes from a few early branches
+and late leaves, not from the clock gates as a class. The latest figure in
+each trial is a lockup latch timed on the falling edge.
+
+Run 10's tree stage read the script with the 25 ps margin (t8). Run again on
+run 10's own chained database, that script gives 53 delayed branches and 61
+buffers, as the stage's log does, and 83.1 ps of skew at SS (545.3 to
+628.4 ps) and 60.2 ps at FF. The 15 ps margin on the same database gave
+90.0 ps, with the macro leaves at 196.7 ps of slew, so it is not taken.
+
+.. code-block:: text
+
+   cells                  114936
+   cell area              16457.9 um2
+   setup WNS at SS        -10.0 ps
+   setup TNS at SS        -17.6 ps
+   hold buffers           5510, 401.7 um2, 2.44% of 16457.9 um2 of cells (limit 8%)
+   clk mean arrival slow  570.2 ps
+     502.6   648.5 latency (145.9 skew, with OCV, SS)
+   lockups: 15781 links measured, worst skew 77.2 ps, 1784 lockups added
+
+Against run 9 the tree stage ends at -10.0 ps (-25.8), with 876 fewer hold
+buffers and 40 ps less spread in the tool's own report (145.9 against
+185.8 ps). The lockups added after the tree hang on their launching flop's
+leaf and open on the falling edge, which puts the latest clock pin about
+35 ps after the rest; run 7's sign-off counted them in the skew.
+
+Global route trials
+-------------------
+
+Two global routes of run 9's tree database, at 2 threads each, before any
+repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Options
+     - Overflow
+     - WNS at SS
+     - TNS at SS
+   * - A
+     - as run 9
+     - 3
+     - -354.8 ps
+     - -108.9 ns
+   * - B
+     - ``-critical_nets_percentage 10 -resistance_aware``
+     - 2
+     - -281.1 ps
+     - -62.4 ns
+
+B put more of the worst nets on M7 (10.4% against 7.2% used) and took 74 ps
+off the worst path. Run 10 routes with B's options.
+
+Global route
+------------
+
+The first route took 31 minutes and left 8 overflow (6 on M4, 1 each on M2
+and M6) at 58.7% of M4 and 56.8% of M6, against 6 in run 9. The congestion map
+(``run10_congestion.png``) again shows the match fence at 80 to 100% of its
+capacity. Before repair:
+
+.. code-block:: text
+
+   setup WNS at SS        -337.8 ps
+   setup TNS at SS        -128669.9 ps
+    -337.8    985     18  u_match.free_mask -> u_match.g_slice.u_slice.request_q
+    -278.3     20     18  u_enqueue.arrival_input_q -> u_enqueue.enq_full
+    -166.6     22     12  u_enqueue.read_pointer_q -> g_bank.u_bank.write_desc_q
+    -137.3     58     18  u_enqueue.arrival_input_q -> u_enqueue.g_input.occupancy
+    -119.9      9     12  u_match.free_mask -> g_bank.u_bank.g_queue.u_window.selected
+    -103.4      7     11  u_match.accepted -> g_bank.u_bank.g_queue.u_window.g_move.u_gate.u_icg_clone3
+     -96.7      3     16  u_enqueue.read_pointer -> u_enqueue.g_bank_port.valid_q
+     -62.7      5     16  u_enqueue.read_pointer -> u_enqueue.g_bank_port.pick_q
+
+The lane-head choice, run 9's worst class at -354.8 ps on the same kind of
+route (trial A), now ends at -96.7 ps in its valid flop and -62.7 ps in the
+choice flops. The cell's way to the bank (``read_pointer_q`` to
+``write_desc_q``) is -166.6 ps. ``enq_ready`` is no longer in the list.
+
+The stage's setup repair then made no move in 70 minutes: the first
+iteration printed, and every later parasitics update sat in the incremental
+maze route (a stack sample showed ``updateDirtyRoutes`` under
+``repairSetup`` both times). Run 9, routed without the two options, made its
+600 moves and the incremental route in 75 minutes. The stage was stopped,
+and the flow's route goes back to run 9's options (commit of this record).
+Whether the options or the two extra overflows slowed the incremental route
+was not separated. The figures above come from the same route run again
+from the tree database in its own folder and saved before repair; it gave
+the same overflow and slack, so the route repeats.
+
+The worst paths on that route, read from the timer:
+
+* part A, ``free_mask[26]`` into ``g_slice[2].request_q[64]`` (-337.8 ps):
+  the mask flop's inverter drives 76 fF (232 ps slew), a buffer on the way
+  to bank 2's window takes 321 ps, and the window's request output drives
+  38 fF back to the slice (173 ps in the receiving AND3). The launch clock
+  arrives at 688 ps and the capture clock at 574 ps, 114 ps earlier.
+* the occupancy count, ``arrival_input_q[3]`` into ``enq_full[23]``
+  (-278.3 ps): an ``AOI221x1`` drives 20.8 fF at 485 ps of slew, and the
+  flop itself drives 10 loads at 215 ps.
+* the cell to the bank, ``read_pointer_q[0]`` into bank 3's
+  ``write_desc_q[30]`` (-166.6 ps): a ``BUFx2`` drives 19 loads and an
+  ``AO21x1`` 18 fF, each at 275 ps of slew.
+
+Each is weak cells on nets that are longer once routed than placement
+estimated them, plus clock skew against part A. None of them is a deep
+logic cone, so they call for slew and length repair on the route's
+parasitics and a look at the match unit's clock branches, not for new
+pipeline stages. A trial of ``repair_design`` on this route, with an
+incremental route after it, was started for that question; its outcome is
+below if it ended in time.
+
+Not done in this run
+--------------------
+
+* setup and hold repair at global route (stopped, see above), the detailed
+  route, the ECO stage and sign-off: nothing of run 10 is signed off;
+* the detailed route was not started, because the route had 8 overflow and
+  timing was 338 ps short, the bars for starting it;
+* the release bus's second gating in ``u_output`` is still in the RTL.
