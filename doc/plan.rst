@@ -388,11 +388,21 @@ levels of the tree. ``tck`` only reaches the TAP at the west end and is held
 to the same figures.
 
 The tree is still the tree builder's, from the ``clk`` pin, with BUFx12 and
-BUFx16f buffers estimated on M5, the clock gates cloned by groups of about
-16 registers, and the SRAM clock pins hung on the register leaves after the
-tree is built. The tree builder puts the 770 clock gates on a tree of their
-own and the registers on another. At the tree stage the register arrivals
-spread over 157 ps at SS with the latest at 638 ps (run 8). Once routed the
+BUFx16f buffers estimated on M5 and the clock gates cloned by groups of about
+16 registers. The tree builder puts the 770 clock gates on a tree of their
+own and the registers on another. Two steps follow it. Each macro gets a
+leaf buffer of its own beside its clock pins, fed from the net of the
+nearest register leaf, because the two pins load 25 fF each and made their
+register leaf the slowest and the only one over the slew limit. Then every
+branch whose earliest register arrives more than 25 ps before the mean at SS
+gets BUFx4f delay buffers, about 17 ps each, in front of its clock gate or
+on its early registers, since the tree builder balances only in whole
+BUFx16f steps. With the derates off, run 10's tree spreads the register and
+SRAM arrivals over 83.1 ps at SS (545 to 628 ps, the latest a lockup latch
+on the falling edge) and 60.2 ps at FF; on run 9's placement the same steps
+took the spread from 102.8 to 83.7 ps and the worst clock-pin slew at TT
+from 94 to 46 ps. The timer's own report, with the derates on, gives 145.9 ps
+(run 10) against 185.8 ps (run 9). Once routed the
 spread roughly doubles (run 7: 182 ps estimated, 230 ps after routing with
 an insertion of 843 ps), because single clock nets then run on whatever
 tracks the signals leave. The structure that the outline asks for is a
