@@ -67,11 +67,13 @@ if {$tree_built} {
   # Setup and hold repair on the global route's parasitics, with an incremental route
   # of the nets that it changes. Run 8 lost 380 ps from the tree stage to the global
   # route (-38 to -420 ps outside the TAP), on weak cells driving long nets that no repair
-  # had seen since the tree stage, and went to detailed routing with it. repair_design is
-  # left out: on these parasitics it made no progress on 113,207 nets in 16 minutes
-  # (run 5), and the ECO stage repairs slew and capacitance on the routed database.
+  # had seen since the tree stage, and went to detailed routing with it. Slew and
+  # capacitance come first: on run 10's route, repair_design buffered 500 nets in under
+  # six minutes with the incremental route and took the worst path from -337.8 to
+  # -201.1 ps and TNS from -128.7 to -30.2 ns, where run 5's design had made no progress.
   report_worst_slack -max -digits 1
   global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -repair_tns 50 -max_iterations 600 -verbose
   repair_timing -hold -hold_margin 10 -verbose
   join_fence

@@ -243,9 +243,40 @@ Each is weak cells on nets that are longer once routed than placement
 estimated them, plus clock skew against part A. None of them is a deep
 logic cone, so they call for slew and length repair on the route's
 parasitics and a look at the match unit's clock branches, not for new
-pipeline stages. A trial of ``repair_design`` on this route, with an
-incremental route after it, was started for that question; its outcome is
-below if it ended in time.
+pipeline stages.
+
+A trial on that route then ran ``repair_design`` (20% slew and capacitance
+margins) inside an incremental global route, at 8 threads. It found 516 slew
+and 9 capacitance violations, inserted 826 buffers on 500 nets and resized
+71 cells, and took 5.5 minutes with the reroute:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Before
+     - After slew repair
+   * - ``free_mask`` to ``request_q`` (part A)
+     - -337.8 ps, 985 endpoints
+     - -201.1 ps, 651 endpoints
+   * - ``arrival_input_q`` to ``enq_full``
+     - -278.3 ps
+     - -193.9 ps
+   * - ``read_pointer_q`` to ``write_desc_q``
+     - -166.6 ps
+     - -34.6 ps
+   * - lane entry to the choice's valid flop
+     - -96.9 ps
+     - -104.4 ps
+   * - TNS
+     - -128.7 ns
+     - -30.2 ns
+
+Cell area rose from 16,457.9 to 16,623.8 um2. Run 5 had left slew repair out
+of this stage because it made no progress there; on this design it is the
+largest single gain seen at global route, so the stage now runs it ahead of
+the setup and hold repair. No run has used the changed stage yet. Part A
+keeps its 114 ps of clock skew, which slew repair does not touch.
 
 Not done in this run
 --------------------
@@ -254,4 +285,6 @@ Not done in this run
   route, the ECO stage and sign-off: nothing of run 10 is signed off;
 * the detailed route was not started, because the route had 8 overflow and
   timing was 338 ps short, the bars for starting it;
-* the release bus's second gating in ``u_output`` is still in the RTL.
+* the release bus's second gating in ``u_output`` is still in the RTL;
+* the global-route stage with slew repair (commit after this record) has
+  not been run as a stage, only as the trial above.
