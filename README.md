@@ -30,7 +30,9 @@ tree stage at -10.0 ps with the new clock leaves for the macros, and reaches
 the incremental router and was stopped
 (`runs/2026-12-24-run10-choice-registers.rst`). Its worst classes there are
 part A of the match iteration, the occupancy count and the cell's way to
-the bank, each weak cells on long routed nets. Run 6 was the last
+the bank, each weak cells on long routed nets. Slew repair on that route
+took it to -201.1 ps in a trial, so the global-route stage now runs it ahead
+of the timing repair (commit 644fc35, not yet run as a stage). Run 6 was the last
 `make signoff` from a clean clone (commit 2e79ef0, 2 h 33 min).
 
 ## Targets and results
