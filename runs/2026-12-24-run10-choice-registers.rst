@@ -288,3 +288,17 @@ Not done in this run
 * the release bus's second gating in ``u_output`` is still in the RTL;
 * the global-route stage with slew repair (commit after this record) has
   not been run as a stage, only as the trial above.
+
+Second global route
+-------------------
+
+The stage was run again with run 9's route options and the slew repair
+(scripts of 644fc35). The first route gave 9 overflow and -413.5 ps before
+repair (-337.8 ps with the critical-net ordering). Its ``repair_design`` then
+sat in the incremental maze route (``updateDirtyRoutes`` under
+``repairDesign``) for over 20 minutes without finishing its first iteration,
+and the stage was stopped when this session ended. The same repair on the
+saved route in a fresh session took 5.5 minutes, so the stall comes from the
+incremental route inside the stage, not from the route options. The stage
+needs the repair split from the route (save the route, repair in a new
+session) before it can be used; that is not done.

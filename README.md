@@ -32,7 +32,7 @@ the incremental router and was stopped
 part A of the match iteration, the occupancy count and the cell's way to
 the bank, each weak cells on long routed nets. Slew repair on that route
 took it to -201.1 ps in a trial, so the global-route stage now runs it ahead
-of the timing repair (commit 644fc35, not yet run as a stage). Run 6 was the last
+of the timing repair (commit 644fc35); run as a stage after the first route it stalled in the incremental router, as the timing repair had, so the stage still needs the repair split into its own session. Run 6 was the last
 `make signoff` from a clean clone (commit 2e79ef0, 2 h 33 min).
 
 ## Targets and results
