@@ -134,11 +134,20 @@ cts: $(RESULTS)/4_cts.odb
 # The placed database can be routed for its congestion alone with GRT_INPUT=$(RESULTS)/3_place.odb.
 GRT_INPUT = $(RESULTS)/4_cts.odb
 
-$(STAMPS)/groute: $(GRT_INPUT) $(SDC_DEPS) $(SETUP) flow/global_route.tcl flow/reports.tcl FORCE
+$(STAMPS)/groute_route: $(GRT_INPUT) $(SDC_DEPS) $(SETUP) flow/global_route.tcl flow/grt_layers.tcl \
+    flow/reports.tcl FORCE
 	$(call stamp,input=$(notdir $(GRT_INPUT)))
 
+$(RESULTS)/5_1_grt_route.odb: $(STAMPS)/groute_route
+	$(call run,5_1_grt_route,INPUT_ODB=$(GRT_INPUT) $(OPENROAD) flow/global_route.tcl)
+
+# The repair runs in a session of its own on the saved route (see the script).
+$(STAMPS)/groute: $(RESULTS)/5_1_grt_route.odb $(SDC_DEPS) $(SETUP) flow/global_route_repair.tcl \
+    flow/grt_layers.tcl flow/reports.tcl FORCE
+	$(call stamp,)
+
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/groute
-	$(call run,5_1_grt,INPUT_ODB=$(GRT_INPUT) $(OPENROAD) flow/global_route.tcl)
+	$(call run,5_1_grt,INPUT_ODB=$(RESULTS)/5_1_grt_route.odb $(OPENROAD) flow/global_route_repair.tcl)
 
 groute: $(RESULTS)/5_1_grt.odb
 
