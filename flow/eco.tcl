@@ -170,8 +170,10 @@ if {$eco_step eq "repair"} {
   step_done "slew and capacitance repair"
 
   # Every move on a routed database costs a reroute, so setup repair is held to the worst
-  # half of the endpoints and half the moves of the tree stage.
-  repair_timing -setup -repair_tns 50 -max_iterations 400 -verbose
+  # half of the endpoints and half the moves of the tree stage. It keeps the buffers: at
+  # run 10's global route each removed buffer let a long net be rerouted and cost 40 to
+  # 80 ps at once, and the incremental router later stopped on a corrupt edge usage.
+  repair_timing -setup -skip_buffer_removal -repair_tns 50 -max_iterations 400 -verbose
   set masters(setup) [cell_masters]
   step_done "setup repair"
 

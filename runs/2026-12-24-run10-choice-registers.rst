@@ -302,3 +302,78 @@ saved route in a fresh session took 5.5 minutes, so the stall comes from the
 incremental route inside the stage, not from the route options. The stage
 needs the repair split from the route (save the route, repair in a new
 session) before it can be used; that is not done.
+
+Third global route: the repair in a session of its own
+------------------------------------------------------
+
+The stage is now two sessions (commit 643fc97): the route stage routes and
+saves ``5_1_grt_route.odb``; the repair stage reads it in a fresh session,
+runs the slew repair inside an incremental route and saves
+``5_1_grt_design.odb``, then the setup and hold repair inside a second
+incremental route, and saves ``5_1_grt.odb``.
+
+A trial of the first form of the repair stage (one incremental route for
+all repairs, buffer removal allowed) on the saved route, at 6 threads, made
+the slew repair as before (826 buffers, -212.7 ps before legalization) and
+took setup to -83.6 ps in about 400 moves. Each time the setup repair removed
+a buffer, the next report was 40 to 80 ps worse (-83.9 to -160.1 ps at its
+first removal, -81.5 to -150.4 ps at its ninth), and after 785 moves the
+incremental router stopped the session with an edge usage of 65535 on M4
+(GRT-0228), an underflow in the router. Nothing of that trial was saved.
+
+The stage as committed then ran on run 10's tree database in the run 10
+folder: the route stage at 8 threads in 31.7 minutes (the same 8 overflow,
+-337.8 ps and -128.7 ns as the route above, so the route repeats), the repair
+stage at 8 threads in 30.4 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS at SS
+     - Setup TNS at SS
+     - Moves
+   * - first route
+     - -337.8 ps
+     - -128.7 ns
+     -
+   * - slew and capacitance repair, rerouted
+     - -201.1 ps
+     - -30.2 ns
+     - 826 buffers on 500 nets, 71 resized
+   * - setup repair (no buffer removal)
+     - -61.7 ps
+     - -63.9 ps, 3 endpoints
+     - 1,340 resized (1,233 of them by Vt), 11 buffers, 1 clone
+   * - hold repair, 10 ps margin, rerouted
+     - -61.7 ps
+     - -63.9 ps
+     - 423 hold buffers, 572 endpoints to 1
+
+The incremental routes printed no congestion warning. In the clk group the
+worst endpoint is -1.4 ps (``u_config.queue_entry[55]``); part A's worst is
++0.2 ps. The one endpoint left at -61.7 ps for setup and -43.3 ps for hold is
+``u_tap.data_shift[11]``, whose data comes from ``scan_in[15]`` through one
+scan mux. In the flow's SDC, where ``test_mode`` is free, that register is
+clocked by ``tck`` as well, and the port's input delay, counted from the
+mean clock arrival of the registers (672 ps), meets the clk-to-tck crossing
+bound of one clk period (1,111 ps) at 1,173.6 ps. The pairing of a scan input
+with ``tck`` exists in no mode, as the flow's SDC already says for ``tms``
+and ``tdi``; the flow's SDC does not yet cut it. Summary of the stage:
+
+.. code-block:: text
+
+   cells                  116197
+   flops                  15831
+   buffers                21939
+   cell area              16658.0 um2
+   SLVT share             21.5%
+   utilization            50.6% of the free core
+   setup WNS at SS        -61.7 ps
+   setup TNS at SS        -63.9 ps
+    -61.7      1      1  scan_in -> u_tap.data_shift
+     -1.4      2     14  u_enqueue.read_pointer -> u_config.queue_entry
+
+With 8 overflow from the first route, the detailed route starts against the
+bar of no overflow; the incremental reroutes reported none, and the timing
+bar is met in the clk group.
