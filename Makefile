@@ -141,13 +141,21 @@ $(STAMPS)/groute_route: $(GRT_INPUT) $(SDC_DEPS) $(SETUP) flow/global_route.tcl 
 $(RESULTS)/5_1_grt_route.odb: $(STAMPS)/groute_route
 	$(call run,5_1_grt_route,INPUT_ODB=$(GRT_INPUT) $(OPENROAD) flow/global_route.tcl)
 
-# The repair runs in a session of its own on the saved route (see the script).
+# The repair runs in a session of its own on the saved route, and the repaired netlist is
+# routed again from scratch (see the scripts).
 $(STAMPS)/groute: $(RESULTS)/5_1_grt_route.odb $(SDC_DEPS) $(SETUP) flow/global_route_repair.tcl \
     flow/grt_layers.tcl flow/reports.tcl FORCE
 	$(call stamp,)
 
-$(RESULTS)/5_1_grt.odb: $(STAMPS)/groute
-	$(call run,5_1_grt,INPUT_ODB=$(RESULTS)/5_1_grt_route.odb $(OPENROAD) flow/global_route_repair.tcl)
+$(RESULTS)/5_1_grt_repair.odb: $(STAMPS)/groute
+	$(call run,5_1_grt_repair,INPUT_ODB=$(RESULTS)/5_1_grt_route.odb $(OPENROAD) flow/global_route_repair.tcl)
+
+$(STAMPS)/groute_final: $(RESULTS)/5_1_grt_repair.odb $(SDC_DEPS) $(SETUP) flow/global_route_final.tcl \
+    flow/grt_layers.tcl flow/reports.tcl FORCE
+	$(call stamp,)
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/groute_final
+	$(call run,5_1_grt,INPUT_ODB=$(RESULTS)/5_1_grt_repair.odb $(OPENROAD) flow/global_route_final.tcl)
 
 groute: $(RESULTS)/5_1_grt.odb
 
