@@ -377,3 +377,66 @@ and ``tdi``; the flow's SDC does not yet cut it. Summary of the stage:
 With 8 overflow from the first route, the detailed route starts against the
 bar of no overflow; the incremental reroutes reported none, and the timing
 bar is met in the clk group.
+
+Detailed route on the repaired guides, and the guides' layers
+-------------------------------------------------------------
+
+The detailed route (``make route``, 12 threads, up to 16 passes) started on
+that database. Its first pass took 48.7 minutes and left 106,491 markers,
+against 69,155 for run 9's first pass, with more of every kind on M2 to M4:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   1958      0   1424      0    138      0     37      0
+   EOL                  0   6099      0   2210      0   1498      0    136      0     29      0      1
+   Metal Spacing      161   2902      0   4978      0   2681      0    150      0     57      0      4
+   Recheck             16   6249      0   4009      0   1318      0    466      0    171      0     39
+   Short                0  10875    748   4535     85   8130     62    239     21    511     10     15
+   eolKeepOut           0  27273      0   7042      0   9280      0    785      0    144      0      3
+
+Its wire by layer differed from run 9's first pass in the other direction
+from the route options' aim: M5 82,987 um against 165,543, M7 11,417
+against 31,270, M2 266,035 against 224,321. The guides, summed by layer
+from the databases, show where that came from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Guides (um)
+     - first route
+     - after the slew repair's incremental route
+     - after the setup and hold repair
+   * - M2
+     - 547,163
+     - 601,768
+     - 601,836
+   * - M3
+     - 533,896
+     - 528,211
+     - 528,691
+   * - M4
+     - 459,575
+     - 457,521
+     - 458,168
+   * - M5
+     - 170,885
+     - 91,283
+     - 91,131
+   * - M6
+     - 294,072
+     - 223,138
+     - 223,694
+   * - M7
+     - 43,248
+     - 13,176
+     - 13,175
+
+The first incremental route, which changed 500 nets, moved the layers of
+nearly all nets: half of M5 and two thirds of M7 went down to M2. The route
+was stopped in its second pass, and the flow now routes the repaired
+netlist again from scratch with the route stage's options, in a stage of
+its own (commit 2bf7f7a), before the detailed route. The repair stage's
+database and reports of this run were renamed to the repair stage's names
+(``5_1_grt_repair``); their content is what the changed repair stage
+writes, apart from the antenna check, which moved to the final stage.
