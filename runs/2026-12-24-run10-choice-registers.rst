@@ -440,3 +440,35 @@ its own (commit 2bf7f7a), before the detailed route. The repair stage's
 database and reports of this run were renamed to the repair stage's names
 (``5_1_grt_repair``); their content is what the changed repair stage
 writes, apart from the antenna check, which moved to the final stage.
+
+Final global route
+------------------
+
+The new final stage routed the repaired netlist from scratch in 31.5
+minutes (36.1 with its reports), at 12 threads. The guides are back on the
+upper layers (M5 173,327 um, M7 45,502 um, M2 549,769 um), with 31 overflow
+(18 on M4, 10 on M2, 3 on M6) against 8 for the first route, at 59.7% of M4.
+The repair had been judged on the incremental routes' parasitics; on the
+new route timing reads:
+
+.. code-block:: text
+
+   setup WNS at SS        -239.0 ps
+   setup TNS at SS        -41126.4 ps
+   -239.0     17     18  u_enqueue.arrival_input_q -> u_enqueue.enq_full
+   -173.3     55     18  u_enqueue.arrival_input_q -> u_enqueue.g_input.occupancy
+   -153.3    495     18  u_match.free_mask -> u_match.g_slice.u_slice.request_q
+   -143.0    139     10  u_match.phase -> u_match.g_slice.u_slice.request_q
+   -135.1      1     18  u_enqueue.arrival_q -> u_enqueue.enq_full
+   -103.4     16     25  u_match.g_slice.u_slice.request_q -> u_match.free_mask
+   -100.7      1      1  scan_in -> u_tap.data_shift
+
+The two worst paths read from the timer are again slew on routed nets: the
+occupancy path has a ``NAND2x1`` at 377 ps of slew driving 23.5 fF and a
+``BUFx5`` at 126 ps driving 37 fF; the phase broadcast to the request
+registers has a ``BUFx3`` driving 64.1 fF at 352 ps. The same netlist read
+-1.4 ps in the clk group on the incremental routes, whose layers were
+worse, so the difference is the routes of long nets, not logic depth. The
+route's slew and capacitance are repaired by the ECO stage on the extracted
+layout, which does not depend on the global router's layers; that is why
+the detailed route was started here, against the bar of timing nearly met.
