@@ -472,3 +472,49 @@ worse, so the difference is the routes of long nets, not logic depth. The
 route's slew and capacitance are repaired by the ECO stage on the extracted
 layout, which does not depend on the global router's layers; that is why
 the detailed route was started here, against the bar of timing nearly met.
+
+Detailed route, two passes
+--------------------------
+
+The detailed route of the final global route ran at 12 threads with
+``ROUTE_ITERATIONS=1``. The router reads that bound as its last pass
+number, so it made two passes (0 and 1), not one; the stage took 90.8
+minutes and peaked at about 41 GB.
+
+.. code-block:: text
+
+   first pass: 69,271 markers (48 min)
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    852      0    555      0    232      0    156      0
+   EOL                  0   3670      0    945      0    917      0    114      0     47      0      4
+   Metal Spacing      151   1395      0   3061      0   1826      0    142      0    101      0      9
+   Recheck             22   6910      0   5439      0   2473      0   1254      0    620      0    142
+   Short                0   3918    181   1460     42   2994     78    450     52   1015     18    104
+   eolKeepOut           0  18792      0   3020      0   5214      0    636      0    243      0     15
+   second pass: 20,576 markers (42 min); 0 unrouted nets
+
+On the repaired guides of the first attempt the first pass had left 106,491,
+so the final global route took 37,220 markers (35%) off the first pass.
+The markers that the stage's report lists after the second pass, counted
+by kind and layer from its DRC report (the report stops each kind at
+10,000):
+
+.. code-block:: text
+
+   Lef58EolKeepOut      10000  M2 5223  M3 1660  M4 2673  M5 348  M6 90  M7 6
+   Metal Spacing         3187  M1 105  M2 416  M3 2020  M4 571  M5 57  M6 16  M7 2
+   Short                 3143  M2 1286  M3 744  M4 971  M5 93  M6 48  M7 1
+   Lef58SpacingEndOfLine 2335  M2 1177  M3 518  M4 548  M5 73  M6 17  M7 2
+   Lef58CutSpacingTable   902  V3 545  V4 309  V5 28  V6 20
+   Recheck                825  M2 424  M3 341  M4 52
+   Cut Short               82
+
+By position along the die, 15,453 of the 20,474 (75%) lie between x = 150
+and 300 um, the match unit's fence and the columns of macros 3 and 4 beside
+it, where the global route had the fence at 80 to 100% of its capacity.
+The route is not finished: the router was bounded at two passes so that the
+ECO stage could run in this session, and run 8 (16,402 after three passes)
+had shown a similar rate. The route log of this stage was overwritten when
+a later ``make`` call, given the default bound, started the stage again and
+was stopped within a minute; the figures above come from the log as read
+during the run and from the stage's reports, which were not overwritten.

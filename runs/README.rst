@@ -169,3 +169,13 @@ is at D = 3.
      - not run
      - 16,457.9 after the tree
      - ``2026-12-24-run10-choice-registers.rst``
+   * - run10, route
+     - 871f7fa, scripts of 2bf7f7a
+     - detailed route, two passes (bounded); global route split into route, repair and final route
+     - -1.4 in the clk group after repair on the incremental routes; -239.0 on the final global route of the same netlist
+     - -41,126 on the final global route
+     - 423 more hold buffers at global route
+     - 31 on the final global route (8 on the first)
+     - 69,271 after the first pass, 20,576 after the second
+     - 16,658.0 after global route
+     - ``2026-12-24-run10-choice-registers.rst``
