@@ -518,3 +518,65 @@ had shown a similar rate. The route log of this stage was overwritten when
 a later ``make`` call, given the default bound, started the stage again and
 was stopped within a minute; the figures above come from the log as read
 during the run and from the stage's reports, which were not overwritten.
+
+ECO stage on the two-pass route
+-------------------------------
+
+``make eco`` (12 threads, ``ECO_ROUTE_ITERATIONS=0``) ran its repair session
+on the two-pass route in 33.9 minutes (extraction 7.5 minutes, setup repair
+12.2, the incremental global route of the changed nets 6.0), peaking at
+4.3 GB. Timing on the kit's extraction of the routed wires, before and after
+repair (after repair the nets that repair changed keep their old
+extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before repair
+     - After repair
+   * - setup WNS at SS
+     - -341.2 ps, 1,401 endpoints
+     - -66.1 ps, 5 endpoints
+   * - setup TNS at SS
+     - -138.4 ns
+     - -169.7 ps
+   * - setup at FF
+     - met
+     - met
+   * - hold WNS at SS
+     - -52.2 ps, 58 endpoints
+     - -28.7 ps, 1 endpoint
+   * - hold WNS at FF
+     - -74.9 ps, 705 endpoints
+     - -25.7 ps, 1 endpoint
+   * - pins over the slew limit, SS / FF
+     - 646 / 201 (worst 882.6 / 885.2 ps)
+     - 150 / 73 (worst unchanged)
+   * - pins over the capacitance limit
+     - 1 (24.6 fF)
+     - 0
+
+.. code-block:: text
+
+   repair                      added  resized  removed
+   slew and capacitance          128        2        0
+   setup                           0     1427        0
+   hold                         1580        0        0
+
+   hold buffers added      1580, 115.2 um2, 0.69% of 16787.2 um2 of cells
+   hold buffers in all     7513, 547.7 um2, 3.26% of cells (limit 8%)
+   nets to route           4913 changed, 1708 new
+
+The setup repair's last worst endpoint was ``u_match.free_mask[5]``, the end
+of part B, so the free-mask loop is again the limit once the long nets are
+buffered. The one hold endpoint left at each corner is
+``u_tap.data_shift[11]`` from ``scan_in[15]``, the path that the flow's SDC
+also times against ``tck`` (see the repair stage above). The worst slew,
+882.6 ps, was not changed by the repair and was not traced in this run.
+
+The route session of the stage (one pass of the router over the whole
+database, with the changed nets' wires removed) was started at 20:28 and
+had not finished when this session ended, so there is no ``5_3_eco.odb``,
+no fill, GDS or sign-off run of run 10, and the figures above are the
+flow's, not sign-off's.
