@@ -367,7 +367,10 @@ argument, and the other checks are named by the run that shows them.
        and hold at SS and FF on extracted wires and routes the changed nets
        incrementally. Global route also repairs setup and hold on its own
        parasitics before the detailed route.
-     - ECO trial on run 7 (run 8 record); global-route repair of run 9
+     - ECO trial on run 7 (run 8 record); global-route repair of run 9;
+       run 10's ECO repair session on its two-pass route (setup -341.2 to
+       -66.1 ps at SS, hold at FF -74.9 to -25.7 ps, run 10 record); the
+       route of the changed nets has not run to its end on any run
    * - C21
      - The routed picture showed mostly the power grid and fill.
      - low

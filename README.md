@@ -24,25 +24,31 @@ changed. The outline stays as fixed at the freeze (432.864 by 86.4 um).
 Run 7 (RTL of fde062e) is the last run signed off by `make signoff`, and the
 targets table below gives its figures. Runs 8 to 10 build the reopened RTL;
 none has a detailed route that ran to its end, so no figure of the current
-RTL is signed off. Run 10 (RTL of 871f7fa) places at -45.3 ps, leaves the
-tree stage at -10.0 ps with the new clock leaves for the macros, and reaches
--337.8 ps with 8 overflow at global route, where its setup repair stalled in
-the incremental router and was stopped
-(`runs/2026-12-24-run10-choice-registers.rst`). Its worst classes there are
-part A of the match iteration, the occupancy count and the cell's way to
-the bank, each weak cells on long routed nets. Slew repair on that route
-took it to -201.1 ps in a trial, so the global-route stage now runs it ahead
-of the timing repair (commit 644fc35); run as a stage after the first route it stalled in the incremental router, as the timing repair had, so the stage still needs the repair split into its own session. Run 6 was the last
-`make signoff` from a clean clone (commit 2e79ef0, 2 h 33 min).
+RTL is signed off. Run 10 (RTL of 871f7fa, record
+`runs/2026-12-24-run10-choice-registers.rst`) places at -45.3 ps and leaves
+the tree stage at -10.0 ps. The global-route stage is now three sessions:
+the route, the repair on the saved route (which took the clk group from
+-337.8 to -1.4 ps on its incremental routes), and a final route of the
+repaired netlist from scratch, because the incremental routes had moved
+the guides off M5 and M7 and the detailed route's first pass on them left
+106,491 markers. On the final route the same netlist reads -239.0 ps (slew
+of long nets). Its detailed route, bounded at two passes, left 69,271 and
+then 20,576 markers, three quarters of them around the match unit's fence.
+The ECO stage's repair on that route's extraction took setup from -341.2 to
+-66.1 ps at SS (5 endpoints) and hold at FF from -74.9 to -25.7 ps
+(1 endpoint), with hold buffers at 3.26% of cell area; its route of the
+changed nets had not finished when the session ended, so run 10 has no
+GDS and no sign-off run. Run 6 was the last `make signoff` from a clean
+clone (commit 2e79ef0, 2 h 33 min).
 
 ## Targets and results
 
-Sign-off figures are from run 7 (`runs/2026-12-23-run7-clock-gate-clones.rst`), scripts of commit 2427ba4 and RTL of fde062e, signed off by `make signoff`, except where a row names another source. Timing is sign-off's, on its own extraction of the routed layout. The column for run 9 gives the flow's own figures for the RTL of eb16b20 and the scripts of commit 1ce8c7e (`runs/2026-12-24-run9-route-to-end.rst`), and, where it says so, sign-off's figures on a copy of its one-pass route, which is not a signed-off database. The column for run 10 gives the flow's own figures for the current RTL (871f7fa) and the scripts of commit 1c871b1 (`runs/2026-12-24-run10-choice-registers.rst`).
+Sign-off figures are from run 7 (`runs/2026-12-23-run7-clock-gate-clones.rst`), scripts of commit 2427ba4 and RTL of fde062e, signed off by `make signoff`, except where a row names another source. Timing is sign-off's, on its own extraction of the routed layout. The column for run 9 gives the flow's own figures for the RTL of eb16b20 and the scripts of commit 1ce8c7e (`runs/2026-12-24-run9-route-to-end.rst`), and, where it says so, sign-off's figures on a copy of its one-pass route, which is not a signed-off database. The column for run 10 gives the flow's own figures for the current RTL (871f7fa), with the scripts of commit 1c871b1 up to the tree stage and of commit 2bf7f7a from the global route on (ECO stage of a64adfe), on the kit's extraction where it says routed (`runs/2026-12-24-run10-choice-registers.rst`).
 
 | Target (specification) | Run 7, signed off | Run 9, flow | Run 10, flow | Source | State |
 |---|---|---|---|---|---|
-| 900 MHz at SS, 0.63 V, 100 C, 5% OCV | WNS -505 ps, 2,048 of 34,241 endpoints miss, in `func` at SS | placed -5.6 ps; -286.1 ps at global route after repair; -426.6 ps on the flow's extraction of a one-pass route | placed -45.3 ps; -10.0 ps after the tree; -337.8 ps at global route before repair (part A of the match iteration) | `signoff` slack | open |
-| Hold also at FF | WNS -87 ps, 823 endpoints miss (scan links) | not measured after routing | not measured after routing | `signoff` slack | open |
+| 900 MHz at SS, 0.63 V, 100 C, 5% OCV | WNS -505 ps, 2,048 of 34,241 endpoints miss, in `func` at SS | placed -5.6 ps; -286.1 ps at global route after repair; -426.6 ps on the flow's extraction of a one-pass route | placed -45.3 ps; -10.0 ps after the tree; -239.0 ps on the final global route; routed (two passes): -341.2 ps before and -66.1 ps after the ECO repair, 5 endpoints, end of part B | `signoff` slack | open |
+| Hold also at FF | WNS -87 ps, 823 endpoints miss (scan links) | not measured after routing | routed at FF: -74.9 ps (705 endpoints) before and -25.7 ps (1 endpoint, `scan_in[15]` into the TAP) after the ECO repair | `signoff` slack | open |
 | TCK 25 MHz, asynchronous | constrained, crossings bounded, every synchronizer's structure passes | |  | `signoff` sdc, constrained, crossings | met |
 | Modes func, mbist, shift, capture closed | all four timed at SS, TT and FF; setup and hold fail in each | |  | `signoff` slack, corners | open |
 | Setup and hold uncertainty 33 and 8 ps | in every SDC | |  | `signoff` sdc | met |
@@ -50,7 +56,7 @@ Sign-off figures are from run 7 (`runs/2026-12-23-run7-clock-gate-clones.rst`), 
 | One matching per 8-cycle slot, 112.5 M cells/s per port | 8.000 cycles per slot, 112.5 M cells/s | same on the reopened RTL | same on the RTL of 871f7fa | bench `+test=workload`, also on both netlists | met in simulation |
 | Slot start to crossbar configuration at most 9 cycles | 8 cycles | same | same | bench `+test=workload` | met in simulation |
 | SLVT at most 35% of instances | 22.3% | 22.1% after global route | 21.2% after the tree | `make check-cells` | met |
-| Hold buffers under 8% of cell area | 6,437 buffers, 2.88% | 6,386 buffers, 2.78% after the tree | 5,510 buffers, 2.44% after the tree | `make check-cells` on the final database | met |
+| Hold buffers under 8% of cell area | 6,437 buffers, 2.88% | 6,386 buffers, 2.78% after the tree | 7,513 buffers, 3.26% after the ECO repair (flow count) | `make check-cells` on the final database | met |
 | Outline about 5:1 at 46% starting utilization | die 432.864 x 86.4 um (5.01:1), 46.0% | same outline, 47.1% at the floorplan | same outline, 46.6% at the floorplan; floorplan check passes | `make check-floorplan` | met |
 | Pins by edge, signals on M1 to M7, M8 and M9 for power | floorplan check passes on the final database | passes on the placed database | passes on the chained database | `make check-floorplan` | met |
 | Static IR drop 3% at 1.25 times full load (2.4% at full load) | 4.68% on VDD and 4.15% on VSS at full load, worst at macro 4 | 1.56% on VDD and 1.41% on VSS at full load, sign-off's IR check on a copy of the one-pass route with the regional grid | same grid, not measured | `signoff` ir, bumps at 50 um per rail | met on run 9's measurement copy, not yet on a signed-off route |
@@ -58,7 +64,7 @@ Sign-off figures are from run 7 (`runs/2026-12-23-run7-clock-gate-clones.rst`), 
 | 16 scan chains within 2%, lockups | 972 to 974 flops a chain, 16 turn lockups and 1,811 by measured skew | 1,550 lockups by measured skew | 988 to 989 flops a chain, 1,784 lockups by measured skew | `make check-chains` | met on run 7 |
 | Final netlist shifts every chain | all 16 chains shift a random pattern through 1,956 cycles | |  | `make scan-shift` | met in zero-delay simulation |
 | MBIST at 900 MHz through the TAP, on the final netlist | the bench's MBIST run passes on the final netlist from four starts | |  | `signoff` gatesim | met on run 7 |
-| Routing, DRC, LVS | 15,730 router markers after two passes; LVS finds 817 shorts | 6 overflow in global route; 69,155 router markers after one pass, the 16-pass route stopped in its second | 8 overflow in global route; detailed route not started | `signoff` routing, drc, lvs | open |
+| Routing, DRC, LVS | 15,730 router markers after two passes; LVS finds 817 shorts | 6 overflow in global route; 69,155 router markers after one pass, the 16-pass route stopped in its second | 31 overflow on the final global route; 20,576 router markers after two passes (bounded), 75% around the match fence | `signoff` routing, drc, lvs | open |
 | Clock skew 95 ps and insertion 600 ps (plan) | 230 and 843 ps at SS | 186 ps at the tree stage (estimated, SS), latest 649 ps | 145.9 ps at the tree stage with OCV (SS), 502.6 to 648.5 ps; 83.1 ps and 545 to 628 ps without OCV | `make check-clocks` | open |
 
 ## Using the repository
@@ -118,11 +124,14 @@ Open, each in `signoff/pending` with its figure:
   route was never completed there, and run 8 is its first full use.
 - Routing, DRC and LVS: run 7's route stopped after two passes (15,730
   markers); run 8's, bounded at 16 passes, was stopped after three with
-  16,402, mostly end-of-line keep-outs on M2 and M4; run 10's global route
-  left 8 overflow and its detailed route was not started.
-- Global-route repair: with the critical-net ordering of the first route
-  (a gain of 74 ps in a trial), run 10's setup repair made no move in 70
-  minutes and was stopped; the flow routes as in run 9 again.
+  16,402, mostly end-of-line keep-outs on M2 and M4; run 10's, bounded at
+  two passes, left 20,576, three quarters of them between x = 150 and
+  300 um, around the match unit's fence.
+- Setup of the current RTL after routing: -66.1 ps at SS after the ECO
+  repair of run 10's two-pass route (flow's figure, changed nets not yet
+  rerouted), limited by the free-mask loop (Plan, Free-mask loop); no
+  sign-off figure. The global route and its repair disagree by about
+  240 ps on the same netlist, depending on the layers of the long nets.
 - Skew and insertion of clk: 230 and 843 ps at SS after routing (run 7)
   against 95 and 600 ps. Run 10's tree with its own macro leaves and
   delayed early branches estimates 83.1 ps without OCV (145.9 ps in the
