@@ -26,3 +26,10 @@ set_max_delay 6000 -from [get_ports scan_en]
 # mode passed the same registers on clk by 273 ps (run 7).
 set_false_path -from [get_ports {tms tdi}] -to [get_clocks tck]
 set_false_path -from [get_clocks tck] -to [get_ports tdo]
+
+# The scan inputs reach the TAP registers that head a chain in the same way: with test_mode
+# free those registers are clocked by tck too, and run 10's repairs met scan_in[15] into
+# u_tap.data_shift[11] against the clk-to-tck bound (-61.7 ps setup at global route), which
+# also kept hold repair from delaying the same path on clk (-28.7 ps at SS after the ECO
+# repair). Scan inputs are used only in shift mode, where clk alone clocks the TAP.
+set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_clocks tck]
