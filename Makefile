@@ -164,7 +164,8 @@ groute: $(RESULTS)/5_1_grt.odb
 # the earlier stages. The router ends by itself once no violation is left. ROUTE_ITERATIONS
 # bounds its passes, so that a route that does not converge stops with its markers listed
 # instead of running for hours (run 5 left 18,750 markers after two passes of about
-# 16 minutes each at 43 GB).
+# 16 minutes each at 43 GB). The router takes it as its last pass number, so 1 gives
+# passes 0 and 1 (run 10).
 ROUTE_ITERATIONS ?= 16
 
 $(STAMPS)/route: $(RESULTS)/5_1_grt.odb $(SETUP) flow/detail_route.tcl FORCE
