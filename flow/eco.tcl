@@ -296,6 +296,19 @@ if {$eco_step eq "repair"} {
     -clock $min_clock_layer-$max_routing_layer
   step_done load
 
+  # Every net is routed again from its guides. With the old wires loaded, the router's
+  # first pass on run 10 had done track assignment for all nets and held 45 GB at 12
+  # threads by a fifth of the pass (a route from the guides: 24 GB there, 40.5 GB at its
+  # peak), so it was stopped before the machine ran out of memory.
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      incr cleared [destroy_wire $net]
+    }
+  }
+  puts "wires removed from $cleared nets; the guides stay"
+  step_done "wires removed"
+
   # The router can stop with DRT-1231, a pin without an access point, on a net that repair
   # did not touch. That net loses its wires too and the route is run once more.
   set route_options [list -output_drc $reports/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
