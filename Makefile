@@ -161,12 +161,12 @@ groute: $(RESULTS)/5_1_grt.odb
 
 # detailed route
 # It starts from 5_1_grt.odb alone, so an interrupted route is taken up again without
-# the earlier stages. The router ends by itself once no violation is left. ROUTE_ITERATIONS
-# bounds its passes, so that a route that does not converge stops with its markers listed
-# instead of running for hours (run 5 left 18,750 markers after two passes of about
-# 16 minutes each at 43 GB). The router takes it as its last pass number, so 1 gives
-# passes 0 and 1 (run 10).
-ROUTE_ITERATIONS ?= 16
+# the earlier stages. This route is what the ECO stage extracts and repairs; the ECO
+# stage then routes every net again from its own guides, to the router's own end. So
+# this one is bounded at two passes: the router takes ROUTE_ITERATIONS as its last pass
+# number, so 1 gives passes 0 and 1. On run 10 they left 20,576 markers, with every net
+# routed, in 91 minutes at 12 threads; the ECO route's fourth pass then left 1,217.
+ROUTE_ITERATIONS ?= 1
 
 $(STAMPS)/route: $(RESULTS)/5_1_grt.odb $(SETUP) flow/detail_route.tcl FORCE
 	$(call stamp,iterations=$(ROUTE_ITERATIONS))
@@ -176,10 +176,11 @@ $(RESULTS)/5_2_route.odb: $(STAMPS)/route
 
 route: $(RESULTS)/5_2_route.odb
 
-# timing repair on the routed database, and the route of the changed nets
+# timing repair on the routed database, and a new route of every net from the repaired guides
 # Repair and route are two sessions, so that the router has the memory to itself.
 # ECO_ROUTE_ITERATIONS limits the router's passes for a trial. The flow leaves it empty,
-# so the router runs to its own limit.
+# so the router runs to its own end. The route session peaked at 43.9 GB at 12 threads
+# (run 10), so nothing large may run beside it on a 47 GB machine.
 ECO_ROUTE_ITERATIONS ?=
 
 $(STAMPS)/eco: $(RESULTS)/5_2_route.odb $(SDC_DEPS) $(SETUP) flow/eco.tcl FORCE
