@@ -580,3 +580,92 @@ database, with the changed nets' wires removed) was started at 20:28 and
 had not finished when this session ended, so there is no ``5_3_eco.odb``,
 no fill, GDS or sign-off run of run 10, and the figures above are the
 flow's, not sign-off's.
+
+ECO route
+---------
+
+The route session was started again in the next session, on the same
+``5_3_eco_repair.odb``, at 12 threads and bounded at one pass. The flow's
+SDC had changed in the meantime (commit 3c6e8df), which changes the stamp of
+every stage, so the session was run by hand with the stage's environment
+(``ECO_STEP=route``), not through ``make``. The route session reads the SDC
+only for its timing figures after the route, so those use the SDC of
+3c6e8df, and the repair session's figures the one before it. With the old
+wires loaded, the router did track assignment for every net, and its first
+pass held 45 GB by a fifth of the pass (the route from the guides had held
+24 GB there and peaked at 40.5 GB). It was stopped before the machine ran
+out of memory. The stage's route session now removes every signal and clock
+wire and keeps the guides of the ECO's incremental global route (commit
+e12d95b); on run 10 that was 111,126 nets. Those guides kept their layers
+(summed from the database: M5 187,918 um, M7 49,007 um, M2 565,786 um,
+against 173,327, 45,502 and 549,769 for the final global route), so the
+re-layering seen after the repair stage's incremental routes did not recur.
+
+Run that way at 12 threads and bounded at four passes
+(``ECO_ROUTE_ITERATIONS=3``), so that fill, GDS and sign-off would fit in
+the session, the route took 138 minutes and peaked at 45.0 GB:
+
+.. code-block:: text
+
+   pass 0: 76,123 markers (39.1 min)
+   pass 1: 20,457 markers (45.3 min)
+   pass 2: 18,164 markers (36.6 min)
+   pass 3:  1,217 markers (17.4 min); 0 unrouted nets
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     M6     M7
+   CutSpcTbl            0      0      0      0     38      0     13      0      0      0
+   EOL                  0     71      0     27      0     20      0      2      0      0
+   Metal Spacing       10     33      0    125      0     31      0      2      0      0
+   Recheck              0     24      0     19      0      3      0      0      0      0
+   Short                0    123     12     81      0     54      0      4      1      1
+   eolKeepOut           0    300      0     96      0    118      0      6      3      0
+
+The fourth pass, the first with the router's higher marker costs, took off
+93% of what was left, so the route converges once it is allowed past its
+third pass; runs 7 to 10 had all been stopped at or before the third. 1,087
+of the 1,217 markers (89%) lie between x = 150 and 300 um, the fence and the
+columns of macros 3 and 4. The route was not run to the router's own end,
+so it is not clean. The flow now bounds the first detailed route at two
+passes, whose only use is the ECO's extraction, and leaves the ECO route
+unbounded (commit e076b95).
+
+Timing on the kit's extraction of the new route did not hold the repair:
+
+.. code-block:: text
+
+   corner figure                         before   after repair   after route
+   slow   setup WNS (ps)                 -341.2          -66.1        -603.2
+   slow   setup failing endpoints          1401              5          1310
+   slow   pins over slew limit              646            150           476
+   slow   worst slew (ps)                 882.6          882.6        1437.0
+   fast   hold WNS (ps)                   -74.9          -25.7         -44.2
+   fast   hold failing endpoints            705              1           397
+
+The final stage's classes (its report on the same route, per-corner SPEF):
+
+.. code-block:: text
+
+   -603.2      2     15  g_bank.u_bank.g_queue.u_window.release_valid -> u_output.rel_fanout
+   -570.9    768     19  u_match.free_mask -> u_match.g_slice.u_slice.request_q
+   -502.3     21     19  u_enqueue.arrival_input_q -> u_enqueue.enq_full
+   -386.1     93     18  u_enqueue.arrival_input_q -> u_enqueue.g_input.occupancy
+   -342.6     98     16  g_bank.u_bank.phase -> u_output.rel_fanout
+   -202.7     67     18  u_enqueue.read_pointer_q -> g_bank.u_bank.write_desc_q
+
+Both worst paths, read from the final stage's report, pass a ``BUFx2`` in
+low Vt that the ECO's slew repair inserted (``wire24066`` and
+``wire24030``, absent from the two-pass route's database). ``wire24066``
+splits a 169 um net from x = 89 to 258 um at x = 124 um, so it drives the
+134 um remainder: 84.5 fF at 528 ps of slew, 720 ps to the next cell.
+``wire24030`` drives 127 um across the fence, 70.7 fF at 456 ps. The repair
+chose these buffers while the nets they drive had no parasitics: the
+session's parasitics are the extraction of the old route, and a new net has
+none until it is routed and extracted, so the stage's "after repair" column
+is optimistic for exactly the nets that it adds. Part A's worst path also
+has a ``BUFx3`` of the global-route stage taking 256 ps on 23.8 fF. Hold at
+FF came back on 397 endpoints; those paths were not traced.
+
+What this asks of the ECO stage, not yet done: the repair has to judge the
+nets that it creates with wires, either estimated from its own incremental
+global route or extracted after a route, and then repair again, before the
+stage's route is final.
