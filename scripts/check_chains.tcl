@@ -55,6 +55,8 @@ if {$block eq "NULL"} {
 set die_x0 [[$block getDieArea] xMin]
 puts "check_chains: $input_odb"
 
+source [file join [file dirname [info script]] scan_mux.tcl]
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -112,7 +114,10 @@ proc trace_chain {bterm} {
         return [list $elements "[$inst getName] without a scan mux"]
       }
       set inst [$mux getInst]
-      set next A2
+      set next [scan_mux_data_pin $inst]
+      if {$next eq ""} {
+        return [list $elements "[$inst getName] without one data pin apart from the scan select"]
+      }
     } else {
       return [list $elements "$master [$inst getName]"]
     }

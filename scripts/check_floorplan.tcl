@@ -19,6 +19,8 @@ set west_ports {clk rst_n tck trst_n tms tdi tdo test_mode scan_en}
 set plain_flops_for_good {u_reset_sync.* u_enqueue.g_lane_reset*.u_reset_sync.* u_tap.*}
 set plain_flops_until_stitched {}
 
+source [file join [file dirname [info script]] scan_mux.tcl]
+
 proc give_up {message} {
   puts "check_floorplan: FAIL, $message"
   exit 1
@@ -776,7 +778,11 @@ foreach bterm [$block getBTerms] {
         incr length
         set next D
       } elseif {[string match u_tap.scan_mux_* [$inst getName]]} {
-        set next A2
+        set next [scan_mux_data_pin $inst]
+        if {$next eq ""} {
+          set end "[$inst getName] without one data pin apart from the scan select"
+          break
+        }
       } elseif {[regexp {^(BUF|HB|INV)} $master]} {
         set next A
       } elseif {[regexp {^(DLL|DHL)} $master]} {

@@ -2,6 +2,8 @@
 
 set chain_count 16
 
+source [file join [file dirname [info script]] scan_mux.tcl]
+
 proc give_up {message} {
   puts "write_chain_order: FAIL, $message"
   exit 1
@@ -75,7 +77,8 @@ proc scan_sinks {net inverted} {
       lappend sinks [list flop $inst $inverted]
     } elseif {[string match DLL* $master] && $pin eq "D"} {
       lappend sinks [list lockup $inst $inverted]
-    } elseif {[string match AO22* $master] && $pin eq "A2" && [string match u_tap.scan_mux_* [$inst getName]]} {
+    } elseif {[string match AO22* $master] && [string match u_tap.scan_mux_* [$inst getName]]
+              && $pin eq [scan_mux_data_pin $inst]} {
       lappend sinks [list mux $inst $inverted]
     }
   }
@@ -171,7 +174,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
         give_up "chain $k: scan mux [$object getName] feeds no TAP flop"
       }
       set kind flop
-      set select [$object findITerm A1]
+      set select [$object findITerm [dict get {A1 A2 A2 A1} [scan_mux_data_pin $object]]]
     } else {
       set inst $object
       set select [$inst findITerm SE]
