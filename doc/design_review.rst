@@ -11,7 +11,8 @@ RTL was written, with run 7's routed timing as the reason, C17 to C21
 from a reading of run 7's routed layout, clock tree and reports, C22
 and C23 from run 9's global route and its one-pass detailed route, and
 C24 to C27 from a reading of the C22 change against the specification and
-the plan by an engineer who had no part in it. Every fix below is in the plan and the interface
+the plan by an engineer who had no part in it, and C28 to C30 from run 10's
+ECO route and final database. Every fix below is in the plan and the interface
 specification. Tests are runs of the testbench, named by their ``+test``
 argument, and the other checks are named by the run that shows them.
 
@@ -369,8 +370,9 @@ argument, and the other checks are named by the run that shows them.
        parasitics before the detailed route.
      - ECO trial on run 7 (run 8 record); global-route repair of run 9;
        run 10's ECO repair session on its two-pass route (setup -341.2 to
-       -66.1 ps at SS, hold at FF -74.9 to -25.7 ps, run 10 record); the
-       route of the changed nets has not run to its end on any run
+       -66.1 ps at SS, hold at FF -74.9 to -25.7 ps, run 10 record); run
+       10's ECO route (four passes, 1,217 markers) read -603.2 ps at SS
+       after it, see C29, so the repair is not yet held by the route
    * - C21
      - The routed picture showed mostly the power grid and fill.
      - low
@@ -452,3 +454,40 @@ argument, and the other checks are named by the run that shows them.
        400,000 cycles with mid-traffic core and MBIST resets, no difference
        in about 4.3 million writes, and identical four-state traces (run
        for this reading, not kept in the repository)
+   * - C28
+     - The ECO route loaded the routed wires and rerouted from them: on run
+       10 the router did track assignment for every net and held 45 GB at
+       12 threads by a fifth of its first pass, on a 47 GB machine. Every
+       earlier route had also been stopped at or before its third pass.
+     - high
+     - The ECO route removes every signal and clock wire and routes from
+       the guides of the ECO's incremental global route, to the router's
+       own end. The first detailed route, which only feeds the ECO's
+       extraction, is bounded at two passes.
+     - run 10 record, ECO route: 76,123, 20,457, 18,164 and 1,217 markers
+       after passes 0 to 3, peak 45.0 GB; the guides kept their layers. No
+       route has yet run to the router's own end.
+   * - C29
+     - The ECO repair chooses buffers for new nets that have no parasitics,
+       because the session holds only the old route's extraction: a
+       ``BUFx2`` placed to split a 169 um net drove the 134 um remainder at
+       84.5 fF and 528 ps of slew once routed, and run 10 read -603.2 ps at
+       SS after the route against -66.1 ps after the repair.
+     - high
+     - Open. In a trial, every net was estimated from the global route and
+       the extraction read over the estimates, which kept the extraction's
+       slack exactly, but the routed database's guides miss pins
+       (EST-0026) and the slew repair stopped on RSZ-0074. The next
+       attempt routes the repaired netlist globally before estimating, or
+       repairs again on the extraction of the ECO route.
+     - run 10 record, ECO route; not fixed
+   * - C30
+     - Timing repair may swap the inputs of a commutative pair: run 10's
+       repair moved ``scan_in[15]`` to A1 of the TAP scan mux
+       ``u_tap.scan_mux_5``, where the chain tracers expected A2, and the
+       chain order stopped at that mux.
+     - medium
+     - The tracers take as the mux's data pin the one of A1 and A2 that
+       does not lead back through buffers to ``u_tap.scan_select``.
+     - chain order, chain and floorplan checks on run 10's final database;
+       with A1 tied to the select each of the three fails

@@ -179,3 +179,13 @@ is at D = 3.
      - 69,271 after the first pass, 20,576 after the second
      - 16,658.0 after global route
      - ``2026-12-24-run10-choice-registers.rst``
+   * - run10, ECO and final
+     - 871f7fa, scripts of a64adfe (ECO repair) and e12d95b (ECO route)
+     - ECO repair on the two-pass route, ECO route from the guides bounded at four passes, fill, GDS, ``make signoff``
+     - -66.1 after the ECO repair (new nets unextracted); -603.2 on the final extraction
+     - -122,234 on the final extraction
+     - 7,513 hold buffers, 3.26%; hold at FF -44.2 ps on 397 endpoints after the route
+     - none (incremental)
+     - 1,217 router markers after the fourth pass, 0 unrouted
+     - 16,787.2 at the final stage
+     - ``2026-12-24-run10-choice-registers.rst``
