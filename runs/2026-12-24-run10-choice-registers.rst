@@ -669,3 +669,41 @@ What this asks of the ECO stage, not yet done: the repair has to judge the
 nets that it creates with wires, either estimated from its own incremental
 global route or extracted after a route, and then repair again, before the
 stage's route is final.
+
+Final stage, GDS and sign-off
+-----------------------------
+
+The final stage (fill, netlist, extraction and reports, 10.7 minutes at 12
+threads) and the GDS (36 s) were run by hand on ``5_3_eco.odb`` with the
+stage scripts of e12d95b, for the same reason as the ECO route. ``make
+signoff`` then ran on that database, with ``-o`` for the final database,
+the GDS and the floorplan database so that ``make`` did not rebuild them
+under the changed stamps. Its own checks were also run by hand beside the
+sign-off run, on the same database, so that their figures were ready
+within the session; ``make views`` and ``make check-abstract`` ran beside
+it too.
+
+.. code-block:: text
+
+   cells                  117905
+   flops                  15831
+   buffers                23647
+   cell area              16787.2 um2
+   SLVT share             21.8%
+   utilization            51.0% of the free core
+   setup WNS at SS        -603.2 ps   (flow's report, per-corner SPEF)
+   setup TNS at SS        -122233.8 ps
+
+Own checks on the final database:
+
+.. code-block:: text
+
+   check_chains: PASS (6 passed)      988 to 989 flops a chain, 1,800 lockup latches
+   check_cells: PASS (2 passed)       SLVT 21.8%, hold buffers 3.26% of cell area
+   check_floorplan: PASS (9 passed)   on 6_final.odb
+   scan_shift: PASS, 16 chains shifted over 1986 cycles (zero-delay simulation of 6_final.v)
+
+The chain order table (``doc/mcs_top.chains.txt``) was written from this
+database by ``make chain-order``. Its first attempt stopped at
+``u_tap.scan_mux_5``, where the timing repair had swapped the mux's A1 and
+A2; the tracers were corrected (commit eac20cc, review row C30).
