@@ -77,6 +77,13 @@ reason = "in test mode the TAP runs on clk, and trst_n is released through the T
 
 [[crossing]]
 scheme = "other"
+from = ["u_tap.data_shift"]
+to = ["scan_out"]
+modes = ["func", "mbist"]
+reason = "the stitching ends a chain where its flops lie, which may be the TAP's data register (chain 15 of run 10 ends on u_tap.data_shift[17], clocked by tck); scan_out is read only with test_mode high, when the TAP runs on clk"
+
+[[crossing]]
+scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "test_mode bypasses the core's reset synchronizer and silences the enqueue lane copies, so the tester drives rst_n in step with clk as a synchronous reset"
