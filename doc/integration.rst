@@ -9,11 +9,12 @@ what the chip team needs to place, connect, time and test it. The ports and
 their behaviour are in the interface specification, the floorplan and
 clocking in the plan.
 
-Every measured figure below comes from run 7 (RTL of commit fde062e,
-scripts of commit 2427ba4) and stands once, in the table under Figures of
-run 7, so that it can be replaced from the final run. Run 7 is not signed
-off, and its database does not yet contain the enqueue changes listed
-under Revisions in the interface specification.
+Every measured figure below comes from run 10 (RTL of commit 871f7fa, the
+current RTL; scripts as listed in its run record) and stands once, in the
+table under Figures of run 10, so that it can be replaced from the final
+run. Run 10 is the best routed database of the current RTL, and it is not
+signed off: its route stopped after four passes with 1,217 router markers,
+and it misses setup by 603 ps at SS (see the table).
 
 Outline and pins
 ----------------
@@ -46,7 +47,7 @@ length, so its latest sinks are at the east end. ``tck`` reaches only the
 TAP, which sits at the west end. Both trees are inside the block, and the
 chip delivers each clock to its pin only. The insertion delays, as the mean
 and the latest arrival at the block's registers, are in the table under
-Figures of run 7. The mean arrival is what the chip's clock tree has to
+Figures of run 10. The mean arrival is what the chip's clock tree has to
 balance against (see Port timing).
 
 In scan test ``clk`` also clocks the TAP, and ``tck`` is not used. The
@@ -130,9 +131,10 @@ The specification allows a static drop of 3% per rail at 1.25 times
 full-load power, which is 2.4% at full load. The block is flat and the
 bumps are its sources, so this level takes the whole limit. No share is
 left for the chip's own drop up to the bumps, which adds to the block's. The drop
-of run 7 is in the figures table. It is well over the limit at the moment,
-worst at macro 4, and it rests on the specification's estimate of 2.5 mW
-per macro.
+of run 10 is in the figures table: 1.84% on VDD and 1.43% on VSS, so about
+0.56 of the 2.4 points are left on VDD for the chip's grid up to the bumps
+if the chip holds the same total. It rests on the specification's estimate
+of 2.5 mW per macro.
 
 Routing layers and keep-outs
 ----------------------------
@@ -203,7 +205,7 @@ following therefore rest on the typical-only model and are estimates:
   pin capacitance.
 
 The port arcs of the timing models end and start at registers, so no arc
-passes through a macro. The worst setup and hold paths of run 7 do not
+passes through a macro. The worst setup and hold paths of run 10 do not
 touch a macro either.
 
 Test
@@ -223,136 +225,127 @@ length, its elements in order from ``scan_in``, and which of them invert.
 The flow writes it from the final database with the other views, and a
 pattern must be generated from the table of the database that is
 delivered. A full load takes as many shift edges as the longest chain has
-flops. Run 7 misses hold on scan links (see the figures), so the chains
-are shown to shift only in zero-delay simulation so far.
+flops, 989 on run 10. The chains are shown to shift in a zero-delay
+simulation of the final netlist; the shift mode's hold figure at FF is in
+the table.
 
-Figures of run 7
-----------------
+Figures of run 10
+-----------------
 
-Run 7's database was checked by one ``make signoff``, which ran a whole
-sign-off run and the project's own checks. The verdict was SIGNOFF FAIL.
-Timing, clocks, electrical rules, IR drop, routing, DRC and LVS are open,
-so the layout of run 7 is not clean (its route stopped after two passes).
-The fault entries and the scan shift failed there for a missing simulation
-model of the cloned clock gates (``ICGx2``), and passed when they were run
-again with the model added. Figures marked as estimates rest on the SRAM's
-typical-only model.
+Run 10's final database was checked by one ``make signoff`` (the sign-off
+run with ``--record``, and the project's own checks, which were run by hand
+beside it on the same database). Timing, clocks, electrical rules, routing,
+DRC and LVS are open, and crossings failed on one chain end that has since
+been listed, so the layout of run 10 is not clean and not signed off.
+Figures marked as estimates rest on the SRAM's typical-only model.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 38 22 10
 
    * - Figure
-     - Run 7
+     - Run 10
      - Source
      - Estimate
-   * - ``clk`` mean arrival at the registers
-     - 662 ps at SS, 509 ps at TT, 425 ps at FF
-     - sign-off, clocks
-     -
    * - ``clk`` latest arrival (insertion)
-     - 843 ps at SS, 562 ps at FF, TT not measured (limit 600 ps)
+     - 832.0 ps at SS, 575.6 ps at FF (limit 600 ps)
      - own clock check
      -
    * - ``clk`` skew over registers and macro clock pins
-     - 230 ps at SS, 191 ps at FF (limit 95 ps)
+     - 236.6 ps at SS, 215.1 ps at FF (limit 95 ps)
      - own clock check
      - partly
-   * - ``tck`` mean arrival at the registers
-     - 172 ps at SS, 127 ps at TT, 102 ps at FF
-     - sign-off, clocks
-     -
    * - ``tck`` latest arrival and skew
-     - 214 and 41 ps at SS, 122 and 24 ps at FF
+     - 223.8 and 32.2 ps at SS, 124.6 and 18.0 ps at FF
      - own clock check
      -
-   * - port-register skew from the mean, ``clk``
-     - 105 ps at SS, 87 ps at TT, 76 ps at FF, with 73, 56 and 56 of the
-       1,098 port registers beyond sign-off's 56 ps
-     - sign-off, clocks
-     -
    * - setup, ``func``, ``mbist`` and ``capture`` at SS
-     - WNS -505 ps in each, 2,048 endpoints in ``func`` (enqueue to the
-       write registers of banks 6 and 7)
+     - WNS -603 ps in each, 1,286 endpoints in ``func`` (release bus, part A
+       of the match iteration, the occupancy count); -235 ps at TT, -29 ps
+       at FF
      - sign-off, slack
      -
-   * - ``enq_ready`` output at SS
-     - -318 ps, from the core's reset synchronizer
+   * - hold, ``func`` and ``mbist``, at FF
+     - WNS -9.8 ps, 99 endpoints (enqueue lane inputs)
      - sign-off, slack
      -
-   * - hold, every mode, at FF
-     - WNS -87 ps, 823 endpoints, on scan links
+   * - ``shift``
+     - hold -52 ps at SS and -44 ps at FF on ``scan_in[15]`` into the TAP,
+       99 endpoints at FF
      - sign-off, slack
      -
-   * - ``shift`` at SS
-     - setup +4.61 ns, hold -80 ps on 283 endpoints (scan links)
-     - sign-off, slack
+   * - slew
+     - 476 pins over the limit at SS, worst 1.437 ns
+     - sign-off, electrical
      -
-   * - power at full load, TT
-     - 45.5 mW, of which 21.1 mW in the macros
-     - sign-off, power
-     - yes
    * - static IR drop at full load (limit 2.4%)
-     - VDD 4.68% (32.8 mV), VSS 4.15% (29.1 mV), worst at macro 4
+     - VDD 1.84% (12.9 mV), VSS 1.43% (10.0 mV)
      - sign-off, ir
      - yes
    * - cells and area
-     - 114,250 cells, 16,295.5 um2 of cells, 2,247.2 um2 of macros
-     - sign-off
+     - 117,905 cells, 16,787.2 um2 of cells, 2,247.2 um2 of macros
+     - flow's final report
      -
    * - scan chains
-     - 15,565 flops, 972 to 974 a chain; 1,827 lockup latches, 16 of them at
-       the east turns
-     - flow's chain report, own chain check
+     - 15,726 scan flops and 87 TAP flops, 988 to 989 a chain; 1,800 lockup
+       latches, 16 of them at the east turns
+     - own chain check
      -
    * - scan shift of the final netlist
-     - all 16 chains shift a random pattern over 1,956 cycles in a
+     - all 16 chains shift a random pattern over 1,986 cycles in a
        zero-delay simulation
      - own scan shift simulation
      -
    * - MBIST through the TAP on the final netlist
-     - the testbench's MBIST run passes in gate simulation
+     - the testbench's runs, the MBIST run with its planted faults among
+       them, pass in gate simulation on both netlists
      - sign-off, gate simulation
      -
    * - routing, DRC and LVS
-     - 15,730 router markers after two passes, LVS finds 817 shorts
-     - sign-off, routing and lvs
+     - 1,217 router markers after four passes, 0 unrouted nets; 40 DRC
+       markers in the 80 of 396 windows checked; LVS finds 122 shorts
+     - sign-off, routing, drc and lvs
      -
+
+The mean ``clk`` and ``tck`` arrival at the registers and the port-register
+skew come from sign-off's clocks check; the table gives them once that
+check of run 10 has a result.
 
 Timing abstract against flat timing
 -----------------------------------
 
 ``make check-abstract`` compares each timing model with flat timing of the
 same database and parasitics, one mode and corner a session, for a few ports
-of every interface. The table gives run 7's database in ``func`` at SS (ps;
-setup and hold as the required margin at the port, outputs as clock to
-output). The flat figures use the mode's SDC as it stands. With its derates
-and driving cells taken out, every arc equals the model's to within 0.1 ps,
-which is what the check holds (2 ps at most). The differences below are
-therefore the OCV that the models leave out, the driver on ``clk`` that
-they leave out, and on outputs the 4 fF load that the table counts on top
-of the arrival.
+of every interface. The table gives run 10's final database in ``func`` at
+SS (ps; setup and hold as the required margin at the port, outputs as clock
+to output), from the check's report of that run (``abstract_func_slow.txt``). The flat figures use the mode's SDC as it stands. With its derates and
+driving cells taken out, every arc equals the model's to within 0.1 ps,
+which is what the check holds (2 ps at most); it passed in ``func`` and
+``shift`` at SS and FF. The differences below are therefore the OCV that the
+models leave out, the driver on ``clk`` that they leave out, and on outputs
+the 4 fF load that the table counts on top of the arrival.
 
 ============== ============ ================= ================= ===============
 Port           Arc          Model             Flat              Difference
 ============== ============ ================= ================= ===============
-enq_valid[0]   setup r / f  -141.6 / -164.6   -135.4 / -160.6   -6.2 / -4.0
-enq_valid[0]   hold r / f   453.8 / 459.8     536.7 / 543.9     -82.9 / -84.1
-enq_desc[5]    setup r / f  -507.8 / -493.4   -499.8 / -486.4   -8.0 / -7.0
-enq_desc[5]    hold r / f   555.5 / 547.3     639.9 / 634.5     -84.5 / -87.2
-tdi            setup r / f  5.8 / 23.8        13.3 / 32.1       -7.6 / -8.4
-tdi            hold r / f   57.3 / 76.1       79.2 / 99.0       -21.9 / -22.9
-enq_ready[2]   output r / f 1461.1 / 1480.6   1582.4 / 1604.8   -121.3 / -124.2
-enq_full[3]    output r / f 746.2 / 745.6     831.8 / 833.1     -85.6 / -87.5
-xbar_sel[17]   output r / f 811.2 / 800.6     899.8 / 890.5     -88.6 / -89.9
-rel_ptr[9]     output r / f 831.4 / 822.7     920.9 / 913.5     -89.5 / -90.8
-rel_valid[0]   output r / f 783.6 / 774.7     870.9 / 863.3     -87.3 / -88.6
-tdo            output r / f 371.2 / 367.7     408.0 / 406.2     -36.8 / -38.5
+enq_valid[0]   setup r / f  -145.4 / -104.2   -136.6 / -93.4    -8.8 / -10.8
+enq_valid[0]   hold r / f   403.7 / 395.3     489.3 / 482.2     -85.6 / -86.9
+enq_desc[5]    setup r / f  -421.4 / -399.7   -412.8 / -391.7   -8.6 / -8.0
+enq_desc[5]    hold r / f   469.4 / 454.3     552.9 / 540.9     -83.5 / -86.7
+tdi            setup r / f  75.6 / 75.2       87.9 / 88.3       -12.3 / -13.1
+tdi            hold r / f   7.1 / 25.3        32.2 / 52.4       -25.1 / -27.1
+enq_ready[2]   output r / f 865.5 / 855.6     959.2 / 950.4     -93.8 / -94.9
+enq_full[3]    output r / f 792.8 / 788.9     880.1 / 877.9     -87.3 / -89.0
+xbar_sel[17]   output r / f 859.7 / 842.7     950.5 / 934.6     -90.9 / -91.9
+rel_ptr[9]     output r / f 877.6 / 860.5     967.8 / 951.2     -90.1 / -90.7
+rel_valid[0]   output r / f 837.8 / 819.3     926.4 / 908.4     -88.5 / -89.1
+tdo            output r / f 391.3 / 379.7     427.3 / 417.0     -36.1 / -37.3
 ============== ============ ================= ================= ===============
 
-At FF the differences are smaller: about -20 ps on enqueue setup, -37 to
--40 ps on enqueue hold and about -38 ps on the outputs. The ``shift`` model
-of run 7 had arcs on only 5 of the 16 ``scan_in`` and ``scan_out`` ports,
-because the timer stopped the clock at the gates with ``scan_en`` held at 1.
-The models are now written with ``scan_en`` free. This comparison has not yet
-been made on a database of the reopened RTL.
+At FF the differences are smaller: about -17 to -23 ps on enqueue setup,
+about -40 ps on enqueue hold and -43 ps on ``enq_ready[2]``. In ``shift`` at
+SS, ``scan_in[3]`` has a setup of -385.9 / -372.1 ps and a hold of 436.7 /
+426.0 ps in the model, and ``scan_out[3]`` a clock to output of 754.5 /
+751.0 ps. The ``shift`` models are written, and compared, with ``scan_en``
+free, because with ``scan_en`` held at 1 the timer passes no clock edge
+through the clock gates, and chain 3's first flop sits behind one.
