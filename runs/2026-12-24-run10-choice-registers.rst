@@ -707,3 +707,30 @@ The chain order table (``doc/mcs_top.chains.txt``) was written from this
 database by ``make chain-order``. Its first attempt stopped at
 ``u_tap.scan_mux_5``, where the timing repair had swapped the mux's A1 and
 A2; the tracers were corrected (commit eac20cc, review row C30).
+
+Sign-off of the final database (``make signoff``, 4 cores):
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, size, design, structure, bench, coverage, equiv,
+         placement, rtl, grid, macros, gatesim, power, ir, parasitics,
+         corners, mutants
+   FAIL  crossings    11 of 13: u_tap.data_shift[17] (tck) to scan_out[15] (clk) in func and mbist
+   OPEN  lvs          122 shorts
+   OPEN  electrical   476 pins over the slew limit at SS, worst 1.437 ns (place8010/A)
+   OPEN  slack        setup -603.2 ps at SS, -235.0 at TT, -28.9 at FF
+                      (func, mbist, capture; 1,286 of 34,713 endpoints at SS)
+                      hold -9.8 ps at FF in func and mbist (99 endpoints, enq_desc[12] the worst)
+                      hold -52.1 ps at SS, -44.3 ps at FF in shift (scan_in[15] into u_tap.data_shift[11])
+   OPEN  drc          40 markers in 80 of 396 windows (M4 bends and spacing, V3, V4)
+   ir                 VDD 1.84% (12.9 mV), VSS 1.43% (10.0 mV) at full load
+
+Against run 7 (the last signed-off run, RTL of fde062e): IR drop now passes
+(4.68% before, the regional grid), the router markers fell from 15,730 to
+1,217 and the LVS shorts from 817 to 122, and hold at FF from -87 to
+-9.8 ps; setup is worse (-505 to -603 ps, for the reason in the ECO route
+section). The crossing comes from where the stitching ended chain 15, on
+the TAP's data register; an entry in the sign-off configuration lists it
+(commit 5701b73), and ``signoff run --only crossings`` on the same database
+passes with it. The enqueue hold misses at FF are new: they follow the
+ECO route, which changed every net, and were not traced.
