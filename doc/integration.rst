@@ -307,9 +307,13 @@ Figures marked as estimates rest on the SRAM's typical-only model.
      - sign-off, routing, drc and lvs
      -
 
-The mean ``clk`` and ``tck`` arrival at the registers and the port-register
-skew come from sign-off's clocks check; the table gives them once that
-check of run 10 has a result.
+Sign-off's clocks check of run 10 puts the mean ``clk`` arrival at the
+registers at 658.5 ps at SS, 507.2 ps at TT and 424.6 ps at FF; this is
+what the chip's clock tree has to balance against. The port registers lie
+up to 111.8 ps from that mean at SS (100.4 ps at TT, 94.9 ps at FF), and 98
+of the 1,099 are beyond sign-off's 55.6 ps, so the port budgets are not yet
+held inside the block. Clock-pin slew reaches 120.7 ps at TT on 24 pins
+against 60 ps.
 
 Timing abstract against flat timing
 -----------------------------------

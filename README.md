@@ -50,7 +50,7 @@ signed-off run of the RTL of fde062e for comparison
 | TCK 25 MHz, asynchronous | constrained; crossings failed on one chain end in the TAP's data register (`u_tap.data_shift[17]` to `scan_out[15]`), listed since (commit 5701b73; `signoff run --only crossings` then passes) | met | `signoff` sdc, constrained, crossings | open on run 10 |
 | Modes func, mbist, shift, capture closed | all four timed at SS, TT and FF; setup and hold fail | all four timed, fail | `signoff` slack, corners | open |
 | Setup and hold uncertainty 33 and 8 ps | in every SDC | same | `signoff` sdc | met |
-| Port budgets 500 and 555 ps, TAP and scan 40% | in every SDC; see clocks | port-register skew 105 ps | `signoff` sdc, clocks | open |
+| Port budgets 500 and 555 ps, TAP and scan 40% | in every SDC; port-register skew 111.8 ps at SS against 55.6 ps (98 of 1,099 port registers); clock-pin slew 120.7 ps at TT on 24 pins against 60 ps | port-register skew 105 ps | `signoff` sdc, clocks | open |
 | One matching per 8-cycle slot, 112.5 M cells/s per port | 8.000 cycles per slot; gate simulation of every bench run passes on the final netlist | same | bench `+test=workload`, `signoff` gatesim | met |
 | Slot start to crossbar configuration at most 9 cycles | 8 cycles | same | bench `+test=workload` | met |
 | SLVT at most 35% of instances | 21.8% | 22.3% | `make check-cells` | met |
