@@ -734,3 +734,11 @@ the TAP's data register; an entry in the sign-off configuration lists it
 (commit 5701b73), and ``signoff run --only crossings`` on the same database
 passes with it. The enqueue hold misses at FF are new: they follow the
 ECO route, which changed every net, and were not traced.
+
+Also from that run: ``OPEN clocks`` (port-register skew 111.8 ps at SS, 98
+of 1,099 port registers over 55.6 ps; clock-pin slew 120.7 ps at TT on 24
+pins), ``OPEN routing`` (4 of 28 rule items pass: M2 end-of-line keep-outs
+300, M4 118, M3 94, V3 cut spacing 38 among them), ``PASS`` sdc, constrained,
+exceptions and goals, ``N/A`` frozen, antenna and levels. The ``faults``
+check and the record of ``runs/signoff.csv`` had not finished when the
+session ended, so this run has no verdict line.

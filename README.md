@@ -21,11 +21,14 @@ count of the interface changed. The outline stays as fixed at the freeze
 
 Run 10 (RTL of 871f7fa, record `runs/2026-12-24-run10-choice-registers.rst`)
 is the first run of the current RTL with a GDS and a whole sign-off run.
-`make signoff` ran on its final database; the figures below and
-`runs/signoff.csv` come from that run. Its stages were not built by one
+`make signoff` ran on its final database; the figures below come from the
+checks of that run. Its `faults` check and the writing of
+`runs/signoff.csv` had not finished when the session ended, so the run has
+no verdict line and `runs/signoff.csv` still holds run 7's figures. Its stages were not built by one
 `make` call from a clean checkout: the route, ECO and final stages were run
 by hand with the scripts of commits 2bf7f7a, a64adfe and e12d95b after a
-change to the flow's SDC, as the record says. The verdict is SIGNOFF FAIL.
+change to the flow's SDC, as the record says. It fails sign-off: crossings
+failed, and slack, clocks, electrical, routing, DRC and LVS are open.
 The ECO route converged from 76,123 to 1,217 router markers in four passes
 (bounded), and the static IR drop, power, gate simulation, equivalence,
 placement, grid and macros pass. Setup misses by 603 ps at SS: the ECO's
@@ -38,8 +41,9 @@ tree when it ended.
 ## Targets and results
 
 Sign-off figures of run 10, from `make signoff` on its final database
-(`signoff` with `--record`, and the project's own checks, which were run by
-hand beside it on the same database). The run 7 column gives the last
+(the checks of `signoff` that reported before the session ended, all but
+`faults`, and the project's own checks, which were run by hand beside it
+on the same database). The run 7 column gives the last
 signed-off run of the RTL of fde062e for comparison
 (`runs/2026-12-23-run7-clock-gate-clones.rst`).
 
