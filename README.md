@@ -35,8 +35,8 @@ placement, grid and macros pass. Setup misses by 603 ps at SS: the ECO's
 slew repair chose small buffers for nets that had no parasitics yet, and
 those nets are long once routed (review row C29). Hold at FF misses by
 10 ps in `func` (99 endpoints). A run from a clean checkout of commit
-e076b95 (run 11) was started in this session and had reached the clock
-tree when it ended.
+e076b95 (run 11) was started in this session and was in its global route,
+the clock tree done, when the session ended.
 
 ## Targets and results
 
