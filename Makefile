@@ -183,11 +183,12 @@ route: $(RESULTS)/5_2_route.odb
 # (run 10), so nothing large may run beside it on a 47 GB machine.
 ECO_ROUTE_ITERATIONS ?=
 
-$(STAMPS)/eco: $(RESULTS)/5_2_route.odb $(SDC_DEPS) $(SETUP) flow/eco.tcl FORCE
+$(STAMPS)/eco: $(RESULTS)/5_2_route.odb $(SDC_DEPS) $(dir $(SDC_FILE))shift.sdc $(SETUP) flow/eco.tcl FORCE
 	$(call stamp,iterations=$(ECO_ROUTE_ITERATIONS))
 
 $(RESULTS)/5_3_eco.odb: $(STAMPS)/eco
 	$(call run,5_3_eco_repair,ECO_STEP=repair $(OPENROAD) flow/eco.tcl)
+	$(call run,5_3_eco_shift,ECO_STEP=shift $(OPENROAD) flow/eco.tcl)
 	$(call run,5_3_eco_route,ECO_STEP=route ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) $(OPENROAD) flow/eco.tcl)
 
 eco: $(RESULTS)/5_3_eco.odb

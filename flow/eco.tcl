@@ -1,9 +1,9 @@
 # Timing repair of the routed mcs_top and the route of the nets it changed
 source [file join [file dirname [info script]] setup.tcl]
 
-# The stage runs in two sessions, ECO_STEP=repair and then ECO_STEP=route. The router
-# alone needs up to 43 GB, so its session carries neither the timer nor the parasitics
-# of the repair.
+# The stage runs in three sessions: ECO_STEP=repair (flow's SDC), ECO_STEP=shift (hold in
+# the scan shift mode) and ECO_STEP=route. The router alone needs up to 43 GB, so its
+# session carries neither the timer nor the parasitics of the repair.
 set eco_step $::env(ECO_STEP)
 set steps_report $reports/5_3_eco_steps_$eco_step.txt
 set step_start [clock seconds]
@@ -81,6 +81,15 @@ proc timing_figures {} {
   return $figures
 }
 
+# Worst hold slack over both corners in ps
+proc worst_hold {} {
+  set worst 1
+  foreach corner {slow fast} {
+    set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $corner] min])}]
+  }
+  return [expr {1e12 * $worst}]
+}
+
 proc destroy_wire {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -90,104 +99,70 @@ proc destroy_wire {net} {
   return 1
 }
 
-set figures_file $results/5_3_eco_repair.figures
-
-# repair session
-if {$eco_step eq "repair"} {
-  load_stage $results/5_2_route.odb
-  set_dont_use $dont_use
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-    -clock $min_clock_layer-$max_routing_layer
-  read_tree_constraints
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  step_done load
-
-  extract_routes
-  step_done extraction
-  set before_repair [timing_figures]
-  step_done "timing before repair"
-
-  proc cell_masters {} {
-    set masters [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-      dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    return $masters
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  return $masters
+}
 
-  # Added, resized and removed cells between two snapshots
-  proc cell_changes {before after} {
-    set added 0
-    set resized 0
-    dict for {name master} $after {
-      if {![dict exists $before $name]} {
-        incr added
-      } elseif {[dict get $before $name] ne $master} {
-        incr resized
-      }
+# Added, resized and removed cells between two snapshots
+proc cell_changes {before after} {
+  set added 0
+  set resized 0
+  dict for {name master} $after {
+    if {![dict exists $before $name]} {
+      incr added
+    } elseif {[dict get $before $name] ne $master} {
+      incr resized
     }
-    set removed 0
-    dict for {name master} $before {
-      if {![dict exists $after $name]} {
-        incr removed
-      }
-    }
-    return [list $added $resized $removed]
   }
-
-  proc pin_list {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set removed 0
+  dict for {name master} $before {
+    if {![dict exists $after $name]} {
+      incr removed
     }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
   }
+  return [list $added $resized $removed]
+}
 
-  # cells and net pins before repair
-  set original_cells [dict create]
-  foreach inst [$block getInsts] {
-    dict set original_cells [$inst getName] \
+proc pin_list {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Master, location and orientation of every cell
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] \
       [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
-  set original_pins [dict create]
-  foreach net [$block getNets] {
+  return $states
+}
+
+# Pins of every signal and clock net
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {SIGNAL CLOCK}} {
-      dict set original_pins [$net getName] [pin_list $net]
+      dict set pins [$net getName] [pin_list $net]
     }
   }
+  return $pins
+}
 
-  global_route -start_incremental
-
-  # repair at both corners
-  # Slew and capacitance come first, since the long routed nets are most of the setup miss.
-  set masters(start) [cell_masters]
-  repair_design -verbose
-  set masters(design) [cell_masters]
-  step_done "slew and capacitance repair"
-
-  # Every move on a routed database costs a reroute, so setup repair is held to the worst
-  # half of the endpoints and half the moves of the tree stage. It keeps the buffers: at
-  # run 10's global route each removed buffer let a long net be rerouted and cost 40 to
-  # 80 ps at once, and the incremental router later stopped on a corrupt edge usage.
-  repair_timing -setup -skip_buffer_removal -repair_tns 50 -max_iterations 400 -verbose
-  set masters(setup) [cell_masters]
-  step_done "setup repair"
-
-  # The margin covers the step from the reduced parasitics of the old wires to the new route.
-  repair_timing -hold -hold_margin 5 -verbose
-  set masters(hold) [cell_masters]
-  step_done "hold repair"
-
-  set after_repair [timing_figures]
-  step_done "timing after repair"
-
-  # legalization of new and resized cells
-  # Unchanged cells are locked so that the placer leaves their routes alone, and placed
-  # again afterwards.
+# Legalization of new and resized cells. Unchanged cells are locked so that the placer
+# leaves their routes alone, and placed again afterwards.
+proc legalize_changed {original_cells} {
+  set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -203,15 +178,15 @@ if {$eco_step eq "repair"} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  step_done "detailed placement"
+}
 
-  # wires of changed nets
-  # A net loses its wires when its pins changed, or when one of its cells moved or was
-  # resized. New nets have none.
+# Wires of changed nets. A net loses its wires when its pins changed, or when one of its
+# cells moved or was resized. New nets have none. Returns the number of nets that lost
+# their wires and the number of new nets.
+proc clear_changed_wires {original_cells original_pins} {
+  set block [ord::get_db_block]
   set changed_cells [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  dict for {name state} [cell_states] {
     if {![dict exists $original_cells $name] || [dict get $original_cells $name] ne $state} {
       dict set changed_cells $name 1
     }
@@ -238,6 +213,66 @@ if {$eco_step eq "repair"} {
       incr rerouted [destroy_wire $net]
     }
   }
+  return [list $rerouted $new_nets]
+}
+
+set figures_file $results/5_3_eco_repair.figures
+
+# repair session
+if {$eco_step eq "repair"} {
+  load_stage $results/5_2_route.odb
+  set_dont_use $dont_use
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_clock_layer-$max_routing_layer
+  read_tree_constraints
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  step_done load
+
+  # Nets that repair creates or changes have no extracted parasitics, and with no estimate
+  # behind them the timer saw them as bare pins: on run 10 the slew repair chose a BUFx2
+  # for a 134 um net of the release bus, which then gave -603 ps at SS once routed. The
+  # placement estimate is made first, so that repair estimates each net it touches from
+  # its Steiner tree, and the extraction then replaces it on every routed net.
+  estimate_parasitics -placement
+  extract_routes
+  step_done extraction
+  set before_repair [timing_figures]
+  step_done "timing before repair"
+
+  # cells and net pins before repair
+  set original_cells [cell_states]
+  set original_pins [net_pins]
+
+  global_route -start_incremental
+
+  # repair at both corners
+  # Slew and capacitance come first, since the long routed nets are most of the setup miss.
+  set masters(start) [cell_masters]
+  repair_design -verbose
+  set masters(design) [cell_masters]
+  step_done "slew and capacitance repair"
+
+  # Every move on a routed database costs a reroute, so setup repair is held to the worst
+  # half of the endpoints and half the moves of the tree stage. It keeps the buffers: at
+  # run 10's global route each removed buffer let a long net be rerouted and cost 40 to
+  # 80 ps at once, and the incremental router later stopped on a corrupt edge usage.
+  repair_timing -setup -skip_buffer_removal -repair_tns 50 -max_iterations 400 -verbose
+  set masters(setup) [cell_masters]
+  step_done "setup repair"
+
+  # The margin covers the step from the reduced parasitics of the old wires to the new route.
+  repair_timing -hold -hold_margin 15 -verbose
+  set masters(hold) [cell_masters]
+  step_done "hold repair"
+
+  set after_repair [timing_figures]
+  step_done "timing after repair"
+
+  legalize_changed $original_cells
+  step_done "detailed placement"
+
+  lassign [clear_changed_wires $original_cells $original_pins] rerouted new_nets
   puts "wires removed from $rerouted changed nets, $new_nets new nets"
   step_done "changed nets"
 
@@ -288,6 +323,65 @@ if {$eco_step eq "repair"} {
   set handle [open $figures_file w]
   puts $handle [list $before_repair $after_repair]
   close $handle
+} elseif {$eco_step eq "shift"} {
+  # shift session
+  # Hold in scan shift. The flow's SDC leaves test_mode and scan_en free, and its port
+  # budgets count from the register nearest the mean clock arrival of that view. The
+  # shift mode picks another register: on run 10's final database scan_in[15] into
+  # u_tap.data_shift[11] held by 20.8 ps at SS in the flow's view and missed by 52 ps in
+  # sign-off's shift mode. A port delay with a reference pin cannot be replaced once set,
+  # so the shift mode's SDC is read in a session of its own, on the repaired database.
+  set ::env(SDC_FILE) [file join [file dirname $::env(SDC_FILE)] shift.sdc]
+  load_stage $results/5_3_eco_repair.odb
+  set_dont_use $dont_use
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_clock_layer-$max_routing_layer
+  read_tree_constraints
+  set block [ord::get_db_block]
+  step_done load
+
+  # Routed nets keep the repair session's extraction; the nets that the repair changed or
+  # added are estimated from their placement.
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner -reduce $results/5_3_eco.spef
+  }
+  step_done parasitics
+
+  set original_cells [cell_states]
+  set original_pins [net_pins]
+  set masters(start) [cell_masters]
+  set shift_before [worst_hold]
+  global_route -start_incremental
+
+  # The flow's view gave every path it times 15 ps of hold margin, so the smaller margin
+  # here leaves those paths alone and repairs what only scan shift sees. Setup cannot
+  # bind at the shift period, which is why the flow's view is not left to this session.
+  repair_timing -hold -hold_margin 5 -verbose
+  set masters(hold) [cell_masters]
+  set shift_after [worst_hold]
+  step_done "hold repair"
+
+  legalize_changed $original_cells
+  step_done "detailed placement"
+  lassign [clear_changed_wires $original_cells $original_pins] rerouted new_nets
+  puts "wires removed from $rerouted changed nets, $new_nets new nets"
+  step_done "changed nets"
+  global_route -end_incremental -congestion_report_file $reports/5_3_eco_shift_congestion.rpt
+  step_done "incremental global route"
+
+  save_stage 5_3_eco_repair
+  step_done save
+
+  set handle [open $reports/5_3_eco_repair.txt a]
+  puts $handle ""
+  puts $handle [format "shift mode hold         %.1f ps before, %.1f ps after (both corners)" \
+    $shift_before $shift_after]
+  puts $handle [format "shift hold repair       %d added, %d resized, %d removed" \
+    {*}[cell_changes $masters(start) $masters(hold)]]
+  puts $handle [format "shift nets to route     %d changed, %d new" $rerouted $new_nets]
+  close $handle
+  puts [exec cat $reports/5_3_eco_repair.txt]
 } else {
   # route session
   read_db $results/5_3_eco_repair.odb
