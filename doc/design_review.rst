@@ -11,10 +11,12 @@ RTL was written, with run 7's routed timing as the reason, C17 to C21
 from a reading of run 7's routed layout, clock tree and reports, C22
 and C23 from run 9's global route and its one-pass detailed route, and
 C24 to C27 from a reading of the C22 change against the specification and
-the plan by an engineer who had no part in it, and C28 to C30 from run 10's
-ECO route and final database. Every fix below is in the plan and the interface
-specification. Tests are runs of the testbench, named by their ``+test``
-argument, and the other checks are named by the run that shows them.
+the plan that was independent of the change, C28 to C30 from run 10's
+ECO route and final database, C31 from run 10's sign-off in the shift
+mode, and C32 from run 12's ECO route and its clock arrivals. Every fix
+below is in the plan and the interface specification, except the flow
+fixes of C28 to C31, which are in the flow's scripts; C32 is open. Tests
+are runs of the testbench, named by their ``+test`` argument, and the other checks are named by the run that shows them.
 
 .. list-table::
    :header-rows: 1
@@ -465,8 +467,10 @@ argument, and the other checks are named by the run that shows them.
        own end. The first detailed route, which only feeds the ECO's
        extraction, is bounded at two passes.
      - run 10 record, ECO route: 76,123, 20,457, 18,164 and 1,217 markers
-       after passes 0 to 3, peak 45.0 GB; the guides kept their layers. No
-       route has yet run to the router's own end.
+       after passes 0 to 3, peak 45.0 GB; the guides kept their layers.
+       Run 12 record, ECO route: 104 markers after ten passes (bounded),
+       all in one spot of 3.3 by 4.3 um in the match fence, and 10 LVS
+       shorts. No route has yet run to the router's own end.
    * - C29
      - The ECO repair chooses buffers for new nets that have no parasitics,
        because the session holds only the old route's extraction: a
@@ -474,13 +478,15 @@ argument, and the other checks are named by the run that shows them.
        84.5 fF and 528 ps of slew once routed, and run 10 read -603.2 ps at
        SS after the route against -66.1 ps after the repair.
      - high
-     - Open. In a trial, every net was estimated from the global route and
-       the extraction read over the estimates, which kept the extraction's
-       slack exactly, but the routed database's guides miss pins
-       (EST-0026) and the slew repair stopped on RSZ-0074. The next
-       attempt routes the repaired netlist globally before estimating, or
-       repairs again on the extraction of the ECO route.
-     - run 10 record, ECO route; not fixed
+     - The repair session makes a placement estimate of every net before
+       it reads the extraction, so that the repair times each net it
+       creates or changes from its Steiner tree. (An earlier trial that
+       estimated from the global route stopped on RSZ-0074, since the
+       routed database's guides miss pins.)
+     - run 12 record, ECO repair and ECO route: the extraction's figures
+       are unchanged by the estimate (-341.2 ps); after the route -318.3 ps
+       at SS against run 10's -603.2, worst slew 898 ps against 1,437. The
+       route still moves setup by 300 ps from what the repair saw (C32).
    * - C30
      - Timing repair may swap the inputs of a commutative pair: run 10's
        repair moved ``scan_in[15]`` to A1 of the TAP scan mux
@@ -491,3 +497,34 @@ argument, and the other checks are named by the run that shows them.
        does not lead back through buffers to ``u_tap.scan_select``.
      - chain order, chain and floorplan checks on run 10's final database;
        with A1 tied to the select each of the three fails
+   * - C31
+     - The flow's SDC leaves ``test_mode`` and ``scan_en`` free, and its
+       port budgets count from the register nearest the mean clock arrival
+       of that view; the shift mode picks another register. On run 10's
+       final database ``scan_in[15]`` into ``u_tap.data_shift[11]`` held by
+       20.8 ps at SS in the flow's view and missed hold by 52 ps in
+       sign-off's shift mode.
+     - medium
+     - A session of the ECO stage reads the shift mode's SDC on the
+       repaired database and repairs hold at 5 ps margin. It runs on its
+       own because a port delay with a reference pin cannot be replaced
+       once set, and ``read_sdc -mode`` crashed the timer.
+     - run 12 record, Shift-mode hold: -36.1 ps before, +5.2 ps after
+       (39 hold buffers); the run's sign-off slack in shift names the
+       figure after the route.
+   * - C32
+     - The ECO route routes every net again, the clock nets too, so the
+       extraction that the ECO repair judged no longer holds for any net.
+       On run 12 the clock spread without derates grew from 111.6 ps on
+       the tree stage to 205.2 ps: +50 ps on the 100 um root net of the
+       ``clk`` tree and +89 ps on the routed leaves below the enqueue's
+       clock gate clones at the north edge; setup moved from -20.2 ps after
+       the repair to -318.3 ps after the route, hold at FF from 0 to
+       -59.9 ps.
+     - high
+     - Open. The clock nets should keep their wires through the ECO route
+       (they are few, and the repair does not change them), and get the
+       trunk, rule and layers of the plan's clocking section before the
+       signals are routed.
+     - run 12 record, Clock arrivals (``scripts/clock_arrivals.tcl`` on
+       the tree stage's and the final database)

@@ -189,3 +189,13 @@ is at D = 3.
      - 1,217 router markers after the fourth pass, 0 unrouted
      - 16,787.2 at the final stage
      - ``2026-12-24-run10-choice-registers.rst``
+   * - run12, ECO and final
+     - 871f7fa, run 10's route, ECO of 17bdea8
+     - ECO repair with estimates for its own nets, shift-mode hold session, ECO route from the guides bounded at ten passes, fill, GDS, sign-off checks of the changed items
+     - -20.2 after the ECO repair; -318.3 on the final extraction
+     - -71,279 on the final extraction
+     - 9,704 hold buffers, 4.17%; hold at FF -59.9 ps on 457 endpoints after the route
+     - none (incremental)
+     - 104 router markers after the tenth pass, all in one spot of the match fence, 0 unrouted
+     - 16,970.8 at the final stage
+     - ``2026-12-25-run12-eco-estimates.rst``
