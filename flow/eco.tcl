@@ -216,15 +216,38 @@ proc clear_changed_wires {original_cells original_pins} {
   return [list $rerouted $new_nets]
 }
 
-set figures_file $results/5_3_eco_repair.figures
-
-# repair session
-if {$eco_step eq "repair"} {
-  load_stage $results/5_2_route.odb
+# Start of a repair session: the database with the tree's constraints, the cells that
+# repair may not use, and the routing layers of the incremental global route
+proc open_for_repair {odb} {
+  global dont_use min_routing_layer max_routing_layer min_clock_layer
+  load_stage $odb
   set_dont_use $dont_use
   set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $min_clock_layer-$max_routing_layer
   read_tree_constraints
+}
+
+# End of a repair session: new and resized cells are legalized, the changed nets lose
+# their wires, the incremental global route gives them guides, and the database is saved.
+# Returns the number of nets that lost their wires and the number of new nets.
+proc place_and_guide_changes {original_cells original_pins congestion_report} {
+  legalize_changed $original_cells
+  step_done "detailed placement"
+  lassign [clear_changed_wires $original_cells $original_pins] rerouted new_nets
+  puts "wires removed from $rerouted changed nets, $new_nets new nets"
+  step_done "changed nets"
+  global_route -end_incremental -congestion_report_file $congestion_report
+  step_done "incremental global route"
+  save_stage 5_3_eco_repair
+  step_done save
+  return [list $rerouted $new_nets]
+}
+
+set figures_file $results/5_3_eco_repair.figures
+
+# repair session
+if {$eco_step eq "repair"} {
+  open_for_repair $results/5_2_route.odb
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   step_done load
@@ -269,18 +292,8 @@ if {$eco_step eq "repair"} {
   set after_repair [timing_figures]
   step_done "timing after repair"
 
-  legalize_changed $original_cells
-  step_done "detailed placement"
-
-  lassign [clear_changed_wires $original_cells $original_pins] rerouted new_nets
-  puts "wires removed from $rerouted changed nets, $new_nets new nets"
-  step_done "changed nets"
-
-  global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-  step_done "incremental global route"
-
-  save_stage 5_3_eco_repair
-  step_done save
+  lassign [place_and_guide_changes $original_cells $original_pins \
+    $reports/5_3_eco_congestion.rpt] rerouted new_nets
 
   # repair report
   set cell_area 0.0
@@ -332,11 +345,7 @@ if {$eco_step eq "repair"} {
   # sign-off's shift mode. A port delay with a reference pin cannot be replaced once set,
   # so the shift mode's SDC is read in a session of its own, on the repaired database.
   set ::env(SDC_FILE) [file join [file dirname $::env(SDC_FILE)] shift.sdc]
-  load_stage $results/5_3_eco_repair.odb
-  set_dont_use $dont_use
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-    -clock $min_clock_layer-$max_routing_layer
-  read_tree_constraints
+  open_for_repair $results/5_3_eco_repair.odb
   set block [ord::get_db_block]
   step_done load
 
@@ -362,16 +371,8 @@ if {$eco_step eq "repair"} {
   set shift_after [worst_hold]
   step_done "hold repair"
 
-  legalize_changed $original_cells
-  step_done "detailed placement"
-  lassign [clear_changed_wires $original_cells $original_pins] rerouted new_nets
-  puts "wires removed from $rerouted changed nets, $new_nets new nets"
-  step_done "changed nets"
-  global_route -end_incremental -congestion_report_file $reports/5_3_eco_shift_congestion.rpt
-  step_done "incremental global route"
-
-  save_stage 5_3_eco_repair
-  step_done save
+  lassign [place_and_guide_changes $original_cells $original_pins \
+    $reports/5_3_eco_shift_congestion.rpt] rerouted new_nets
 
   set handle [open $reports/5_3_eco_repair.txt a]
   puts $handle ""
