@@ -9,12 +9,15 @@ what the chip team needs to place, connect, time and test it. The ports and
 their behaviour are in the interface specification, the floorplan and
 clocking in the plan.
 
-Every measured figure below comes from run 10 (RTL of commit 871f7fa, the
-current RTL; scripts as listed in its run record) and stands once, in the
-table under Figures of run 10, so that it can be replaced from the final
-run. Run 10 is the best routed database of the current RTL, and it is not
-signed off: its route stopped after four passes with 1,217 router markers,
-and it misses setup by 603 ps at SS (see the table).
+Every measured figure below comes from run 12 (RTL of commit 871f7fa, the
+current RTL; run 10's placement, tree and first route with the ECO stage of
+commit 17bdea8, as its run record says) unless it names run 10, and stands
+once, in the table under Figures of run 12, so that it can be replaced
+from the final run. Run 12 is the best routed database of the current RTL,
+and it is not signed off: its route stopped after ten passes with 104
+router markers in one spot, and it misses setup by 318 ps at SS (see the
+table). The figures that name run 10 come from checks that were not run
+again on run 12's database.
 
 Outline and pins
 ----------------
@@ -47,7 +50,7 @@ length, so its latest sinks are at the east end. ``tck`` reaches only the
 TAP, which sits at the west end. Both trees are inside the block, and the
 chip delivers each clock to its pin only. The insertion delays, as the mean
 and the latest arrival at the block's registers, are in the table under
-Figures of run 10. The mean arrival is what the chip's clock tree has to
+Figures of run 12. The mean arrival is what the chip's clock tree has to
 balance against (see Port timing).
 
 In scan test ``clk`` also clocks the TAP, and ``tck`` is not used. The
@@ -131,7 +134,7 @@ The specification allows a static drop of 3% per rail at 1.25 times
 full-load power, which is 2.4% at full load. The block is flat and the
 bumps are its sources, so this level takes the whole limit. No share is
 left for the chip's own drop up to the bumps, which adds to the block's. The drop
-of run 10 is in the figures table: 1.84% on VDD and 1.43% on VSS, so about
+of run 10 (not run again on run 12) is in the figures table: 1.84% on VDD and 1.43% on VSS, so about
 0.56 of the 2.4 points are left on VDD for the chip's grid up to the bumps
 if the chip holds the same total. It rests on the specification's estimate
 of 2.5 mW per macro.
@@ -205,7 +208,7 @@ following therefore rest on the typical-only model and are estimates:
   pin capacitance.
 
 The port arcs of the timing models end and start at registers, so no arc
-passes through a macro. The worst setup and hold paths of run 10 do not
+passes through a macro. The worst setup and hold paths of run 12 do not
 touch a macro either.
 
 Test
@@ -225,65 +228,67 @@ length, its elements in order from ``scan_in``, and which of them invert.
 The flow writes it from the final database with the other views, and a
 pattern must be generated from the table of the database that is
 delivered. A full load takes as many shift edges as the longest chain has
-flops, 989 on run 10. The chains are shown to shift in a zero-delay
+flops, 989 on run 12. The chains are shown to shift in a zero-delay
 simulation of the final netlist; the shift mode's hold figure at FF is in
 the table.
 
-Figures of run 10
+Figures of run 12
 -----------------
 
-Run 10's final database was checked by one ``make signoff`` (the sign-off
-run with ``--record``, and the project's own checks, which were run by hand
-beside it on the same database). Timing, clocks, electrical rules, routing,
-DRC and LVS are open, and crossings failed on one chain end that has since
-been listed, so the layout of run 10 is not clean and not signed off.
-Figures marked as estimates rest on the SRAM's typical-only model.
+Run 12's final database was checked by ``signoff run --only`` on the
+checks that its ECO changes (structure, placement, equivalence, crossings,
+LVS, DRC, parasitics, electrical, slack, corners, clocks, routing, and the
+planted faults) and by every own check. Timing, clocks, electrical rules,
+routing, DRC and LVS are open, so the layout of run 12 is not clean and not
+signed off. The IR drop, power and gate simulation were not run again;
+their figures are run 10's, on run 10's database. Figures marked as
+estimates rest on the SRAM's typical-only model.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 38 22 10
 
    * - Figure
-     - Run 10
+     - Run 12
      - Source
      - Estimate
    * - ``clk`` latest arrival (insertion)
-     - 832.0 ps at SS, 575.6 ps at FF (limit 600 ps)
+     - 842.7 ps at SS, 576.4 ps at FF (limit 600 ps)
      - own clock check
      -
    * - ``clk`` skew over registers and macro clock pins
-     - 236.6 ps at SS, 215.1 ps at FF (limit 95 ps)
+     - 236.1 ps at SS, 214.7 ps at FF (limit 95 ps)
      - own clock check
      - partly
    * - ``tck`` latest arrival and skew
-     - 223.8 and 32.2 ps at SS, 124.6 and 18.0 ps at FF
+     - 224.1 and 32.1 ps at SS, 124.8 and 17.9 ps at FF
      - own clock check
      -
    * - setup, ``func``, ``mbist`` and ``capture`` at SS
-     - WNS -603 ps in each, 1,286 endpoints in ``func`` (release bus, part A
-       of the match iteration, the occupancy count); -235 ps at TT, -29 ps
-       at FF
+     - WNS -318 ps in each, 974 endpoints in ``func`` (the banks' phase to
+       the release registers, part A of the match iteration); -66 ps at
+       TT (51 endpoints); met at FF
      - sign-off, slack
      -
-   * - hold, ``func`` and ``mbist``, at FF
-     - WNS -9.8 ps, 99 endpoints (enqueue lane inputs)
+   * - hold at FF, every mode
+     - WNS -0.6 ps, 4 endpoints (``enq_desc[19]`` into a lane entry)
      - sign-off, slack
      -
    * - ``shift``
-     - hold -52 ps at SS and -44 ps at FF on ``scan_in[15]`` into the TAP,
-       99 endpoints at FF
+     - hold met at SS; -0.6 ps at FF (the same enqueue endpoints)
      - sign-off, slack
      -
-   * - slew
-     - 476 pins over the limit at SS, worst 1.437 ns
+   * - slew and capacitance
+     - 431 pins over the slew limit at SS, worst 0.898 ns; 1 pin at
+       23.34 fF against 23.04 fF
      - sign-off, electrical
      -
-   * - static IR drop at full load (limit 2.4%)
+   * - static IR drop at full load (limit 2.4%), run 10
      - VDD 1.84% (12.9 mV), VSS 1.43% (10.0 mV)
-     - sign-off, ir
+     - sign-off, ir (run 10)
      - yes
    * - cells and area
-     - 117,905 cells, 16,787.2 um2 of cells, 2,247.2 um2 of macros
+     - 120,100 cells, 16,970.8 um2 of cells, 2,247.2 um2 of macros
      - flow's final report
      -
    * - scan chains
@@ -296,31 +301,35 @@ Figures marked as estimates rest on the SRAM's typical-only model.
        zero-delay simulation
      - own scan shift simulation
      -
-   * - MBIST through the TAP on the final netlist
+   * - MBIST through the TAP on the final netlist, run 10
      - the testbench's runs, the MBIST run with its planted faults among
-       them, pass in gate simulation on both netlists
-     - sign-off, gate simulation
+       them, pass in gate simulation on both netlists (run 10); run 12's
+       final netlist is proved equal to the synthesized one
+     - sign-off, gate simulation (run 10) and equivalence (run 12)
      -
    * - routing, DRC and LVS
-     - 1,217 router markers after four passes, 0 unrouted nets; 40 DRC
-       markers in the 80 of 396 windows checked; LVS finds 122 shorts
+     - 104 router markers after ten passes, all in one spot of the match
+       fence, 0 unrouted nets; 2 DRC markers in the 80 of 396 windows
+       checked; LVS finds 10 shorts
      - sign-off, routing, drc and lvs
      -
 
-Sign-off's clocks check of run 10 puts the mean ``clk`` arrival at the
-registers at 658.5 ps at SS, 507.2 ps at TT and 424.6 ps at FF; this is
-what the chip's clock tree has to balance against. The port registers lie
-up to 111.8 ps from that mean at SS (100.4 ps at TT, 94.9 ps at FF), and 98
-of the 1,099 are beyond sign-off's 55.6 ps, so the port budgets are not yet
-held inside the block. Clock-pin slew reaches 120.7 ps at TT on 24 pins
-against 60 ps.
+Sign-off's clocks check of run 12 puts the mean ``clk`` arrival at the
+registers at 676.3 ps at SS, 516.8 ps at TT and 429.4 ps at FF (run 10:
+658.5, 507.2 and 424.6 ps); this is what the chip's clock tree has to
+balance against. The port registers lie up to 112.6 ps from that mean at SS
+(98.2 ps at TT, 92.9 ps at FF), and 103 of the 1,099 are beyond sign-off's
+55.6 ps, so the port budgets are not yet held inside the block; the latest
+of them are the enqueue's lane entries below the clock gate clones at the
+north edge (see the plan, Clocks and modes). Clock-pin slew reaches 112.4
+ps at TT on 22 pins against 60 ps.
 
 Timing abstract against flat timing
 -----------------------------------
 
 ``make check-abstract`` compares each timing model with flat timing of the
 same database and parasitics, one mode and corner a session, for a few ports
-of every interface. The table gives run 10's final database in ``func`` at
+of every interface. The table gives run 12's final database in ``func`` at
 SS (ps; setup and hold as the required margin at the port, outputs as clock
 to output), from the check's report of that run (``abstract_func_slow.txt``). The flat figures use the mode's SDC as it stands. With its derates and
 driving cells taken out, every arc equals the model's to within 0.1 ps,
@@ -332,24 +341,25 @@ the 4 fF load that the table counts on top of the arrival.
 ============== ============ ================= ================= ===============
 Port           Arc          Model             Flat              Difference
 ============== ============ ================= ================= ===============
-enq_valid[0]   setup r / f  -145.4 / -104.2   -136.6 / -93.4    -8.8 / -10.8
-enq_valid[0]   hold r / f   403.7 / 395.3     489.3 / 482.2     -85.6 / -86.9
-enq_desc[5]    setup r / f  -421.4 / -399.7   -412.8 / -391.7   -8.6 / -8.0
-enq_desc[5]    hold r / f   469.4 / 454.3     552.9 / 540.9     -83.5 / -86.7
-tdi            setup r / f  75.6 / 75.2       87.9 / 88.3       -12.3 / -13.1
-tdi            hold r / f   7.1 / 25.3        32.2 / 52.4       -25.1 / -27.1
-enq_ready[2]   output r / f 865.5 / 855.6     959.2 / 950.4     -93.8 / -94.9
-enq_full[3]    output r / f 792.8 / 788.9     880.1 / 877.9     -87.3 / -89.0
-xbar_sel[17]   output r / f 859.7 / 842.7     950.5 / 934.6     -90.9 / -91.9
-rel_ptr[9]     output r / f 877.6 / 860.5     967.8 / 951.2     -90.1 / -90.7
-rel_valid[0]   output r / f 837.8 / 819.3     926.4 / 908.4     -88.5 / -89.1
-tdo            output r / f 391.3 / 379.7     427.3 / 417.0     -36.1 / -37.3
+enq_valid[0]   setup r / f  -153.4 / -111.5   -150.3 / -101.5   -3.0 / -10.0
+enq_valid[0]   hold r / f   400.3 / 389.9     492.9 / 484.7     -92.6 / -94.7
+enq_desc[5]    setup r / f  -381.6 / -353.9   -376.0 / -348.8   -5.6 / -5.2
+enq_desc[5]    hold r / f   431.8 / 410.5     525.4 / 507.6     -93.6 / -97.1
+tdi            setup r / f  74.7 / 74.4       86.6 / 87.2       -11.9 / -12.8
+tdi            hold r / f   7.8 / 26.1        33.2 / 53.4       -25.4 / -27.3
+enq_ready[2]   output r / f 882.3 / 872.3     985.0 / 976.0     -102.7 / -103.7
+enq_full[3]    output r / f 813.6 / 808.5     909.3 / 905.9     -95.7 / -97.4
+xbar_sel[17]   output r / f 876.4 / 859.1     975.6 / 959.3     -99.2 / -100.2
+rel_ptr[9]     output r / f 892.9 / 875.8     991.1 / 974.6     -98.2 / -98.7
+rel_valid[0]   output r / f 847.3 / 828.3     943.7 / 925.4     -96.5 / -97.1
+tdo            output r / f 395.6 / 383.6     432.2 / 421.4     -36.5 / -37.8
 ============== ============ ================= ================= ===============
 
 At FF the differences are smaller: about -17 to -23 ps on enqueue setup,
-about -40 ps on enqueue hold and -43 ps on ``enq_ready[2]``. In ``shift`` at
-SS, ``scan_in[3]`` has a setup of -385.9 / -372.1 ps and a hold of 436.7 /
-426.0 ps in the model, and ``scan_out[3]`` a clock to output of 754.5 /
-751.0 ps. The ``shift`` models are written, and compared, with ``scan_en``
+about -41 to -43 ps on enqueue hold and -45 ps on ``enq_ready[2]``. In
+``shift`` at SS, ``scan_in[3]`` has a setup of -395.9 / -382.2 ps and a hold
+of 447.1 / 436.2 ps in the model, and ``scan_out[3]`` a clock to output of
+764.9 / 761.4 ps. Run 10's models differed from these by up to 40 ps on
+the enqueue setup arcs. The ``shift`` models are written, and compared, with ``scan_en``
 free, because with ``scan_en`` held at 1 the timer passes no clock edge
 through the clock gates, and chain 3's first flop sits behind one.

@@ -197,3 +197,55 @@ earliest sinks (``u_enqueue.enq_full`` and bank 4's tail registers on the
 register tree) moved by -7 ps. So the spread grows at the root net of the
 ``clk`` tree and at the routed leaves of the enqueue's clock gate clones,
 where the detailed route gives the clock nets no rule or layer of their own.
+
+Checks of the final database
+----------------------------
+
+Run 12 was not given a whole sign-off run, for time. On its final
+database (``build/mcs_top`` pointing at run 12's folder) ``signoff run``
+ran with ``--only`` on the checks that the ECO changes, at 8 jobs
+(``--out`` of its own), and ``--only faults`` beside it; the own checks ran
+by hand beside them with ``make -o`` as in run 10:
+
+.. code-block:: text
+
+   PASS  structure, placement, equiv, crossings, parasitics, corners
+   PASS  faults       10 of 10 planted faults each fail their check (635 s)
+   OPEN  lvs          10 shorts (net6631 to u_match._6373_ and 9 more), all at the router's spot
+   OPEN  drc          2 markers, M4 spacing at (217.81, 17.00) and (217.79, 17.00), in 80 of 396 windows
+   OPEN  electrical   slew: 431 pins over at SS (worst u_match.g_slice[0].u_slice._11658_/B, 0.898 ns),
+                      218 at TT, 206 at FF; capacitance: 1 pin, 23.34 fF against 23.04
+   OPEN  clocks       port-register skew 112.6 ps at SS (103 of 1,099 over 55.6 ps; latest
+                      u_enqueue.g_lane[3].g_entry[1].desc[56] at 788.9 ps, mean 676.3), 98.2 ps
+                      at TT, 92.9 ps at FF; clock-pin slew 112.4 ps at TT on 22 pins
+   OPEN  slack        setup -318.3 ps at SS in func, mbist and capture (974 of 34,713 endpoints,
+                      g_bank[4].u_bank.phase[2] to u_output.rel_ptr[0]); -65.6 ps at TT (51 endpoints);
+                      met at FF; hold -0.6 ps at FF in every mode (4 endpoints, enq_desc[19] into
+                      u_enqueue.g_lane[0].g_entry[0].desc[19]); shift hold at SS met
+
+   check_chains: PASS (6 passed)      988 to 989 flops a chain, 1,800 lockup latches
+   check_cells: PASS (2 passed)       SLVT 21.6%, hold buffers 4.17% of cell area (9,704)
+   check_floorplan: PASS (9 passed)   on 6_final.odb
+   scan_shift: PASS, 16 chains shifted over 1986 cycles (zero-delay simulation of 6_final.v)
+   check_clocks: skew of clk 236.1 ps at SS and 214.7 ps at FF, insertion 842.7 and 576.4 ps
+                 (open); tck 32.1 and 17.9 ps, 224.1 and 124.8 ps (pass)
+
+``make views`` and ``make check-abstract`` were run on the same database
+(3 threads): every view was written, and the timing models of ``func`` and
+``shift`` at SS and FF agree with flat timing (the check passes; the
+integration notes carry the ``func`` SS table). The chain order table was
+written again from this database; against run 10's it differs only in the
+threshold flavour of some scan flops.
+
+Against run 10's sign-off: setup at SS -603 to -318 ps, at TT -235 to -66
+ps, at FF -29 ps to met; hold at FF -9.8 ps on 99 endpoints to -0.6 ps on
+4; shift hold -52 ps to met; slew pins 476 to 431 and the worst from 1.437
+to 0.898 ns; DRC markers 40 to 2; LVS shorts 122 to 10. The hold figure of
+the flow's view (-59.9 ps at FF on 457 endpoints after the route) is far
+from sign-off's (-0.6 ps on 4). The flow's SDC leaves ``scan_en`` and
+``test_mode`` free, unlike every sign-off mode; which of its 457 endpoints
+a sign-off mode also times was not traced.
+
+The checks not rerun (lock, design, bench, coverage, mutants, size, rtl,
+macros, grid, gatesim, power, ir, sdc, constrained, exceptions, goals)
+keep their run 10 results, on run 10's database.

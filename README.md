@@ -8,9 +8,9 @@ multicast matching of 32 inputs to 32 outputs. The matching leaves as a
 crossbar configuration and a release stream. The block is built flat in
 ASAP7 at 900 MHz, with a TAP, memory BIST and 16 scan chains.
 
-![Routed layout of run 10](runs/run10_routed.png)
+![Routed layout of run 12](runs/run12_routed.png)
 
-*Routed layout of run 10 (RTL of commit 871f7fa; final database of the ECO route of commit e12d95b), signal and clock wires by layer, power grid and fill hidden. The placement by unit is in `runs/run10_placement.png`.*
+*Routed layout of run 12 (RTL of commit 871f7fa; run 10's route, ECO stage of commit 17bdea8), signal and clock wires by layer, power grid and fill hidden. The placement by unit is in `runs/run10_placement.png` (run 12 keeps run 10's placement).*
 
 **Status: not signed off.** The RTL was frozen at commit fde062e and
 opened again for the enqueue, with routed timing as the reason (Interface
@@ -19,55 +19,57 @@ testbench, coverage, mutants and the four-state reset run pass. No cycle
 count of the interface changed. The outline stays as fixed at the freeze
 (432.864 by 86.4 um).
 
-Run 10 (RTL of 871f7fa, record `runs/2026-12-24-run10-choice-registers.rst`)
-is the first run of the current RTL with a GDS and a whole sign-off run.
-`make signoff` ran on its final database; the figures below come from the
-checks of that run. Its `faults` check and the writing of
-`runs/signoff.csv` had not finished when the session ended, so the run has
-no verdict line and `runs/signoff.csv` still holds run 7's figures. Its stages were not built by one
-`make` call from a clean checkout: the route, ECO and final stages were run
-by hand with the scripts of commits 2bf7f7a, a64adfe and e12d95b after a
-change to the flow's SDC, as the record says. It fails sign-off: crossings
-failed, and slack, clocks, electrical, routing, DRC and LVS are open.
-The ECO route converged from 76,123 to 1,217 router markers in four passes
-(bounded), and the static IR drop, power, gate simulation, equivalence,
-placement, grid and macros pass. Setup misses by 603 ps at SS: the ECO's
-slew repair chose small buffers for nets that had no parasitics yet, and
-those nets are long once routed (review row C29). Hold at FF misses by
-10 ps in `func` (99 endpoints). A run from a clean checkout of commit
-e076b95 (run 11) was started in this session and was in its global route,
-the clock tree done, when the session ended.
+The figures below come from run 12 (record
+`runs/2026-12-25-run12-eco-estimates.rst`), the best routed database of the
+current RTL. Run 12 takes run 10's placement, tree and two-pass route and
+runs the ECO stage of commit 17bdea8 on them: its repair now estimates the
+nets that it creates (review row C29), a session of its own repairs hold in
+the shift mode (C31), and the route ran ten passes. Against run 10, setup at
+SS went from -603 to -318 ps, hold at FF from -9.8 ps on 99 endpoints to
+-0.6 ps on 4, shift hold from -52 ps to met, router markers from 1,217 to
+104 and LVS shorts from 122 to 10. Setup still misses: the ECO route
+routes every net again, the clock nets too, so the repair's view of -20 ps
+does not survive the route (C32).
+
+Run 12 was not a whole sign-off run. On its final database the `signoff`
+checks that its changes touch were run (`--only` structure, placement,
+equiv, crossings, lvs, drc, parasitics, electrical, slack, corners, clocks,
+routing, and faults), and every own check. The other checks (lock, design,
+bench, coverage, mutants, size, rtl, macros, grid, gatesim, power, ir, sdc,
+constrained, exceptions, goals) last ran in run 10's whole sign-off run on
+run 10's database, which differs from run 12's by the ECO's cells and
+routes; their figures are run 10's and are marked so. No `make signoff`
+from a clean checkout of the current commit has run to its end, so there is
+no verdict line and `runs/signoff.csv` still holds run 7's figures.
 
 ## Targets and results
 
-Sign-off figures of run 10, from `make signoff` on its final database
-(the checks of `signoff` that reported before the session ended, all but
-`faults`, and the project's own checks, which were run by hand beside it
-on the same database). The run 7 column gives the last
-signed-off run of the RTL of fde062e for comparison
-(`runs/2026-12-23-run7-clock-gate-clones.rst`).
+Run 12 figures are from the `signoff` checks named and the own checks on
+run 12's final database; where a check was not rerun the run 10 figure is
+given and marked. The run 10 column is the earlier ECO of the same RTL and
+route (`runs/2026-12-24-run10-choice-registers.rst`).
 
-| Target (specification) | Run 10, `make signoff` | Run 7, `make signoff` | Source | State |
+| Target (specification) | Run 12 | Run 10 | Source | State |
 |---|---|---|---|---|
-| 900 MHz at SS, 0.63 V, 100 C, 5% OCV | WNS -603 ps in `func`, `mbist` and `capture`, 1,286 of 34,713 endpoints (release bus, part A, occupancy count); -235 ps at TT, -29 ps at FF | -505 ps, 2,048 endpoints | `signoff` slack | open |
-| Hold also at FF | `func` and `mbist` -9.8 ps at FF (99 endpoints, enqueue lane inputs); `shift` -52 ps at SS and -44 ps at FF (`scan_in[15]` into the TAP) | -87 ps, 823 endpoints | `signoff` slack | open |
-| TCK 25 MHz, asynchronous | constrained; crossings failed on one chain end in the TAP's data register (`u_tap.data_shift[17]` to `scan_out[15]`), listed since (commit 5701b73; `signoff run --only crossings` then passes) | met | `signoff` sdc, constrained, crossings | open on run 10 |
-| Modes func, mbist, shift, capture closed | all four timed at SS, TT and FF; setup and hold fail | all four timed, fail | `signoff` slack, corners | open |
-| Setup and hold uncertainty 33 and 8 ps | in every SDC | same | `signoff` sdc | met |
-| Port budgets 500 and 555 ps, TAP and scan 40% | in every SDC; port-register skew 111.8 ps at SS against 55.6 ps (98 of 1,099 port registers); clock-pin slew 120.7 ps at TT on 24 pins against 60 ps | port-register skew 105 ps | `signoff` sdc, clocks | open |
-| One matching per 8-cycle slot, 112.5 M cells/s per port | 8.000 cycles per slot; gate simulation of every bench run passes on the final netlist | same | bench `+test=workload`, `signoff` gatesim | met |
+| 900 MHz at SS, 0.63 V, 100 C, 5% OCV | WNS -318 ps in `func`, `mbist` and `capture`, 974 of 34,713 endpoints (the banks' phase to the release registers, then part A); -66 ps at TT (51 endpoints); met at FF | -603 ps, 1,286 endpoints; -235 ps at TT; -29 ps at FF | `signoff` slack | open |
+| Hold also at FF | -0.6 ps at FF on 4 endpoints (`enq_desc[19]` into a lane entry) in every mode; `shift` met at SS | `func` -9.8 ps at FF (99 endpoints); `shift` -52 ps at SS | `signoff` slack | open |
+| TCK 25 MHz, asynchronous | constrained (run 10); crossings pass (run 12) | crossings failed on one chain end, listed since | `signoff` sdc, constrained, crossings | met |
+| Modes func, mbist, shift, capture closed | all four timed at SS, TT and FF; setup fails at SS and TT, hold at FF by 0.6 ps | all four fail | `signoff` slack, corners | open |
+| Setup and hold uncertainty 33 and 8 ps | in every SDC (run 10) | same | `signoff` sdc | met |
+| Port budgets 500 and 555 ps, TAP and scan 40% | in every SDC (run 10); port-register skew 112.6 ps at SS against 55.6 ps (103 of 1,099 port registers); clock-pin slew 112.4 ps at TT on 22 pins against 60 ps | port-register skew 111.8 ps at SS; clock-pin slew 120.7 ps at TT | `signoff` sdc, clocks | open |
+| One matching per 8-cycle slot, 112.5 M cells/s per port | 8.000 cycles per slot; gate simulation passes on run 10's final netlist, and run 12's is proved equal to the synthesized one | same | bench `+test=workload`, `signoff` gatesim (run 10), equiv (run 12) | met |
 | Slot start to crossbar configuration at most 9 cycles | 8 cycles | same | bench `+test=workload` | met |
-| SLVT at most 35% of instances | 21.8% | 22.3% | `make check-cells` | met |
-| Hold buffers under 8% of cell area | 7,513 buffers, 3.26% | 2.88% | `make check-cells` | met |
-| Outline about 5:1 at 46% starting utilization | die 432.864 x 86.4 um (5.01:1), 46.6% at the floorplan | 46.0% | `make check-floorplan` on the final database | met |
+| SLVT at most 35% of instances | 21.6% | 21.8% | `make check-cells` | met |
+| Hold buffers under 8% of cell area | 9,704 buffers, 4.17% | 3.26% | `make check-cells` | met |
+| Outline about 5:1 at 46% starting utilization | die 432.864 x 86.4 um (5.01:1), 46.6% at the floorplan | same | `make check-floorplan` on the final database | met |
 | Pins by edge, signals on M1 to M7, M8 and M9 for power | floorplan check passes on the final database (9 of 9) | passes | `make check-floorplan` | met |
-| Static IR drop 3% at 1.25 times full load (2.4% at full load) | VDD 1.84%, VSS 1.43% at full load | 4.68% and 4.15% | `signoff` ir, bumps at 50 um per rail | met |
-| About 48,000 cells | 117,905 cells at the final stage | 114,250 | `signoff` size | twice the estimate (Plan, Cell count) |
-| 16 scan chains within 2%, lockups | 988 to 989 flops a chain, 1,800 lockup latches | 972 to 974, 1,827 | `make check-chains` | met |
+| Static IR drop 3% at 1.25 times full load (2.4% at full load) | not rerun | VDD 1.84%, VSS 1.43% at full load | `signoff` ir (run 10) | met on run 10 |
+| About 48,000 cells | 120,100 cells at the final stage | 117,905 | flow's final report | twice the estimate (Plan, Cell count) |
+| 16 scan chains within 2%, lockups | 988 to 989 flops a chain, 1,800 lockup latches | same | `make check-chains` | met |
 | Final netlist shifts every chain | all 16 chains shift over 1,986 cycles | same | `make scan-shift` (zero-delay) | met |
-| MBIST at 900 MHz through the TAP, on the final netlist | the bench's runs, MBIST with a planted fault in one macro among them, pass in gate simulation | same | `signoff` gatesim | met |
-| Routing, DRC, LVS | 1,217 router markers after four passes (bounded), 0 unrouted nets; DRC 40 markers in 80 of 396 windows; LVS 122 shorts | 15,730 markers; 817 shorts | `signoff` routing, drc, lvs | open |
-| Clock skew 95 ps and insertion 600 ps (plan) | skew 236.6 ps at SS and 215.1 ps at FF; insertion 832.0 ps at SS and 575.6 ps at FF | 230 and 843 ps at SS | `make check-clocks` | open |
+| MBIST at 900 MHz through the TAP, on the final netlist | not rerun; run 12's netlist is proved equal to the synthesized one | the bench's runs, MBIST with a planted fault in one macro among them, pass in gate simulation | `signoff` gatesim (run 10), equiv (run 12) | met on run 10 |
+| Routing, DRC, LVS | 104 router markers after ten passes (bounded), all in one spot of the match fence, 0 unrouted nets; DRC 2 markers in 80 of 396 windows; LVS 10 shorts | 1,217 markers; DRC 40; LVS 122 shorts | `signoff` routing, drc, lvs | open |
+| Clock skew 95 ps and insertion 600 ps (plan) | skew 236.1 ps at SS and 214.7 ps at FF; insertion 842.7 ps at SS and 576.4 ps at FF | 236.6 and 832.0 ps at SS | `make check-clocks` | open |
 
 ## Using the repository
 
@@ -77,7 +79,7 @@ Icarus Verilog, KLayout, GNU make and Python 3, with the ASAP7 platform of
 OpenROAD-flow-scripts at `$FLOW_HOME` and the kit at `$PDK_ROOT`.
 
 | Command | What it does |
-|---|---||---
+|---|---|
 | `.ci/run` | the test command: checks the tools, then `make ci` |
 | `make ci` | sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its constraint, macro and supply checks, `signoff --early` on the placed database, the floorplan check and the four-state reset check; ends with a passed and failed count |
 | `make synth`, `scan`, `floorplan`, `global_place`, `place`, `chains`, `cts`, `groute`, `route`, `eco`, `final`, `gds` | the flow stages; each saves its database in `build/mcs_top/` and reruns only when the content of its inputs changes; `eco` repairs setup, hold, slew and capacitance on the routed database at SS and FF and routes the changed nets |
@@ -94,8 +96,8 @@ machine, with an empty HOME and a flow run beside it (global placement at eight 
 
 ## What is closed and what is open
 
-Closed, each by the check named, on run 10's final database unless it says
-otherwise:
+Closed, each by the check named (on run 12's final database unless it says
+run 10):
 
 - the interface specification, plan, integration notes and review table
   with every finding and its test (`doc/`), the reference model and the
@@ -103,60 +105,64 @@ otherwise:
 - bench, coverage and mutants on the RTL of 871f7fa (in CI, and in run 10's
   sign-off run); a second mutant draw (seed 2) leaves three survivors,
   argued equivalent in the run 8 record;
-- equivalence of the final netlist with the synthesized one, the netlist
-  against the RTL, gate simulation of every bench run on both netlists
-  with the MBIST runs through the TAP, placement, taps, macros, the grid,
-  power, the static IR drop (VDD 1.84%, VSS 1.43% against 2.4%), corners
-  and parasitics (`signoff`, run 10);
-- floorplan, pins and layers, SLVT share (21.8%), hold-buffer area (3.26%),
+- equivalence of the final netlist with the synthesized one, structure,
+  placement and taps, crossings, corners and parasitics (`signoff`, run
+  12); the netlist against the RTL, gate simulation of every bench run on
+  both netlists with the MBIST runs through the TAP, macros, the grid,
+  power, the static IR drop (VDD 1.84%, VSS 1.43% against 2.4%), sdc,
+  constrained and exceptions (`signoff`, run 10);
+- the project's planted faults: each of the ten fails its check
+  (`signoff --only faults`, run 12's database, 635 s);
+- floorplan, pins and layers, SLVT share (21.6%), hold-buffer area (4.17%),
   chain balance and lockups, and the scan shift of all 16 chains on the
-  final netlist (own checks, run 10);
+  final netlist (own checks, run 12);
+- hold in the shift mode (run 12; run 10 missed by 52 ps on `scan_in[15]`);
 - the hand-off views of run 10 (`make views`) and the timing models against
   flat timing (`make check-abstract` passes in `func` and `shift` at SS and
-  FF);
+  FF); they were not rebuilt from run 12;
 - placement of the RTL of 871f7fa at -45.3 ps (run 10), inside the bar of
   -55 ps.
 
 Open, each in `signoff/pending` with its figure:
 
-- Setup: -603 ps at SS in run 10's sign-off. The ECO repair took the routed
-  extraction from -341 to -66 ps, but it judged the nets that it created
-  without parasitics, and its small buffers then drove long routes (review
-  row C29). A trial that estimated those nets from the global route stopped
-  on pins that the routed database's guides miss (RSZ-0074). The
-  free-mask loop (Plan, Free-mask loop) is the limit once the long nets
-  are buffered.
-- Hold: -9.8 ps at FF on 99 enqueue input endpoints in `func` and `mbist`,
-  and -52 ps in `shift` on `scan_in[15]` into the TAP, which the flow's SDC
-  now cuts only for setup against `tck`.
-- Slew: 476 pins over the limit at SS (worst 1.437 ns, at the input of the
-  buffer that C29 describes).
-- Routing, DRC, LVS: the ECO route was bounded at four passes for time and
-  left 1,217 markers, 89% of them between x = 150 and 300 um; the flow now
-  leaves it unbounded, and no route has yet run to the router's own end.
-  LVS finds 122 shorts.
-- Crossings: run 10's sign-off failed on one chain end in the TAP's data
-  register; the entry added since passes `--only crossings` on the same
-  database, but no whole sign-off run has used it.
-- Skew and insertion of clk: 236.6 and 832.0 ps at SS against 95 and 600
-  ps. The tree stage estimated 83.1 ps without OCV; what widened it after
-  the tree was not traced. The trunk and the clock routing ahead of the
-  signals (Plan, Clocks) are not built.
+- Setup: -318 ps at SS and -66 ps at TT in run 12. The ECO repair reached
+  -20 ps on the extraction of the first route with estimates for its own
+  nets, but the ECO route then routes every net again, the clock nets too,
+  and the clock spread without derates grows from 111.6 ps (tree stage) to
+  205.2 ps: +50 ps on the root net of the `clk` tree and +89 ps on the
+  routed leaves of the enqueue's clock gate clones (review row C32). The
+  next steps are to keep the clock nets' wires through the ECO route and
+  to build the trunk (Plan, Clocks and modes).
+- Hold: -0.6 ps at FF on 4 endpoints (`enq_desc[19]` into a lane entry).
+- Slew and capacitance: 431 pins over the slew limit at SS (worst 0.898 ns
+  in part A of the match slices) and one pin 0.3 fF over its capacitance
+  limit.
+- Routing, DRC, LVS: the ECO route ran ten passes (bounded for time) and
+  left 104 markers, all in one spot of 3.3 by 4.3 um in the match fence
+  (x = 217 to 221 um, y = 16 to 21 um), where the last three passes took
+  off only 24; DRC finds 2 markers and LVS 10 shorts there. What blocks
+  the spot was not traced.
+- Skew and insertion of clk: 236.1 and 842.7 ps at SS against 95 and 600
+  ps; port-register skew 112.6 ps at SS against 55.6 ps, and clock-pin
+  slew 112.4 ps at TT against 60 ps (`signoff` clocks). The
+  trunk and the clock routing ahead of the signals are not built.
 - The cell count is about twice the estimate (Plan, Cell count and window
   depth).
 - No `make signoff` from a clean checkout of the current commit has run to
-  its end: at about nine hours it needs more than one session. Run 11 (a
-  clean clone of e076b95) was started for it.
+  its end: at about nine hours it needs more than one session. Run 11, a
+  clean clone of e076b95, stopped in its global route when a session ended
+  and was not resumed; run 12 was built by hand from run 10's stages.
 
 ## Release
 
 Release 1.0 is not cut. Its bar is one `make signoff` and `make views` from
-a clean checkout of its commit with SIGNOFF PASS. Run 10's database is the
-best routed database of the current RTL, and its views were built from it
-(`make views`); they are not a release, because the database fails
-sign-off on the items above and was not built by one clean run.
-`signoff run signoff/mcs_top.toml --release` was not run: run 10's whole
-sign-off run already fails, and the release bars add to those.
+a clean checkout of its commit with SIGNOFF PASS. Run 12's database is the
+best routed database of the current RTL; the hand-off views were built from
+run 10's (`make views`) and not yet from run 12's. Neither is a release:
+both fail sign-off on the items above, and neither was built by one clean
+run. `signoff run signoff/mcs_top.toml --release` was not run, since the
+design fails the whole sign-off run already and the release bars add to
+those.
 
 Run records and the run table are in `runs/`, the specification, plan,
 integration notes and review table in `doc/`.
