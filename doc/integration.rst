@@ -237,10 +237,11 @@ Figures of run 12
 
 Run 12's final database was checked by ``signoff run --only`` on the
 checks that its ECO changes (structure, placement, equivalence, crossings,
-LVS, DRC, parasitics, electrical, slack, corners, clocks, routing, and the
-planted faults) and by every own check. Timing, clocks, electrical rules,
-routing, DRC and LVS are open, so the layout of run 12 is not clean and not
-signed off. The IR drop, power and gate simulation were not run again;
+LVS, DRC, parasitics, electrical, slack, corners, clocks, routing, size,
+grid, the netlist against the RTL, gate simulation, macros and the planted
+faults) and by every own check. Timing, clocks, electrical rules, routing,
+DRC and LVS are open, so the layout of run 12 is not clean and not signed
+off. The IR drop and power did not finish on run 12 within its session;
 their figures are run 10's, on run 10's database. Figures marked as
 estimates rest on the SRAM's typical-only model.
 
@@ -301,16 +302,16 @@ estimates rest on the SRAM's typical-only model.
        zero-delay simulation
      - own scan shift simulation
      -
-   * - MBIST through the TAP on the final netlist, run 10
+   * - MBIST through the TAP on the final netlist
      - the testbench's runs, the MBIST run with its planted faults among
-       them, pass in gate simulation on both netlists (run 10); run 12's
-       final netlist is proved equal to the synthesized one
-     - sign-off, gate simulation (run 10) and equivalence (run 12)
+       them, pass in gate simulation on both netlists
+     - sign-off, gate simulation
      -
    * - routing, DRC and LVS
      - 104 router markers after ten passes, all in one spot of the match
-       fence, 0 unrouted nets; 2 DRC markers in the 80 of 396 windows
-       checked; LVS finds 10 shorts
+       fence, 0 unrouted nets; sign-off's routing check passes 4 of 20
+       rule items, every violation in that spot; 2 DRC markers in the 80
+       of 396 windows checked; LVS finds 10 shorts
      - sign-off, routing, drc and lvs
      -
 

@@ -211,6 +211,9 @@ by hand beside them with ``make -o`` as in run 10:
 
    PASS  structure, placement, equiv, crossings, parasitics, corners
    PASS  faults       10 of 10 planted faults each fail their check (635 s)
+   PASS  size, grid, rtl, macros; gatesim 24 of 24 (a second --only run, 8 jobs)
+   OPEN  routing      4 of 20 rule items pass; every violation lies in the router's spot
+                      (M2 end-of-line keep-outs 24, M2 shorts 21, M4 keep-outs 12), 6,575 s
    OPEN  lvs          10 shorts (net6631 to u_match._6373_ and 9 more), all at the router's spot
    OPEN  drc          2 markers, M4 spacing at (217.81, 17.00) and (217.79, 17.00), in 80 of 396 windows
    OPEN  electrical   slew: 431 pins over at SS (worst u_match.g_slice[0].u_slice._11658_/B, 0.898 ns),
@@ -246,6 +249,7 @@ from sign-off's (-0.6 ps on 4). The flow's SDC leaves ``scan_en`` and
 ``test_mode`` free, unlike every sign-off mode; which of its 457 endpoints
 a sign-off mode also times was not traced.
 
-The checks not rerun (lock, design, bench, coverage, mutants, size, rtl,
-macros, grid, gatesim, power, ir, sdc, constrained, exceptions, goals)
-keep their run 10 results, on run 10's database.
+Power, ir, sdc, constrained, exceptions and goals were started in the
+second run but had not finished when the session was landed. They and the
+checks of the RTL alone (lock, design, bench, coverage, mutants) keep their
+run 10 results, on run 10's database.

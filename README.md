@@ -31,14 +31,15 @@ SS went from -603 to -318 ps, hold at FF from -9.8 ps on 99 endpoints to
 routes every net again, the clock nets too, so the repair's view of -20 ps
 does not survive the route (C32).
 
-Run 12 was not a whole sign-off run. On its final database the `signoff`
-checks that its changes touch were run (`--only` structure, placement,
-equiv, crossings, lvs, drc, parasitics, electrical, slack, corners, clocks,
-routing, and faults), and every own check. The other checks (lock, design,
-bench, coverage, mutants, size, rtl, macros, grid, gatesim, power, ir, sdc,
-constrained, exceptions, goals) last ran in run 10's whole sign-off run on
-run 10's database, which differs from run 12's by the ECO's cells and
-routes; their figures are run 10's and are marked so. No `make signoff`
+Run 12 was not a whole sign-off run. On its final database `signoff run
+--only` ran structure, placement, equiv, crossings, lvs, drc, parasitics,
+electrical, slack, corners, clocks, routing and faults, then size, grid,
+rtl, gatesim and macros, and every own check ran. Power, ir, sdc,
+constrained, exceptions and goals were started on it too but had not
+finished when the session was landed; they and the checks of the RTL alone
+(lock, design, bench, coverage, mutants) last ran in run 10's whole
+sign-off run, on run 10's database, which differs from run 12's by the
+ECO's cells and routes; their figures are run 10's and are marked so. No `make signoff`
 from a clean checkout of the current commit has run to its end, so there is
 no verdict line and `runs/signoff.csv` still holds run 7's figures.
 
@@ -57,7 +58,7 @@ route (`runs/2026-12-24-run10-choice-registers.rst`).
 | Modes func, mbist, shift, capture closed | all four timed at SS, TT and FF; setup fails at SS and TT, hold at FF by 0.6 ps | all four fail | `signoff` slack, corners | open |
 | Setup and hold uncertainty 33 and 8 ps | in every SDC (run 10) | same | `signoff` sdc | met |
 | Port budgets 500 and 555 ps, TAP and scan 40% | in every SDC (run 10); port-register skew 112.6 ps at SS against 55.6 ps (103 of 1,099 port registers); clock-pin slew 112.4 ps at TT on 22 pins against 60 ps | port-register skew 111.8 ps at SS; clock-pin slew 120.7 ps at TT | `signoff` sdc, clocks | open |
-| One matching per 8-cycle slot, 112.5 M cells/s per port | 8.000 cycles per slot; gate simulation passes on run 10's final netlist, and run 12's is proved equal to the synthesized one | same | bench `+test=workload`, `signoff` gatesim (run 10), equiv (run 12) | met |
+| One matching per 8-cycle slot, 112.5 M cells/s per port | 8.000 cycles per slot; gate simulation of every bench run passes on the final netlist | same | bench `+test=workload`, `signoff` gatesim | met |
 | Slot start to crossbar configuration at most 9 cycles | 8 cycles | same | bench `+test=workload` | met |
 | SLVT at most 35% of instances | 21.6% | 21.8% | `make check-cells` | met |
 | Hold buffers under 8% of cell area | 9,704 buffers, 4.17% | 3.26% | `make check-cells` | met |
@@ -67,8 +68,8 @@ route (`runs/2026-12-24-run10-choice-registers.rst`).
 | About 48,000 cells | 120,100 cells at the final stage | 117,905 | flow's final report | twice the estimate (Plan, Cell count) |
 | 16 scan chains within 2%, lockups | 988 to 989 flops a chain, 1,800 lockup latches | same | `make check-chains` | met |
 | Final netlist shifts every chain | all 16 chains shift over 1,986 cycles | same | `make scan-shift` (zero-delay) | met |
-| MBIST at 900 MHz through the TAP, on the final netlist | not rerun; run 12's netlist is proved equal to the synthesized one | the bench's runs, MBIST with a planted fault in one macro among them, pass in gate simulation | `signoff` gatesim (run 10), equiv (run 12) | met on run 10 |
-| Routing, DRC, LVS | 104 router markers after ten passes (bounded), all in one spot of the match fence, 0 unrouted nets; DRC 2 markers in 80 of 396 windows; LVS 10 shorts | 1,217 markers; DRC 40; LVS 122 shorts | `signoff` routing, drc, lvs | open |
+| MBIST at 900 MHz through the TAP, on the final netlist | the bench's runs, MBIST with a planted fault in one macro among them, pass in gate simulation | same | `signoff` gatesim | met |
+| Routing, DRC, LVS | 104 router markers after ten passes (bounded), all in one spot of the match fence, 0 unrouted nets; sign-off's routing check: 4 of 20 rule items pass, every violation in that spot; DRC 2 markers in 80 of 396 windows; LVS 10 shorts | 1,217 markers, 4 of 28 rule items; DRC 40; LVS 122 shorts | `signoff` routing, drc, lvs | open |
 | Clock skew 95 ps and insertion 600 ps (plan) | skew 236.1 ps at SS and 214.7 ps at FF; insertion 842.7 ps at SS and 576.4 ps at FF | 236.6 and 832.0 ps at SS | `make check-clocks` | open |
 
 ## Using the repository
@@ -82,7 +83,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME` and the kit at `$PDK_ROOT`.
 |---|---|
 | `.ci/run` | the test command: checks the tools, then `make ci` |
 | `make ci` | sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its constraint, macro and supply checks, `signoff --early` on the placed database, the floorplan check and the four-state reset check; ends with a passed and failed count |
-| `make synth`, `scan`, `floorplan`, `global_place`, `place`, `chains`, `cts`, `groute`, `route`, `eco`, `final`, `gds` | the flow stages; each saves its database in `build/mcs_top/` and reruns only when the content of its inputs changes; `eco` repairs setup, hold, slew and capacitance on the routed database at SS and FF and routes the changed nets |
+| `make synth`, `scan`, `floorplan`, `global_place`, `place`, `chains`, `cts`, `groute`, `route`, `eco`, `final`, `gds` | the flow stages; each saves its database in `build/mcs_top/` and reruns only when the content of its inputs changes; `eco` repairs setup, hold, slew and capacitance on the routed database at SS and FF with the flow's SDC, then hold in the shift mode, and routes every net again from the repaired guides |
 | `make views`, `check-abstract` | the hand-off views in `build/mcs_top/views/` (GDS, abstract LEF, netlist, SPEF at each corner, an SDC for every mode, timing models of `func` and `shift` at SS and FF, the chain order table), and the timing models against flat timing of the same database |
 | `make pins`, `chain-order`, `images` | the pin table (`doc/mcs_top.pins.txt`) and the chain order table (`doc/mcs_top.chains.txt`) from the databases, and the routed and congestion pictures |
 | `make signoff` | rebuilds to GDS, then runs `signoff` with `--record` (writes `runs/signoff.csv`) and every own check, each to its end, with a passed, failed and open count |
@@ -105,10 +106,10 @@ run 10):
 - bench, coverage and mutants on the RTL of 871f7fa (in CI, and in run 10's
   sign-off run); a second mutant draw (seed 2) leaves three survivors,
   argued equivalent in the run 8 record;
-- equivalence of the final netlist with the synthesized one, structure,
-  placement and taps, crossings, corners and parasitics (`signoff`, run
-  12); the netlist against the RTL, gate simulation of every bench run on
-  both netlists with the MBIST runs through the TAP, macros, the grid,
+- equivalence of the final netlist with the synthesized one, the netlist
+  against the RTL, size, structure, placement and taps, crossings, macros,
+  the grid, gate simulation of every bench run on both netlists with the
+  MBIST runs through the TAP, corners and parasitics (`signoff`, run 12);
   power, the static IR drop (VDD 1.84%, VSS 1.43% against 2.4%), sdc,
   constrained and exceptions (`signoff`, run 10);
 - the project's planted faults: each of the ten fails its check
@@ -140,8 +141,9 @@ Open, each in `signoff/pending` with its figure:
 - Routing, DRC, LVS: the ECO route ran ten passes (bounded for time) and
   left 104 markers, all in one spot of 3.3 by 4.3 um in the match fence
   (x = 217 to 221 um, y = 16 to 21 um), where the last three passes took
-  off only 24; DRC finds 2 markers and LVS 10 shorts there. What blocks
-  the spot was not traced.
+  off only 24; sign-off's routing check fails 16 of 20 rule items there
+  (M2 end-of-line keep-outs 24 and shorts 21 the most), DRC finds 2
+  markers and LVS 10 shorts. What blocks the spot was not traced.
 - Skew and insertion of clk: 236.1 and 842.7 ps at SS against 95 and 600
   ps; port-register skew 112.6 ps at SS against 55.6 ps, and clock-pin
   slew 112.4 ps at TT against 60 ps (`signoff` clocks). The
