@@ -241,7 +241,7 @@ LVS, DRC, parasitics, electrical, slack, corners, clocks, routing, size,
 grid, the netlist against the RTL, gate simulation, macros and the planted
 faults) and by every own check. Timing, clocks, electrical rules, routing,
 DRC and LVS are open, so the layout of run 12 is not clean and not signed
-off. The IR drop and power did not finish on run 12 within its session;
+off. The IR drop and power had not finished on run 12 when these figures were written;
 their figures are run 10's, on run 10's database. Figures marked as
 estimates rest on the SRAM's typical-only model.
 

@@ -250,6 +250,6 @@ from sign-off's (-0.6 ps on 4). The flow's SDC leaves ``scan_en`` and
 a sign-off mode also times was not traced.
 
 Power, ir, sdc, constrained, exceptions and goals were started in the
-second run but had not finished when the session was landed. They and the
+second run but had not finished when these figures were written. They and the
 checks of the RTL alone (lock, design, bench, coverage, mutants) keep their
 run 10 results, on run 10's database.

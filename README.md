@@ -36,7 +36,7 @@ Run 12 was not a whole sign-off run. On its final database `signoff run
 electrical, slack, corners, clocks, routing and faults, then size, grid,
 rtl, gatesim and macros, and every own check ran. Power, ir, sdc,
 constrained, exceptions and goals were started on it too but had not
-finished when the session was landed; they and the checks of the RTL alone
+finished when these figures were written; they and the checks of the RTL alone
 (lock, design, bench, coverage, mutants) last ran in run 10's whole
 sign-off run, on run 10's database, which differs from run 12's by the
 ECO's cells and routes; their figures are run 10's and are marked so. No `make signoff`
