@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # the scan shift mode) and ECO_STEP=route. The router alone needs up to 43 GB, so its
 # session carries neither the timer nor the parasitics of the repair.
 set eco_step $::env(ECO_STEP)
+set flow_dir [file dirname [file normalize [info script]]]
 set steps_report $reports/5_3_eco_steps_$eco_step.txt
 set step_start [clock seconds]
 file delete $steps_report
@@ -228,16 +229,26 @@ proc open_for_repair {odb} {
 }
 
 # End of a repair session: new and resized cells are legalized, the changed nets lose
-# their wires, the incremental global route gives them guides, and the database is saved.
-# Returns the number of nets that lost their wires and the number of new nets.
-proc place_and_guide_changes {original_cells original_pins congestion_report} {
+# their wires, the global route gives them guides, and the database is saved. An
+# incremental route fits the changed nets into what the other nets' guides leave; a full
+# route routes every net again, as the route stage does. Returns the number of nets that
+# lost their wires and the number of new nets.
+proc place_and_guide_changes {original_cells original_pins congestion_report route} {
+  global platform min_routing_layer max_routing_layer min_clock_layer
   legalize_changed $original_cells
   step_done "detailed placement"
   lassign [clear_changed_wires $original_cells $original_pins] rerouted new_nets
   puts "wires removed from $rerouted changed nets, $new_nets new nets"
   step_done "changed nets"
-  global_route -end_incremental -congestion_report_file $congestion_report
-  step_done "incremental global route"
+  if {$route eq "incremental"} {
+    global_route -end_incremental -congestion_report_file $congestion_report
+    step_done "incremental global route"
+  } else {
+    source [file join $::flow_dir grt_layers.tcl]
+    global_route -congestion_report_file $congestion_report -congestion_iterations 15 \
+      -allow_congestion -verbose -critical_nets_percentage 10 -resistance_aware
+    step_done "global route"
+  }
   save_stage 5_3_eco_repair
   step_done save
   return [list $rerouted $new_nets]
@@ -267,8 +278,6 @@ if {$eco_step eq "repair"} {
   set original_cells [cell_states]
   set original_pins [net_pins]
 
-  global_route -start_incremental
-
   # repair at both corners
   # Slew and capacitance come first, since the long routed nets are most of the setup miss.
   set masters(start) [cell_masters]
@@ -292,8 +301,22 @@ if {$eco_step eq "repair"} {
   set after_repair [timing_figures]
   step_done "timing after repair"
 
+  # The changed nets are routed with all others in a new global route. On run 12 the
+  # incremental global route fitted them into what the other nets' guides left, round the
+  # crowded middle band: repair had reached -20.2 ps at SS with the changed nets estimated
+  # from their placement, and the route gave -318.3 ps. On its worst path the slew buffer
+  # wire24098 drove u_output 134 um away over guides of 479 pieces that climbed from M2 to
+  # M7 and back; the net was routed at 345 um, with 262 ps of wire delay and 786 ps of
+  # slew at its load (the net it replaced had been routed at 175 um).
   lassign [place_and_guide_changes $original_cells $original_pins \
-    $reports/5_3_eco_congestion.rpt] rerouted new_nets
+    $reports/5_3_eco_congestion.rpt full] rerouted new_nets
+
+  # Timing on the new guides, every net estimated from its global route. It reads more
+  # pessimistic than the extraction of the routed nets: on run 12's repaired database,
+  # -578.0 ps at SS against -318.3 ps after its route.
+  estimate_parasitics -global_routing
+  set on_guides [timing_figures]
+  step_done "timing on the global route"
 
   # repair report
   set cell_area 0.0
@@ -334,7 +357,7 @@ if {$eco_step eq "repair"} {
   puts [exec cat $reports/5_3_eco_repair.txt]
 
   set handle [open $figures_file w]
-  puts $handle [list $before_repair $after_repair]
+  puts $handle [list $before_repair $after_repair $on_guides]
   close $handle
 } elseif {$eco_step eq "shift"} {
   # shift session
@@ -372,7 +395,7 @@ if {$eco_step eq "repair"} {
   step_done "hold repair"
 
   lassign [place_and_guide_changes $original_cells $original_pins \
-    $reports/5_3_eco_shift_congestion.rpt] rerouted new_nets
+    $reports/5_3_eco_shift_congestion.rpt incremental] rerouted new_nets
 
   set handle [open $reports/5_3_eco_repair.txt a]
   puts $handle ""
@@ -457,7 +480,7 @@ if {$eco_step eq "repair"} {
     }
   }
   set handle [open $figures_file]
-  lassign [read $handle] before_repair after_repair
+  lassign [read $handle] before_repair after_repair on_guides
   close $handle
 
   set summary $reports/5_3_eco_summary.txt
@@ -468,10 +491,12 @@ if {$eco_step eq "repair"} {
     puts $handle [format "router passes           %d (bounded)" [expr {$::env(ECO_ROUTE_ITERATIONS) + 1}]]
   }
   puts $handle ""
-  puts $handle "Parasitics are extracted with the kit's rules before repair and after the route. The"
-  puts $handle "middle column keeps the old extraction for the nets that repair changed."
+  puts $handle "Parasitics are extracted with the kit's rules before repair and after the route. After"
+  puts $handle "repair, the nets that repair changed or added are estimated from their placement and the"
+  puts $handle "others keep the old extraction; on the global route, every net is estimated from its guides."
   puts $handle ""
-  puts $handle [format "%-6s %-30s %12s %12s %12s" corner figure before "after repair" "after route"]
+  puts $handle [format "%-6s %-30s %12s %12s %12s %12s" corner figure before "after repair" \
+    "global route" "after route"]
   foreach corner {slow fast} {
     foreach {check key label} {
       setup wns "setup WNS (ps)" setup tns "setup TNS (ps)" setup endpoints "setup failing endpoints"
@@ -481,7 +506,7 @@ if {$eco_step eq "repair"} {
     } {
       set line [format "%-6s %-30s" $corner $label]
       set style [expr {$key in {endpoints pins} ? " %12.0f" : " %12.1f"}]
-      foreach figures [list $before_repair $after_repair $after_route] {
+      foreach figures [list $before_repair $after_repair $on_guides $after_route] {
         append line [format $style [dict get $figures $corner $check $key]]
       }
       puts $handle $line
