@@ -230,9 +230,11 @@ proc open_for_repair {odb} {
 
 # End of a repair session: new and resized cells are legalized, the changed nets lose
 # their wires, the global route gives them guides, and the database is saved. An
-# incremental route fits the changed nets into what the other nets' guides leave; a full
-# route routes every net again, as the route stage does. Returns the number of nets that
-# lost their wires and the number of new nets.
+# incremental route fits the changed nets into what the other nets' guides leave. A full
+# route takes every wire off first, since the global router leaves a net with wires as
+# it is and counts its wires as used, and routes every net again, as the route stage
+# does. Returns the number of nets that lost their wires for a change and the number of
+# new nets.
 proc place_and_guide_changes {original_cells original_pins congestion_report route} {
   global platform min_routing_layer max_routing_layer min_clock_layer
   legalize_changed $original_cells
@@ -244,6 +246,12 @@ proc place_and_guide_changes {original_cells original_pins congestion_report rou
     global_route -end_incremental -congestion_report_file $congestion_report
     step_done "incremental global route"
   } else {
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] in {SIGNAL CLOCK}} {
+        destroy_wire $net
+      }
+    }
+    step_done "all wires removed"
     source [file join $::flow_dir grt_layers.tcl]
     global_route -congestion_report_file $congestion_report -congestion_iterations 15 \
       -allow_congestion -verbose -critical_nets_percentage 10 -resistance_aware
@@ -307,7 +315,9 @@ if {$eco_step eq "repair"} {
   # from their placement, and the route gave -318.3 ps. On its worst path the slew buffer
   # wire24098 drove u_output 134 um away over guides of 479 pieces that climbed from M2 to
   # M7 and back; the net was routed at 345 um, with 262 ps of wire delay and 786 ps of
-  # slew at its load (the net it replaced had been routed at 175 um).
+  # slew at its load (the net it replaced had been routed at 175 um). A global route of
+  # the changed nets alone, with the other nets' wires in place, left 536 overflow and
+  # -280.9 ps at SS on the guides (run 13's first try).
   lassign [place_and_guide_changes $original_cells $original_pins \
     $reports/5_3_eco_congestion.rpt full] rerouted new_nets
 
