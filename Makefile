@@ -177,13 +177,15 @@ $(RESULTS)/5_2_route.odb: $(STAMPS)/route
 route: $(RESULTS)/5_2_route.odb
 
 # timing repair on the routed database, and a new route of every net from the repaired guides
-# Repair and route are two sessions, so that the router has the memory to itself.
+# Repair (with a new global route of every net), hold in the shift mode and route are three
+# sessions, so that the router has the memory to itself.
 # ECO_ROUTE_ITERATIONS limits the router's passes for a trial. The flow leaves it empty,
 # so the router runs to its own end. The route session peaked at 43.9 GB at 12 threads
 # (run 10), so nothing large may run beside it on a 47 GB machine.
 ECO_ROUTE_ITERATIONS ?=
 
-$(STAMPS)/eco: $(RESULTS)/5_2_route.odb $(SDC_DEPS) $(dir $(SDC_FILE))shift.sdc $(SETUP) flow/eco.tcl FORCE
+$(STAMPS)/eco: $(RESULTS)/5_2_route.odb $(SDC_DEPS) $(dir $(SDC_FILE))shift.sdc $(SETUP) flow/eco.tcl \
+    flow/grt_layers.tcl FORCE
 	$(call stamp,iterations=$(ECO_ROUTE_ITERATIONS))
 
 $(RESULTS)/5_3_eco.odb: $(STAMPS)/eco

@@ -1,4 +1,4 @@
-# Timing repair of the routed mcs_top and the route of the nets it changed
+# Timing repair of the routed mcs_top, and a new global and detailed route of every net
 source [file join [file dirname [info script]] setup.tcl]
 
 # The stage runs in three sessions: ECO_STEP=repair (flow's SDC), ECO_STEP=shift (hold in
