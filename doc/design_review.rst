@@ -13,9 +13,9 @@ and C23 from run 9's global route and its one-pass detailed route, and
 C24 to C27 from a reading of the C22 change against the specification and
 the plan that was independent of the change, C28 to C30 from run 10's
 ECO route and final database, C31 from run 10's sign-off in the shift
-mode, and C32 from run 12's ECO route and its clock arrivals. Every fix
+mode, and C32 from run 12's ECO route and its routed wires. Every fix
 below is in the plan and the interface specification, except the flow
-fixes of C28 to C31, which are in the flow's scripts; C32 is open. Tests
+fixes of C28 to C32, which are in the flow's scripts. Tests
 are runs of the testbench, named by their ``+test`` argument, and the other checks are named by the run that shows them.
 
 .. list-table::
@@ -513,18 +513,26 @@ are runs of the testbench, named by their ``+test`` argument, and the other chec
        (39 hold buffers); the run's sign-off slack in shift names the
        figure after the route.
    * - C32
-     - The ECO route routes every net again, the clock nets too, so the
-       extraction that the ECO repair judged no longer holds for any net.
-       On run 12 the clock spread without derates grew from 111.6 ps on
-       the tree stage to 205.2 ps: +50 ps on the 100 um root net of the
-       ``clk`` tree and +89 ps on the routed leaves below the enqueue's
-       clock gate clones at the north edge; setup moved from -20.2 ps after
-       the repair to -318.3 ps after the route, hold at FF from 0 to
-       -59.9 ps.
+     - On run 12 setup moved from -20.2 ps after the ECO repair to
+       -318.3 ps after the ECO route, hold at FF from 0 to -59.9 ps. The
+       record first put this on the clock nets, from a trace that compared
+       the tree stage's estimate with the final extraction (clock spread
+       111.6 to 205.2 ps). The routed wires say otherwise: the ECO route
+       routed the clock nets again much as run 10's route had (layer
+       totals within 10%, the root net identical), while the nets that the
+       repair changed or added were routed up to 2.5 times longer. The
+       incremental global route fits them into what the other nets'
+       guides leave, so in the crowded middle band it sends them round:
+       the worst path's slew buffer drove a 134 um net that was routed at
+       345 um, with 786 ps of slew at its load.
      - high
-     - Open. The clock nets should keep their wires through the ECO route
-       (they are few, and the repair does not change them), and get the
-       trunk, rule and layers of the plan's clocking section before the
-       signals are routed.
-     - run 12 record, Clock arrivals (``scripts/clock_arrivals.tcl`` on
-       the tree stage's and the final database)
+     - The repair session takes every wire off after repair and routes
+       every net again in a full global route with the route stage's
+       options and layer adjustments, then times every net on the new
+       guides, so that the stage is judged before the detailed route.
+       The clock trunk of the plan's clocking section is still not built.
+     - run 13 record: with every net estimated from its guides, -280.9 ps
+       at SS and 536 overflow with the changed nets routed alone, -90.0 ps
+       and 31 overflow with every net routed again; wire comparison of run
+       10's route and run 12's final database (``scripts/net_wires.tcl``,
+       ``scripts/compare_wires.py``)

@@ -414,16 +414,20 @@ signals. It is not built yet, so both limits stay open.
 Run 12 shows where the routed spread comes from (``scripts/clock_arrivals.tcl``,
 derates off, ``func`` at SS). With the placement estimate on the tree
 stage's database the arrivals span 602.9 to 714.5 ps (111.6 ps, the SRAMs
-of bank 7 the latest); on the final database, after the ECO route routed
-every clock net again, they span 595.6 to 800.8 ps (205.2 ps). The latest
-sink, a lane entry register of the enqueue below a clock gate clone at the
-north edge, is 149 ps later than estimated: 50 ps of it on the 100 um root
-net from the port buffer to the ``clk`` tree's first buffer, and 89 ps on
-the three routed nets below its clock gate clone (x = 290 to 308 um,
-y = 77 to 84 um). The earliest sinks, on the register tree's branch, which leaves
-the port buffer through a short net, moved by 7 ps. The root net and the gated leaves at the
-north edge are therefore the first places for the trunk's rule and layers
-and for routing the clock ahead of the signals.
+of bank 7 the latest); on the final database's extraction they span 595.6
+to 800.8 ps (205.2 ps). The latest sink, a lane entry register of the
+enqueue below a clock gate clone at the north edge, is 149 ps later than
+estimated: 50 ps of it on the 100 um root net from the port buffer to the
+``clk`` tree's first buffer, and 89 ps on the three routed nets below its
+clock gate clone (x = 290 to 308 um, y = 77 to 84 um). The earliest sinks,
+on the register tree's branch, which leaves the port buffer through a
+short net, moved by 7 ps. The ECO route did not cause this: it routed the
+clock nets again much as run 10's route had, the root net identically
+(``scripts/net_wires.tcl`` and ``scripts/compare_wires.py``, run 13
+record), so the growth is the step from the estimate to any route of
+these nets. The root net and the gated leaves at the north edge are
+therefore the first places for the trunk's rule and layers and for
+routing the clock ahead of the signals.
 
 TAP and scan ports get 40% of their periods. ``tdo`` changes on the
 falling edge of ``tck`` at 20 ns, which leaves it 4 ns before the 16 ns

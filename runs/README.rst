@@ -199,3 +199,13 @@ is at D = 3.
      - 104 router markers after the tenth pass, all in one spot of the match fence, 0 unrouted
      - 16,970.8 at the final stage
      - ``2026-12-25-run12-eco-estimates.rst``
+   * - run13, ECO and final
+     - 871f7fa, run 10's route, ECO of ce85a42 and 59bae98
+     - ECO repair as run 12, new global route of every net, shift-mode hold session, ECO route bounded at ten passes, fill, GDS, sign-off checks of the changed items
+     - -20.2 after the ECO repair; -90.0 on the new guides; -182.5 on the final extraction
+     - -14,712 on the final extraction
+     - 9,704 hold buffers, 4.17%; hold at FF -36.2 ps on 47 endpoints after the route
+     - 31 on the new global route
+     - 1 router marker after the tenth pass (M4 spacing to VDD), 0 unrouted
+     - 16,970.8 at the final stage
+     - ``2026-12-25-run13-full-global-route.rst``
