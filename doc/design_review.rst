@@ -470,7 +470,9 @@ are runs of the testbench, named by their ``+test`` argument, and the other chec
        after passes 0 to 3, peak 45.0 GB; the guides kept their layers.
        Run 12 record, ECO route: 104 markers after ten passes (bounded),
        all in one spot of 3.3 by 4.3 um in the match fence, and 10 LVS
-       shorts. No route has yet run to the router's own end.
+       shorts. Run 13 record, ECO route (new global route of every net): 1
+       marker after ten passes, no LVS short. No route has yet run to the
+       router's own end.
    * - C29
      - The ECO repair chooses buffers for new nets that have no parasitics,
        because the session holds only the old route's extraction: a
@@ -533,6 +535,10 @@ are runs of the testbench, named by their ``+test`` argument, and the other chec
        The clock trunk of the plan's clocking section is still not built.
      - run 13 record: with every net estimated from its guides, -280.9 ps
        at SS and 536 overflow with the changed nets routed alone, -90.0 ps
-       and 31 overflow with every net routed again; wire comparison of run
-       10's route and run 12's final database (``scripts/net_wires.tcl``,
-       ``scripts/compare_wires.py``)
+       and 31 overflow with every net routed again; after the detailed
+       route -182.5 ps at SS (run 12: -318.3 ps), TNS -14.7 ns (-71.3 ns),
+       hold at FF -36.2 ps on 47 endpoints in the flow's view (-59.9 ps on
+       457); wire comparison of run 10's route and run 12's final database
+       (``scripts/net_wires.tcl``, ``scripts/compare_wires.py``). The route
+       still loses 160 ps against the repair's view, which times the
+       repair's own nets by their placement estimate; that step is open.

@@ -9,15 +9,14 @@ what the chip team needs to place, connect, time and test it. The ports and
 their behaviour are in the interface specification, the floorplan and
 clocking in the plan.
 
-Every measured figure below comes from run 12 (RTL of commit 871f7fa, the
+Every measured figure below comes from run 13 (RTL of commit 871f7fa, the
 current RTL; run 10's placement, tree and first route with the ECO stage of
-commit 17bdea8, as its run record says) unless it names run 10, and stands
-once, in the table under Figures of run 12, so that it can be replaced
-from the final run. Run 12 is the best routed database of the current RTL,
-and it is not signed off: its route stopped after ten passes with 104
-router markers in one spot, and it misses setup by 318 ps at SS (see the
-table). The figures that name run 10 come from checks that were not run
-again on run 12's database.
+commits ce85a42 and 59bae98, as its run record says) unless it names
+another run, and stands once, in the table under Figures of run 13, so that
+it can be replaced from the final run. Run 13 is the best routed database
+of the current RTL, and it is not signed off: its route stopped after ten
+passes with one router marker, and it misses setup by 183 ps at SS and hold
+by 36 ps at FF (see the table).
 
 Outline and pins
 ----------------
@@ -50,7 +49,7 @@ length, so its latest sinks are at the east end. ``tck`` reaches only the
 TAP, which sits at the west end. Both trees are inside the block, and the
 chip delivers each clock to its pin only. The insertion delays, as the mean
 and the latest arrival at the block's registers, are in the table under
-Figures of run 12. The mean arrival is what the chip's clock tree has to
+Figures of run 13. The mean arrival is what the chip's clock tree has to
 balance against (see Port timing).
 
 In scan test ``clk`` also clocks the TAP, and ``tck`` is not used. The
@@ -134,8 +133,8 @@ The specification allows a static drop of 3% per rail at 1.25 times
 full-load power, which is 2.4% at full load. The block is flat and the
 bumps are its sources, so this level takes the whole limit. No share is
 left for the chip's own drop up to the bumps, which adds to the block's. The drop
-of run 10 (not run again on run 12) is in the figures table: 1.84% on VDD and 1.43% on VSS, so about
-0.56 of the 2.4 points are left on VDD for the chip's grid up to the bumps
+of run 13 is in the figures table: 1.79% on VDD and 1.42% on VSS, so about
+0.61 of the 2.4 points are left on VDD for the chip's grid up to the bumps
 if the chip holds the same total. It rests on the specification's estimate
 of 2.5 mW per macro.
 
@@ -208,8 +207,9 @@ following therefore rest on the typical-only model and are estimates:
   pin capacitance.
 
 The port arcs of the timing models end and start at registers, so no arc
-passes through a macro. The worst setup and hold paths of run 12 do not
-touch a macro either.
+passes through a macro. The worst setup path of run 13 does not touch a
+macro; its worst hold path at FF ends at a macro's read address (bank 3's
+head pointer), so that figure is an estimate.
 
 Test
 ----
@@ -228,65 +228,69 @@ length, its elements in order from ``scan_in``, and which of them invert.
 The flow writes it from the final database with the other views, and a
 pattern must be generated from the table of the database that is
 delivered. A full load takes as many shift edges as the longest chain has
-flops, 989 on run 12. The chains are shown to shift in a zero-delay
+flops, 989 on run 13. The chains are shown to shift in a zero-delay
 simulation of the final netlist; the shift mode's hold figure at FF is in
 the table.
 
-Figures of run 12
+Figures of run 13
 -----------------
 
-Run 12's final database was checked by ``signoff run --only`` on the
-checks that its ECO changes (structure, placement, equivalence, crossings,
-LVS, DRC, parasitics, electrical, slack, corners, clocks, routing, size,
-grid, the netlist against the RTL, gate simulation, macros and the planted
-faults) and by every own check. Timing, clocks, electrical rules, routing,
-DRC and LVS are open, so the layout of run 12 is not clean and not signed
-off. The IR drop and power had not finished on run 12 when these figures were written;
-their figures are run 10's, on run 10's database. Figures marked as
-estimates rest on the SRAM's typical-only model.
+Run 13's final database was checked by ``signoff run --only`` on
+structure, placement, equivalence, crossings, LVS, DRC, parasitics,
+electrical, slack, corners, clocks and routing, and in a second run on
+power, IR drop, SDC, constraints, exceptions, goals, size, grid, macros and
+gate simulation, and by every own check. The netlist against the RTL and
+the planted faults ran on run 12's final netlist, which is byte for byte
+run 13's. Timing, clocks, electrical rules and routing are open, so the
+layout of run 13 is not signed off. Figures marked as estimates rest on
+the SRAM's typical-only model.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 38 22 10
 
    * - Figure
-     - Run 12
+     - Run 13
      - Source
      - Estimate
    * - ``clk`` latest arrival (insertion)
-     - 842.7 ps at SS, 576.4 ps at FF (limit 600 ps)
+     - 784.4 ps at SS, 506.4 ps at FF (limit 600 ps)
      - own clock check
      -
    * - ``clk`` skew over registers and macro clock pins
-     - 236.1 ps at SS, 214.7 ps at FF (limit 95 ps)
+     - 171.5 ps at SS, 138.6 ps at FF (limit 95 ps)
      - own clock check
      - partly
    * - ``tck`` latest arrival and skew
-     - 224.1 and 32.1 ps at SS, 124.8 and 17.9 ps at FF
+     - 228.0 and 32.3 ps at SS, 127.3 and 18.2 ps at FF
      - own clock check
      -
    * - setup, ``func``, ``mbist`` and ``capture`` at SS
-     - WNS -318 ps in each, 974 endpoints in ``func`` (the banks' phase to
-       the release registers, part A of the match iteration); -66 ps at
-       TT (51 endpoints); met at FF
+     - WNS -183 ps in each, 455 endpoints in ``func`` (the enqueue's
+       arrival count to ``enq_full``, part A of the match iteration, the
+       occupancy count, the lane-head choice into the banks); met at TT
+       and FF
      - sign-off, slack
      -
-   * - hold at FF, every mode
-     - WNS -0.6 ps, 4 endpoints (``enq_desc[19]`` into a lane entry)
+   * - hold
+     - at FF -36.2 ps in ``func`` (44 endpoints; bank 3's head pointer
+       into its SRAM's read address), ``shift`` and ``capture`` (47),
+       -18.0 ps in ``mbist`` (21); at TT -15.0 ps on 3 endpoints
      - sign-off, slack
-     -
+     - the worst path
    * - ``shift``
-     - hold met at SS; -0.6 ps at FF (the same enqueue endpoints)
+     - hold met at SS; at TT and FF as above
      - sign-off, slack
      -
    * - slew and capacitance
-     - 431 pins over the slew limit at SS, worst 0.898 ns; 1 pin at
-       23.34 fF against 23.04 fF
+     - 404 pins over the slew limit at SS, worst 0.836 ns (a lane reset
+       synchronizer's reset pin); 2 pins over the capacitance limit, worst
+       32.4 fF against 23.04 fF
      - sign-off, electrical
      -
-   * - static IR drop at full load (limit 2.4%), run 10
-     - VDD 1.84% (12.9 mV), VSS 1.43% (10.0 mV)
-     - sign-off, ir (run 10)
+   * - static IR drop at full load (limit 2.4%)
+     - VDD 1.79% (12.5 mV), VSS 1.42% (9.9 mV)
+     - sign-off, ir
      - yes
    * - cells and area
      - 120,100 cells, 16,970.8 um2 of cells, 2,247.2 um2 of macros
@@ -304,14 +308,13 @@ estimates rest on the SRAM's typical-only model.
      -
    * - MBIST through the TAP on the final netlist
      - the testbench's runs, the MBIST run with its planted faults among
-       them, pass in gate simulation on both netlists
+       them, pass in gate simulation on both netlists (24 of 24)
      - sign-off, gate simulation
      -
    * - routing, DRC and LVS
-     - 104 router markers after ten passes, all in one spot of the match
-       fence, 0 unrouted nets; sign-off's routing check passes 4 of 20
-       rule items, every violation in that spot; 2 DRC markers in the 80
-       of 396 windows checked; LVS finds 10 shorts
+     - 1 router marker after ten passes (an M4 spacing to a VDD strap), 0
+       unrouted nets; ROUTING_INTEGRATION; no DRC marker in the 80 of 396
+       windows checked; LVS finds no short
      - sign-off, routing, drc and lvs
      -
 
@@ -330,7 +333,7 @@ Timing abstract against flat timing
 
 ``make check-abstract`` compares each timing model with flat timing of the
 same database and parasitics, one mode and corner a session, for a few ports
-of every interface. The table gives run 12's final database in ``func`` at
+of every interface. The table gives run 13's final database in ``func`` at
 SS (ps; setup and hold as the required margin at the port, outputs as clock
 to output), from the check's report of that run (``abstract_func_slow.txt``). The flat figures use the mode's SDC as it stands. With its derates and
 driving cells taken out, every arc equals the model's to within 0.1 ps,
@@ -342,25 +345,26 @@ the 4 fF load that the table counts on top of the arrival.
 ============== ============ ================= ================= ===============
 Port           Arc          Model             Flat              Difference
 ============== ============ ================= ================= ===============
-enq_valid[0]   setup r / f  -153.4 / -111.5   -150.3 / -101.5   -3.0 / -10.0
-enq_valid[0]   hold r / f   400.3 / 389.9     492.9 / 484.7     -92.6 / -94.7
-enq_desc[5]    setup r / f  -381.6 / -353.9   -376.0 / -348.8   -5.6 / -5.2
-enq_desc[5]    hold r / f   431.8 / 410.5     525.4 / 507.6     -93.6 / -97.1
-tdi            setup r / f  74.7 / 74.4       86.6 / 87.2       -11.9 / -12.8
-tdi            hold r / f   7.8 / 26.1        33.2 / 53.4       -25.4 / -27.3
-enq_ready[2]   output r / f 882.3 / 872.3     985.0 / 976.0     -102.7 / -103.7
-enq_full[3]    output r / f 813.6 / 808.5     909.3 / 905.9     -95.7 / -97.4
-xbar_sel[17]   output r / f 876.4 / 859.1     975.6 / 959.3     -99.2 / -100.2
-rel_ptr[9]     output r / f 892.9 / 875.8     991.1 / 974.6     -98.2 / -98.7
-rel_valid[0]   output r / f 847.3 / 828.3     943.7 / 925.4     -96.5 / -97.1
-tdo            output r / f 395.6 / 383.6     432.2 / 421.4     -36.5 / -37.8
+enq_valid[0]   setup r / f  -200.1 / -190.5   -198.1 / -188.8   -2.0 / -1.7
+enq_valid[0]   hold r / f   464.8 / 444.7     553.6 / 536.1     -88.8 / -91.4
+enq_desc[5]    setup r / f  -359.3 / -331.7   -353.3 / -326.1   -6.0 / -5.6
+enq_desc[5]    hold r / f   409.0 / 387.7     499.9 / 482.1     -90.8 / -94.4
+tdi            setup r / f  73.5 / 73.6       82.9 / 83.9       -9.4 / -10.3
+tdi            hold r / f   8.9 / 27.0        36.9 / 57.0       -28.0 / -30.0
+enq_ready[2]   output r / f 887.6 / 877.7     988.7 / 979.9     -101.1 / -102.2
+enq_full[3]    output r / f 819.7 / 815.9     914.0 / 911.9     -94.3 / -96.0
+xbar_sel[17]   output r / f 895.3 / 878.4     993.8 / 977.9     -98.5 / -99.5
+rel_ptr[9]     output r / f 844.2 / 831.3     939.1 / 927.3     -94.9 / -96.0
+rel_valid[0]   output r / f 866.0 / 847.4     961.7 / 943.8     -95.7 / -96.4
+tdo            output r / f 393.7 / 382.4     432.8 / 422.8     -39.1 / -40.4
 ============== ============ ================= ================= ===============
 
-At FF the differences are smaller: about -17 to -23 ps on enqueue setup,
-about -41 to -43 ps on enqueue hold and -45 ps on ``enq_ready[2]``. In
-``shift`` at SS, ``scan_in[3]`` has a setup of -395.9 / -382.2 ps and a hold
-of 447.1 / 436.2 ps in the model, and ``scan_out[3]`` a clock to output of
-764.9 / 761.4 ps. Run 10's models differed from these by up to 40 ps on
-the enqueue setup arcs. The ``shift`` models are written, and compared, with ``scan_en``
+At FF the differences are smaller: about -15 to -17 ps on enqueue setup,
+about -40 to -41 ps on enqueue hold and -45 ps on ``enq_ready[2]``. In
+``shift`` at SS, ``scan_in[3]`` has a setup of -377.7 / -363.5 ps and a hold
+of 428.6 / 417.9 ps in the model, and ``scan_out[3]`` a clock to output of
+748.0 / 743.9 ps. Run 12's models differed from these by up to 47 ps on
+the enqueue setup arcs (``enq_valid[0]`` rising: -153.4 ps in run 12).
+The ``shift`` models are written, and compared, with ``scan_en``
 free, because with ``scan_en`` held at 1 the timer passes no clock edge
 through the clock gates, and chain 3's first flop sits behind one.

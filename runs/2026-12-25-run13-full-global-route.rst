@@ -201,3 +201,20 @@ Run 12's worst class, the banks' phase to the release registers, is at
 ``enq_full``, part A of the match iteration, the lane-head choice into the
 banks' write registers and the enqueue's input gating; the cell count and
 area equal run 12's, since the netlist is the same.
+
+Clock arrivals
+--------------
+
+``scripts/clock_arrivals.tcl`` on run 13's final database (SS extraction,
+``func``, derates off) puts the ``clk`` arrivals at 601.3 to 745.3 ps, a
+spread of 143.9 ps, where run 12's final database gave 595.6 to 800.8 ps
+(205.2 ps). The root net from the port buffer to ``clkbuf_0_clk`` takes
+the same time as in run 12 (the buffer's output at 257.2 ps against
+260.3). The enqueue's latest register, which was the latest sink of run 12
+at 800.8 ps below its clock gate clone at the north edge, is at 724.1 ps;
+the latest sinks are now bank 4's write registers at 744.8 ps. The clock
+nets were given new guides by the new global route; over all of them the
+length by layer moved by less than 10% against run 12, while single leaf
+nets changed by up to 82 um (``clknet_leaf_15_clk_regs``, 64.5 to 146.0
+um). Which of these changes shortened the enqueue's gated leaves was not
+traced.
