@@ -313,20 +313,19 @@ the SRAM's typical-only model.
      -
    * - routing, DRC and LVS
      - 1 router marker after ten passes (an M4 spacing to a VDD strap), 0
-       unrouted nets; ROUTING_INTEGRATION; no DRC marker in the 80 of 396
+       unrouted nets; sign-off's routing check passes 5 of its 6 items and fails on that spacing; no DRC marker in the 80 of 396
        windows checked; LVS finds no short
      - sign-off, routing, drc and lvs
      -
 
-Sign-off's clocks check of run 12 puts the mean ``clk`` arrival at the
-registers at 676.3 ps at SS, 516.8 ps at TT and 429.4 ps at FF (run 10:
-658.5, 507.2 and 424.6 ps); this is what the chip's clock tree has to
-balance against. The port registers lie up to 112.6 ps from that mean at SS
-(98.2 ps at TT, 92.9 ps at FF), and 103 of the 1,099 are beyond sign-off's
-55.6 ps, so the port budgets are not yet held inside the block; the latest
-of them are the enqueue's lane entries below the clock gate clones at the
-north edge (see the plan, Clocks and modes). Clock-pin slew reaches 112.4
-ps at TT on 22 pins against 60 ps.
+Sign-off's clocks check of run 13 puts the mean ``clk`` arrival at the
+registers at 664.0 ps at SS, 506.8 ps at TT and 420.5 ps at FF (run 12:
+676.3, 516.8 and 429.4 ps); this is what the chip's clock tree has to
+balance against. The port registers lie up to 72.0 ps from that mean at SS
+(65.4 ps at TT, 60.6 ps at FF), and 21 of the 1,099 are beyond sign-off's
+55.6 ps, so the port budgets are not yet held inside the block; the
+farthest is ``u_enqueue.enq_full[30]``, 72 ps early. Clock-pin slew
+reaches 102.4 ps at TT on 13 pins against 60 ps.
 
 Timing abstract against flat timing
 -----------------------------------

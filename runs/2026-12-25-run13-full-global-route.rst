@@ -218,3 +218,56 @@ length by layer moved by less than 10% against run 12, while single leaf
 nets changed by up to 82 um (``clknet_leaf_15_clk_regs``, 64.5 to 146.0
 um). Which of these changes shortened the enqueue's gated leaves was not
 traced.
+
+Checks of the final database
+----------------------------
+
+Run 13 was not given a whole sign-off run, for time. On its final
+database (``build/mcs_top`` pointing at run 13's folder) ``signoff run``
+ran with ``--only`` in two runs beside each other, each with its own
+``--out``: the checks that the ECO changes at 8 jobs, and power, ir, sdc,
+constrained, exceptions, goals, size, grid, macros and gatesim at 3 jobs.
+The own checks ran by hand beside them with ``make -o`` as in run 12, then
+``make views`` and ``make check-abstract`` at 3 threads. The final netlist
+``6_final.v`` is byte for byte run 12's (``cmp``), so the netlist against
+the RTL and the planted faults were not run again; they passed on run 12's.
+
+.. code-block:: text
+
+   PASS  structure, placement, equiv, crossings, parasitics, corners
+   PASS  size, grid, macros; power (4 of 4); gatesim 24 of 24
+   PASS  ir           VDD 1.79% (12.5 mV), VSS 1.42% (9.9 mV) at full load
+   FAIL  lvs          7 of 8: no short; the only failing item is the pending row
+                      mcs_top:lvs:shorts, under which nothing fails any more (row removed)
+   FAIL  drc          3 of 4: no marker in the 80 of 396 windows the deck ran on; the only
+                      failing item is the pending row mcs_top:drc (row removed)
+   OPEN  electrical   slew: 404 pins over at SS (worst the reset pin of
+                      u_enqueue.g_lane_reset[3].u_reset_sync.stages[0], 0.836 ns), 129 at TT,
+                      115 at FF; capacitance: 2 pins, worst 32.36 fF against 23.04
+   OPEN  slack        setup -182.5 ps at SS in func, mbist and capture (455 of 34,713
+                      endpoints, u_enqueue.arrival_input_q[15] to u_enqueue.enq_full[23]);
+                      met at TT and FF; hold at FF -36.2 ps in func (44 endpoints,
+                      g_bank[3].u_bank.head[12] to its SRAM's raddr_in[2]), shift and capture
+                      (47), -18.0 ps in mbist (21); hold at TT -15.0 ps on 3 endpoints
+   OPEN  clocks       port-register skew 72.0 ps at SS (21 of 1,099 over 55.6 ps; the earliest
+                      u_enqueue.enq_full[30] at 592.1 ps, mean 664.0), 65.4 ps at TT, 60.6 ps at FF;
+                      clock-pin slew 102.4 ps at TT on 13 pins (4,243 s)
+   OPEN  routing      5 of 6 items pass; the one violation is the router's marker, M4 spacing
+                      between VDD and net13111 at (251.05, 39.17) um (5,094 s)
+
+   check_chains: PASS (6 passed)      988 to 989 flops a chain, 1,800 lockup latches
+   check_cells: PASS (2 passed)       SLVT 21.6%, hold buffers 4.17% of cell area (9,704)
+   check_floorplan: PASS (9 passed)   on 6_final.odb
+   scan_shift: PASS, 16 chains shifted over 1986 cycles (zero-delay simulation of 6_final.v)
+   check_clocks: skew of clk 171.5 ps at SS and 138.6 ps at FF, insertion 784.4 and 506.4 ps
+                 (open); tck 32.3 and 18.2 ps, 228.0 and 127.3 ps (pass)
+   make views: every view written; make check-abstract: passes in func and shift at SS and FF
+
+Against run 12's checks: setup at SS -318.3 to -182.5 ps, at TT -65.6 ps to
+met; hold at FF -0.6 ps on 4 endpoints to -36.2 ps on 44 (the flow's own
+hold view went the other way, -59.9 to -36.2 ps; the new route moved paths
+that the repair had held with the old wires); slew pins at SS 431 to 404;
+LVS shorts 10 to 0; DRC markers 2 to 0; routing check 4 of 20 to 5 of 6
+items; port-register skew at SS 112.6 to 72.0 ps and clock-pin slew at TT
+112.4 to 102.4 ps; own clock check skew at SS 236.1 to 171.5 ps and
+insertion 842.7 to 784.4 ps.

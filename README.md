@@ -7,6 +7,7 @@ ahead three cells into every queue, and once per eight-cycle slot computes a
 multicast matching of 32 inputs to 32 outputs. The matching leaves as a
 crossbar configuration and a release stream. The block is built flat in
 ASAP7 at 900 MHz, with a TAP, memory BIST and 16 scan chains.
+
 ![Routed layout of run 13](runs/run13_routed.png)
 
 *Routed layout of run 13 (RTL of commit 871f7fa; run 10's placement, tree and first route, ECO stage of commits ce85a42 and 59bae98), signal and clock wires by layer, power grid and fill hidden. The placement by unit is in `runs/run10_placement.png` (run 13 keeps run 10's placement).*
@@ -25,8 +26,8 @@ and runs the ECO stage on them. Its repair is run 12's; what changed is
 that every wire comes off after the repair and every net is routed again
 in a new global route, where run 12 fitted the repair's nets into what the
 old guides left and sent them round the crowded middle band (review row
-C32). Against run 12, setup at SS went from -318 to -183 ps (TNS from
--71.3 to -14.7 ns), setup at TT from -66 ps to met, router markers after
+C32). Against run 12, setup at SS went from -318 to -183 ps (TNS in the
+flow's report from -71.3 to -14.7 ns), setup at TT from -66 ps to met, router markers after
 ten passes from 104 to 1, LVS shorts from 10 to none, DRC markers in the
 sampled windows from 2 to none, and the clock spread from 236 to 172 ps
 at SS. Setup, hold at TT and FF, slew and capacitance, clock skew and
@@ -39,10 +40,9 @@ electrical, slack, corners, clocks and routing in one run, and power, ir,
 sdc, constrained, exceptions, goals, size, grid, macros and gatesim in a
 second one beside it; every own check ran, and `make views` with `make
 check-abstract`. The checks of the RTL alone (lock, design, bench,
-coverage, mutants), the netlist against the RTL and the planted faults
-last ran on run 10's and run 12's databases, whose netlists differ from run
-13's only by the ECO's cells (run 13's netlist is run 12's); their figures
-are marked with their run. No `make signoff` from a clean checkout of the
+coverage, mutants) last ran in run 10's whole sign-off run and run in CI;
+the netlist against the RTL and the planted faults ran on run 12's final
+netlist, which is byte for byte run 13's. No `make signoff` from a clean checkout of the
 current commit has run to its end, so there is no verdict line and
 `runs/signoff.csv` still holds run 7's figures.
 
@@ -60,7 +60,7 @@ repair (`runs/2026-12-25-run12-eco-estimates.rst`).
 | TCK 25 MHz, asynchronous | CONSTRAINED_TCK; crossings pass | crossings pass | `signoff` sdc, constrained, crossings | CROSS_STATE |
 | Modes func, mbist, shift, capture closed | all four timed at SS, TT and FF; setup fails at SS, hold at TT and FF | setup fails at SS and TT, hold at FF | `signoff` slack, corners | open |
 | Setup and hold uncertainty 33 and 8 ps | SDC_STATE | in every SDC (run 10) | `signoff` sdc | SDC_MET |
-| Port budgets 500 and 555 ps, TAP and scan 40% | CLOCKS_PORT | port-register skew 112.6 ps at SS; clock-pin slew 112.4 ps at TT | `signoff` sdc, clocks | open |
+| Port budgets 500 and 555 ps, TAP and scan 40% | port-register skew 72.0 ps at SS against 55.6 ps (21 of 1,099 port registers; the earliest is `u_enqueue.enq_full[30]`), 65.4 ps at TT, 60.6 ps at FF; clock-pin slew 102.4 ps at TT on 13 pins against 60 ps | port-register skew 112.6 ps at SS; clock-pin slew 112.4 ps at TT | `signoff` sdc, clocks | open |
 | One matching per 8-cycle slot, 112.5 M cells/s per port | 8.000 cycles per slot; gate simulation of every bench run passes on the final netlist | same | bench `+test=workload`, `signoff` gatesim | met |
 | Slot start to crossbar configuration at most 9 cycles | 8 cycles | same | bench `+test=workload` | met |
 | SLVT at most 35% of instances | 21.6% | 21.6% | `make check-cells` | met |
@@ -72,7 +72,7 @@ repair (`runs/2026-12-25-run12-eco-estimates.rst`).
 | 16 scan chains within 2%, lockups | 988 to 989 flops a chain, 1,800 lockup latches | same | `make check-chains` | met |
 | Final netlist shifts every chain | all 16 chains shift over 1,986 cycles | same | `make scan-shift` (zero-delay) | met |
 | MBIST at 900 MHz through the TAP, on the final netlist | the bench's runs, MBIST with a planted fault in one macro among them, pass in gate simulation (24 of 24) | same | `signoff` gatesim | met |
-| Routing, DRC, LVS | 1 router marker after ten passes (bounded; M4 spacing to a VDD strap), 0 unrouted nets; ROUTING_CHECK; DRC no marker in the 80 of 396 windows the deck ran on; LVS no short | 104 markers; 4 of 20 rule items; DRC 2 markers; LVS 10 shorts | `signoff` routing, drc, lvs | ROUTING_STATE |
+| Routing, DRC, LVS | 1 router marker after ten passes (bounded; M4 spacing to a VDD strap), 0 unrouted nets; sign-off's routing check: 5 of 6 items pass, the one violation that marker; DRC no marker in the 80 of 396 windows the deck ran on; LVS no short | 104 markers; 4 of 20 rule items; DRC 2 markers; LVS 10 shorts | `signoff` routing, drc, lvs | open (routing); DRC and LVS met |
 | Clock skew 95 ps and insertion 600 ps (plan) | skew 171.5 ps at SS and 138.6 ps at FF; insertion 784.4 ps at SS and 506.4 ps at FF | 236.1 and 214.7 ps; 842.7 and 576.4 ps | `make check-clocks` | open |
 | Slew and capacitance limits | 404 pins over the slew limit at SS (worst 0.836 ns at a lane reset synchronizer's reset pin), 129 at TT, 115 at FF; 2 pins over the capacitance limit (worst 32.4 fF against 23.0) | 431 pins at SS, worst 0.898 ns; 1 pin | `signoff` electrical | open |
 
@@ -149,9 +149,9 @@ Open, each in `signoff/pending` with its figure:
   on the reset pin of a lane reset synchronizer's first stage), 129 at TT,
   115 at FF; two pins over the capacitance limit (32.4 fF against 23.0).
 - Routing: the ECO route ran ten passes (bounded for time) and left one
-  marker, an M4 spacing to a VDD strap at (251.0, 39.2) um; ROUTING_OPEN
+  marker, an M4 spacing to a VDD strap at (251.0, 39.2) um; sign-off's routing check passes 5 of its 6 items and fails on that one spacing. No ECO fixed it, for time.
 - Skew and insertion of clk: 171.5 and 784.4 ps at SS against 95 and 600
-  ps (138.6 ps and 506.4 ps at FF); CLOCKS_OPEN The trunk and the clock
+  ps (138.6 ps and 506.4 ps at FF); port-register skew 72.0 ps at SS against 55.6 ps (21 of 1,099 port registers; 65.4 ps at TT, 60.6 ps at FF), and clock-pin slew 102.4 ps at TT on 13 pins against 60 ps (`signoff` clocks). The trunk and the clock
   routing ahead of the signals are not built.
 - The cell count is about twice the estimate (Plan, Cell count and window
   depth).
