@@ -239,7 +239,8 @@ Run 13's final database was checked by ``signoff run --only`` on
 structure, placement, equivalence, crossings, LVS, DRC, parasitics,
 electrical, slack, corners, clocks and routing, and in a second run on
 power, IR drop, SDC, constraints, exceptions, goals, size, grid, macros and
-gate simulation, and by every own check. The netlist against the RTL and
+gate simulation, and by every own check. Goals judged nothing in that
+second run, since its figures come from checks of the first. The netlist against the RTL and
 the planted faults ran on run 12's final netlist, which is byte for byte
 run 13's. Timing, clocks, electrical rules and routing are open, so the
 layout of run 13 is not signed off. Figures marked as estimates rest on
@@ -288,6 +289,12 @@ the SRAM's typical-only model.
        32.4 fF against 23.04 fF
      - sign-off, electrical
      -
+   * - power
+     - 46.9 mW (sign-off's power check; activity from a run without cell
+       delays, so glitch power is left out; 2.5 mW per macro from the
+       specification)
+     - sign-off, power
+     - yes
    * - static IR drop at full load (limit 2.4%)
      - VDD 1.79% (12.5 mV), VSS 1.42% (9.9 mV)
      - sign-off, ir

@@ -427,7 +427,11 @@ clock nets again much as run 10's route had, the root net identically
 record), so the growth is the step from the estimate to any route of
 these nets. The root net and the gated leaves at the north edge are
 therefore the first places for the trunk's rule and layers and for
-routing the clock ahead of the signals.
+routing the clock ahead of the signals. On run 13, whose clock nets got new
+guides in the ECO's new global route of every net, the arrivals span 601.3
+to 745.3 ps (143.9 ps), the root net takes the same time as on run 12, and
+the latest sinks are bank 4's write registers; the own clock check gives
+171.5 ps of skew with OCV at SS against the plan's 95 ps.
 
 TAP and scan ports get 40% of their periods. ``tdo`` changes on the
 falling edge of ``tck`` at 20 ns, which leaves it 4 ns before the 16 ns

@@ -237,6 +237,9 @@ the RTL and the planted faults were not run again; they passed on run 12's.
    PASS  structure, placement, equiv, crossings, parasitics, corners
    PASS  size, grid, macros; power (4 of 4); gatesim 24 of 24
    PASS  ir           VDD 1.79% (12.5 mV), VSS 1.42% (9.9 mV) at full load
+   PASS  sdc 39 of 39, constrained 33 of 33, exceptions 3 of 3 (6,301 s); power 46.9 mW
+   ERROR goals        judged nothing: its figures (bench slot cycles, period, die area) come
+                      from checks that ran in the other run; run 10's whole run passed it
    FAIL  lvs          7 of 8: no short; the only failing item is the pending row
                       mcs_top:lvs:shorts, under which nothing fails any more (row removed)
    FAIL  drc          3 of 4: no marker in the 80 of 396 windows the deck ran on; the only

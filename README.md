@@ -57,9 +57,9 @@ repair (`runs/2026-12-25-run12-eco-estimates.rst`).
 |---|---|---|---|---|
 | 900 MHz at SS, 0.63 V, 100 C, 5% OCV | WNS -183 ps in `func`, `mbist` and `capture`, 455 of 34,713 endpoints, TNS -13.9 ns (the enqueue's arrival count to `enq_full`, part A of the match iteration, the occupancy count, the lane-head choice into the banks); met at TT and FF | -318 ps, 974 endpoints; -66 ps at TT; met at FF | `signoff` slack | open |
 | Hold also at FF | -36.2 ps at FF on 44 endpoints in `func` (bank 3's head pointer into its SRAM's read address, an estimate on the SRAM's typical model), -18.0 ps on 21 in `mbist`, -36.2 ps on 47 in `shift` and `capture`; -15.0 ps at TT on 3; `shift` met at SS | -0.6 ps at FF on 4 endpoints in every mode; met at TT | `signoff` slack | open |
-| TCK 25 MHz, asynchronous | CONSTRAINED_TCK; crossings pass | crossings pass | `signoff` sdc, constrained, crossings | CROSS_STATE |
+| TCK 25 MHz, asynchronous | constrained (33 of 33 items) and sdc (39 of 39); crossings pass | crossings pass | `signoff` sdc, constrained, crossings | met |
 | Modes func, mbist, shift, capture closed | all four timed at SS, TT and FF; setup fails at SS, hold at TT and FF | setup fails at SS and TT, hold at FF | `signoff` slack, corners | open |
-| Setup and hold uncertainty 33 and 8 ps | SDC_STATE | in every SDC (run 10) | `signoff` sdc | SDC_MET |
+| Setup and hold uncertainty 33 and 8 ps | in every SDC (sdc 39 of 39 items) | in every SDC (run 10) | `signoff` sdc | met |
 | Port budgets 500 and 555 ps, TAP and scan 40% | port-register skew 72.0 ps at SS against 55.6 ps (21 of 1,099 port registers; the earliest is `u_enqueue.enq_full[30]`), 65.4 ps at TT, 60.6 ps at FF; clock-pin slew 102.4 ps at TT on 13 pins against 60 ps | port-register skew 112.6 ps at SS; clock-pin slew 112.4 ps at TT | `signoff` sdc, clocks | open |
 | One matching per 8-cycle slot, 112.5 M cells/s per port | 8.000 cycles per slot; gate simulation of every bench run passes on the final netlist | same | bench `+test=workload`, `signoff` gatesim | met |
 | Slot start to crossbar configuration at most 9 cycles | 8 cycles | same | bench `+test=workload` | met |
@@ -120,7 +120,11 @@ names another run):
 - the netlist against the RTL and the project's planted faults (each of the
   ten fails its check), on run 12's final netlist, which is byte for byte
   run 13's;
-- GROUP_B_CLOSED
+- sdc (39 of 39 items), constrained (33 of 33) and exceptions (3 of 3),
+  and the static IR drop (VDD 1.79%, VSS 1.42% against 2.4%) (`signoff`,
+  run 13). Goals ran in the same run but judged nothing (error): its
+  figures come from the bench, slack and layout checks, which ran in the
+  other run; it passed 4 of 4 in run 10's whole sign-off run;
 - floorplan, pins and layers, SLVT share (21.6%), hold-buffer area (4.17%),
   chain balance and lockups, and the scan shift of all 16 chains on the
   final netlist (own checks, run 13);
