@@ -122,9 +122,7 @@ names another run):
   run 13's;
 - sdc (39 of 39 items), constrained (33 of 33) and exceptions (3 of 3),
   and the static IR drop (VDD 1.79%, VSS 1.42% against 2.4%) (`signoff`,
-  run 13). Goals ran in the same run but judged nothing (error): its
-  figures come from the bench, slack and layout checks, which ran in the
-  other run; it passed 4 of 4 in run 10's whole sign-off run;
+  run 13);
 - floorplan, pins and layers, SLVT share (21.6%), hold-buffer area (4.17%),
   chain balance and lockups, and the scan shift of all 16 chains on the
   final netlist (own checks, run 13);
@@ -157,6 +155,10 @@ Open, each in `signoff/pending` with its figure:
 - Skew and insertion of clk: 171.5 and 784.4 ps at SS against 95 and 600
   ps (138.6 ps and 506.4 ps at FF); port-register skew 72.0 ps at SS against 55.6 ps (21 of 1,099 port registers; 65.4 ps at TT, 60.6 ps at FF), and clock-pin slew 102.4 ps at TT on 13 pins against 60 ps (`signoff` clocks). The trunk and the clock
   routing ahead of the signals are not built.
+- Goals were not judged on run 13: in its partial run the check had none
+  of its figures (bench slot cycles, period, die area), which come from
+  checks of the other run, and it ended in an error. It passed 4 of 4 in
+  run 10's whole sign-off run.
 - The cell count is about twice the estimate (Plan, Cell count and window
   depth).
 - No `make signoff` from a clean checkout of the current commit has run to
