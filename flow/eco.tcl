@@ -5,8 +5,15 @@ source [file join [file dirname [info script]] setup.tcl]
 # the scan shift mode) and ECO_STEP=route. The router alone needs up to 43 GB, so its
 # session carries neither the timer nor the parasitics of the repair.
 set eco_step $::env(ECO_STEP)
+# The stage runs twice: the first round (5_3_eco) repairs the detailed route's database,
+# the second (5_4_eco) repairs the first round's route with every net extracted from its
+# wires, including the nets that the first round changed or added.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route"}]
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_3_eco"}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 15}]
 set flow_dir [file dirname [file normalize [info script]]]
-set steps_report $reports/5_3_eco_steps_$eco_step.txt
+set steps_report $reports/${eco_stage}_steps_$eco_step.txt
 set step_start [clock seconds]
 file delete $steps_report
 
@@ -38,15 +45,15 @@ proc read_tree_constraints {} {
 # timer keeps them reduced, and the extractor's own network is dropped from the database
 # once written, so that it is not saved with the database.
 proc extract_routes {} {
-  global platform results
+  global platform results eco_stage
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $results/5_3_eco.spef
+  write_spef $results/${eco_stage}.spef
   foreach net [[ord::get_db_block] getNets] {
     $net destroyParasitics
   }
   foreach corner {slow fast} {
-    read_spef -corner $corner -reduce $results/5_3_eco.spef
+    read_spef -corner $corner -reduce $results/${eco_stage}.spef
   }
 }
 
@@ -236,7 +243,7 @@ proc open_for_repair {odb} {
 # does. Returns the number of nets that lost their wires for a change and the number of
 # new nets.
 proc place_and_guide_changes {original_cells original_pins congestion_report route} {
-  global platform min_routing_layer max_routing_layer min_clock_layer
+  global platform min_routing_layer max_routing_layer min_clock_layer eco_stage
   legalize_changed $original_cells
   step_done "detailed placement"
   lassign [clear_changed_wires $original_cells $original_pins] rerouted new_nets
@@ -257,19 +264,65 @@ proc place_and_guide_changes {original_cells original_pins congestion_report rou
       -allow_congestion -verbose -critical_nets_percentage 10 -resistance_aware
     step_done "global route"
   }
-  save_stage 5_3_eco_repair
+  save_stage ${eco_stage}_repair
   step_done save
   return [list $rerouted $new_nets]
 }
 
-set figures_file $results/5_3_eco_repair.figures
+set figures_file $results/${eco_stage}_repair.figures
 
 # repair session
 if {$eco_step eq "repair"} {
-  open_for_repair $results/5_2_route.odb
+  open_for_repair $results/${eco_input}.odb
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   step_done load
+
+  # cells and net pins before repair
+  set original_cells [cell_states]
+  set original_pins [net_pins]
+
+  # Tie cells beside their loads. The scan stage makes one tie per constant pin before
+  # placement, and the placer left some of them far from the pin they hold: on run 13's
+  # final database the ties of the four lane reset synchronizers sat within 45 um of the
+  # west edge, up to 221 um from their RESETN pins, and lane 3's pin had 836 ps of slew at
+  # SS, the worst of the block. Repair of slew leaves constant nets alone, so every tie is
+  # made again beside its load, and the new ties are legalized with the other new cells.
+  # This runs before the parasitics are made, since after them it left the estimator
+  # inconsistent (EST-0104), so the timing before repair already has the new ties.
+  set ties_moved 0
+  foreach tie [list $tie_low $tie_high] {
+    set cell [lindex [get_lib_cells [lindex $tie 0]] 0]
+    set library [get_name [get_property $cell library]]
+    set before [llength [get_cells -hierarchical -filter "ref_name == [lindex $tie 0]"]]
+    repair_tie_fanout -separation 1 $library/[lindex $tie 0]/[lindex $tie 1]
+    incr ties_moved $before
+  }
+  # A new tie joins the fence group of the cell that it holds: the legalizer moves a cell
+  # of no group out of a fence, and the match fence is wider than its reach (run 14's
+  # first try stopped on DPL-0036 for two ties of u_match).
+  set ties_joined 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $original_cells [$inst getName]]
+        || ![regexp {^TIE} [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set group [[$load getInst] getGroup]
+        if {[$load getInst] ne $inst && $group ne "NULL"} {
+          $group addInst $inst
+          incr ties_joined
+          break
+        }
+      }
+    }
+  }
+  puts "tie cells made again: $ties_moved; joining their load's fence group: $ties_joined"
+  step_done "tie cells"
 
   # Nets that repair creates or changes have no extracted parasitics, and with no estimate
   # behind them the timer saw them as bare pins: on run 10 the slew repair chose a BUFx2
@@ -282,10 +335,6 @@ if {$eco_step eq "repair"} {
   set before_repair [timing_figures]
   step_done "timing before repair"
 
-  # cells and net pins before repair
-  set original_cells [cell_states]
-  set original_pins [net_pins]
-
   # repair at both corners
   # Slew and capacitance come first, since the long routed nets are most of the setup miss.
   set masters(start) [cell_masters]
@@ -297,12 +346,15 @@ if {$eco_step eq "repair"} {
   # half of the endpoints and half the moves of the tree stage. It keeps the buffers: at
   # run 10's global route each removed buffer let a long net be rerouted and cost 40 to
   # 80 ps at once, and the incremental router later stopped on a corrupt edge usage.
-  repair_timing -setup -skip_buffer_removal -repair_tns 50 -max_iterations 400 -verbose
+  # The second round repairs with a margin, for the step from its extraction to the new
+  # route (run 13: -20.2 ps after repair, -182.5 ps after the route).
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 50 \
+    -max_iterations 400 -verbose
   set masters(setup) [cell_masters]
   step_done "setup repair"
 
   # The margin covers the step from the reduced parasitics of the old wires to the new route.
-  repair_timing -hold -hold_margin 15 -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
   set masters(hold) [cell_masters]
   step_done "hold repair"
 
@@ -319,7 +371,7 @@ if {$eco_step eq "repair"} {
   # the changed nets alone, with the other nets' wires in place, left 536 overflow and
   # -280.9 ps at SS on the guides (run 13's first try).
   lassign [place_and_guide_changes $original_cells $original_pins \
-    $reports/5_3_eco_congestion.rpt full] rerouted new_nets
+    $reports/${eco_stage}_congestion.rpt full] rerouted new_nets
 
   # Timing on the new guides, every net estimated from its global route. It reads more
   # pessimistic than the extraction of the routed nets: on run 12's repaired database,
@@ -352,7 +404,7 @@ if {$eco_step eq "repair"} {
     }
   }
 
-  set handle [open $reports/5_3_eco_repair.txt w]
+  set handle [open $reports/${eco_stage}_repair.txt w]
   puts $handle [format "%-24s %8s %8s %8s" repair added resized removed]
   foreach {label from to} {"slew and capacitance" start design setup design setup hold setup hold} {
     puts $handle [format "%-24s %8d %8d %8d" $label {*}[cell_changes $masters($from) $masters($to)]]
@@ -363,8 +415,10 @@ if {$eco_step eq "repair"} {
   puts $handle [format "hold buffers in all     %d, %.1f um2, %.2f%% of cells (limit 8%%)" \
     $hold_count $hold_area [expr {100 * $hold_area / $cell_area}]]
   puts $handle [format "nets to route           %d changed, %d new" $rerouted $new_nets]
+  puts $handle [format "tie cells made again    %d, %d of them in a fence group" $ties_moved $ties_joined]
+  puts $handle [format "margins                 setup %s ps, hold %s ps" $setup_margin $hold_margin]
   close $handle
-  puts [exec cat $reports/5_3_eco_repair.txt]
+  puts [exec cat $reports/${eco_stage}_repair.txt]
 
   set handle [open $figures_file w]
   puts $handle [list $before_repair $after_repair $on_guides]
@@ -378,7 +432,7 @@ if {$eco_step eq "repair"} {
   # sign-off's shift mode. A port delay with a reference pin cannot be replaced once set,
   # so the shift mode's SDC is read in a session of its own, on the repaired database.
   set ::env(SDC_FILE) [file join [file dirname $::env(SDC_FILE)] shift.sdc]
-  open_for_repair $results/5_3_eco_repair.odb
+  open_for_repair $results/${eco_stage}_repair.odb
   set block [ord::get_db_block]
   step_done load
 
@@ -386,7 +440,7 @@ if {$eco_step eq "repair"} {
   # added are estimated from their placement.
   estimate_parasitics -placement
   foreach corner {slow fast} {
-    read_spef -corner $corner -reduce $results/5_3_eco.spef
+    read_spef -corner $corner -reduce $results/${eco_stage}.spef
   }
   step_done parasitics
 
@@ -405,9 +459,9 @@ if {$eco_step eq "repair"} {
   step_done "hold repair"
 
   lassign [place_and_guide_changes $original_cells $original_pins \
-    $reports/5_3_eco_shift_congestion.rpt incremental] rerouted new_nets
+    $reports/${eco_stage}_shift_congestion.rpt incremental] rerouted new_nets
 
-  set handle [open $reports/5_3_eco_repair.txt a]
+  set handle [open $reports/${eco_stage}_repair.txt a]
   puts $handle ""
   puts $handle [format "shift mode hold         %.1f ps before, %.1f ps after (both corners)" \
     $shift_before $shift_after]
@@ -415,10 +469,10 @@ if {$eco_step eq "repair"} {
     {*}[cell_changes $masters(start) $masters(hold)]]
   puts $handle [format "shift nets to route     %d changed, %d new" $rerouted $new_nets]
   close $handle
-  puts [exec cat $reports/5_3_eco_repair.txt]
+  puts [exec cat $reports/${eco_stage}_repair.txt]
 } else {
   # route session
-  read_db $results/5_3_eco_repair.odb
+  read_db $results/${eco_stage}_repair.odb
   set block [ord::get_db_block]
   set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $min_clock_layer-$max_routing_layer
@@ -439,11 +493,11 @@ if {$eco_step eq "repair"} {
 
   # The router can stop with DRT-1231, a pin without an access point, on a net that repair
   # did not touch. That net loses its wires too and the route is run once more.
-  set route_options [list -output_drc $reports/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
+  set route_options [list -output_drc $reports/${eco_stage}_drc.rpt -drc_report_iter_step 5 -verbose 1]
   if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
     lappend route_options -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
   }
-  set route_log $reports/5_3_eco_route.log
+  set route_log $reports/${eco_stage}_route.log
   if {[catch {tee -file $route_log [list detailed_route {*}$route_options]} message]} {
     set handle [open $route_log]
     set lines [regexp -all -inline -line {^.*DRT-1231.*$} [read $handle]]
@@ -465,8 +519,8 @@ if {$eco_step eq "repair"} {
   }
   step_done "detailed route"
 
-  save_stage 5_3_eco
-  file delete $results/5_3_eco_repair.odb
+  save_stage $eco_stage
+  file delete $results/${eco_stage}_repair.odb
   step_done save
 
   read_constraints
@@ -478,8 +532,8 @@ if {$eco_step eq "repair"} {
 
   # summary
   set markers 0
-  if {[file exists $reports/5_3_eco_drc.rpt]} {
-    set handle [open $reports/5_3_eco_drc.rpt]
+  if {[file exists $reports/${eco_stage}_drc.rpt]} {
+    set handle [open $reports/${eco_stage}_drc.rpt]
     set markers [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
   }
@@ -493,7 +547,7 @@ if {$eco_step eq "repair"} {
   lassign [read $handle] before_repair after_repair on_guides
   close $handle
 
-  set summary $reports/5_3_eco_summary.txt
+  set summary $reports/${eco_stage}_summary.txt
   set handle [open $summary w]
   puts $handle [format "router markers          %d" $markers]
   puts $handle [format "unrouted nets           %d" $unrouted]
