@@ -13,9 +13,10 @@ and C23 from run 9's global route and its one-pass detailed route, and
 C24 to C27 from a reading of the C22 change against the specification and
 the plan that was independent of the change, C28 to C30 from run 10's
 ECO route and final database, C31 from run 10's sign-off in the shift
-mode, and C32 from run 12's ECO route and its routed wires. Every fix
-below is in the plan and the interface specification, except the flow
-fixes of C28 to C32, which are in the flow's scripts. Tests
+mode, C32 from run 12's ECO route and its routed wires, and C33 and C34
+from run 13's final database and its sign-off checks. Every fix below is
+in the plan and the interface specification, except the flow fixes of C28
+to C34, which are in the flow's scripts. Tests
 are runs of the testbench, named by their ``+test`` argument, and the other checks are named by the run that shows them.
 
 .. list-table::
@@ -542,3 +543,40 @@ are runs of the testbench, named by their ``+test`` argument, and the other chec
        (``scripts/net_wires.tcl``, ``scripts/compare_wires.py``). The route
        still loses 160 ps against the repair's view, which times the
        repair's own nets by their placement estimate; that step is open.
+   * - C33
+     - The scan stage makes one tie cell per constant pin before placement,
+       and the placer left some ties far from the pin that they hold. On run
+       13's final database the ties of the four lane reset synchronizers'
+       ``RESETN`` pins sat within 45 um of the west edge, up to 221 um from
+       their pins; lane 3's pin had 836 ps of slew at SS against 320 ps,
+       the worst pin of the block. Repair of slew leaves constant nets
+       alone, so no repair reached them.
+     - low
+     - Each ECO round first makes every tie cell again beside its load
+       (``repair_tie_fanout``) and puts the new tie in the fence group of
+       that load, since the legalizer moves a cell of no group out of a
+       fence and the match fence is wider than its reach (the first try
+       stopped on two ties of ``u_match``).
+     - run 14 record, ECO repair: 1,705 ties made again, 1,080 of them in a
+       fence group; worst slew at SS on the extraction 541.7 ps against
+       835.6 ps, and the synchronizers' reset pins no longer among the
+       pins over the limit
+   * - C34
+     - The ECO repair times the nets that it changes or adds by their
+       placement estimate, and routes every net again after it. On run 13
+       the repair reached -20.2 ps at SS, the guides read -90.0 ps and the
+       route gave -182.5 ps, with hold at FF at -36.2 ps; a repair on a
+       database whose every net is extracted from its wires had not been
+       run.
+     - high
+     - A second ECO round repairs the first round's route, where every net
+       is extracted from its wires, with setup and hold margins of 20 ps
+       for the step to its own route, and routes every net again; the
+       final stage reads its database.
+     - run 14 record (second round on run 13's routed database): -5.6 ps
+       at SS after the repair, -170.5 ps after the route (537 endpoints
+       against run 13's 455), hold at FF -43.6 ps on 194 endpoints. The
+       step from repair to route stayed (165 ps against 162 ps), so the
+       fix did not close the finding; setup and hold stay in the pending
+       list, and the record names RTL and clock-structure work as the way
+       on.

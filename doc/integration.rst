@@ -16,7 +16,10 @@ another run, and stands once, in the table under Figures of run 13, so that
 it can be replaced from the final run. Run 13 is the best routed database
 of the current RTL, and it is not signed off: its route stopped after ten
 passes with one router marker, and it misses setup by 183 ps at SS and hold
-by 36 ps at FF (see the table).
+by 36 ps at FF (see the table). Run 14, a second ECO round on run 13's
+route, routed clean but missed setup and hold on more endpoints and widened
+the clock spread; its views were not built, and its figures are in its run
+record, not in these notes.
 
 Outline and pins
 ----------------

@@ -209,3 +209,13 @@ is at D = 3.
      - 1 router marker after the tenth pass (M4 spacing to VDD), 0 unrouted
      - 16,970.8 at the final stage
      - ``2026-12-25-run13-full-global-route.rst``
+   * - run14, second ECO round and final
+     - 871f7fa, run 13's route, ECO of 8b70ed2
+     - ties made again, ECO repair on the extraction of run 13's route with 20 ps margins, new global route of every net, shift-mode hold session, ECO route bounded at ten passes, fill, GDS, sign-off checks of the changed items
+     - -5.6 after the ECO repair; -80.5 on the new guides; -170.5 on the final extraction
+     - -19,985 on the final extraction
+     - 17,419 hold buffers, 7.23%; hold at FF -28.1 ps on 348 endpoints after the route
+     - 26 on the new global route
+     - 0 router markers after the tenth pass, 0 unrouted
+     - 17,557.7 at the final stage
+     - ``2026-12-25-run14-second-eco-round.rst``
