@@ -193,29 +193,15 @@ $(RESULTS)/5_3_eco.odb: $(STAMPS)/eco
 	$(call run,5_3_eco_shift,ECO_STEP=shift $(OPENROAD) flow/eco.tcl)
 	$(call run,5_3_eco_route,ECO_STEP=route ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) $(OPENROAD) flow/eco.tcl)
 
-# The second round repairs the first round's route, on which every net that the first
-# round changed or added is extracted from its wires, with a setup margin for the step
-# from that extraction to its own route (run 13: -20.2 ps after the first round's repair,
-# -182.5 ps after its route).
-ECO2_SETUP_MARGIN ?= 20
-ECO2_HOLD_MARGIN ?= 20
-
-$(STAMPS)/eco2: $(RESULTS)/5_3_eco.odb $(SDC_DEPS) $(dir $(SDC_FILE))shift.sdc $(SETUP) flow/eco.tcl \
-    flow/grt_layers.tcl FORCE
-	$(call stamp,iterations=$(ECO_ROUTE_ITERATIONS) setup_margin=$(ECO2_SETUP_MARGIN) hold_margin=$(ECO2_HOLD_MARGIN))
-
-ECO2 := ECO_INPUT=5_3_eco ECO_STAGE=5_4_eco
-$(RESULTS)/5_4_eco.odb: $(STAMPS)/eco2
-	$(call run,5_4_eco_repair,$(ECO2) ECO_STEP=repair ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) \
-	  ECO_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) $(OPENROAD) flow/eco.tcl)
-	$(call run,5_4_eco_shift,$(ECO2) ECO_STEP=shift $(OPENROAD) flow/eco.tcl)
-	$(call run,5_4_eco_route,$(ECO2) ECO_STEP=route ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
-	  $(OPENROAD) flow/eco.tcl)
-
-eco: $(RESULTS)/5_4_eco.odb
+# A second round on the first round's route can be run by hand with ECO_INPUT=5_3_eco,
+# ECO_STAGE=5_4_eco and margins in ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (run 14). It is
+# not part of the flow: its repair reached -5.6 ps at SS and its new route of every net
+# gave -170.5 ps with more failing endpoints than one round, hold buffers at 7.2% of the
+# cell area, and a wider clock spread.
+eco: $(RESULTS)/5_3_eco.odb
 
 # fill, netlist, DEF, SDC and SPEF
-$(STAMPS)/final: $(RESULTS)/5_4_eco.odb $(SDC_DEPS) $(SETUP) flow/final.tcl flow/reports.tcl FORCE
+$(STAMPS)/final: $(RESULTS)/5_3_eco.odb $(SDC_DEPS) $(SETUP) flow/final.tcl flow/reports.tcl FORCE
 	$(call stamp,)
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final

@@ -569,10 +569,12 @@ are runs of the testbench, named by their ``+test`` argument, and the other chec
        database whose every net is extracted from its wires had not been
        run.
      - high
-     - A second ECO round repairs the first round's route, where every net
-       is extracted from its wires, with setup and hold margins of 20 ps
-       for the step to its own route, and routes every net again; the
-       final stage reads its database.
+     - Tried: a second ECO round repairs the first round's route, where
+       every net is extracted from its wires, with setup and hold margins
+       of 20 ps for the step to its own route, and routes every net again.
+       The ECO script takes its input and stage names from the environment
+       for it; the flow keeps one round, since the second did not hold its
+       repair (next column).
      - run 14 record (second round on run 13's routed database): -5.6 ps
        at SS after the repair, -170.5 ps after the route (537 endpoints
        against run 13's 455), hold at FF -43.6 ps on 194 endpoints. The

@@ -5,9 +5,10 @@ source [file join [file dirname [info script]] setup.tcl]
 # the scan shift mode) and ECO_STEP=route. The router alone needs up to 43 GB, so its
 # session carries neither the timer nor the parasitics of the repair.
 set eco_step $::env(ECO_STEP)
-# The stage runs twice: the first round (5_3_eco) repairs the detailed route's database,
-# the second (5_4_eco) repairs the first round's route with every net extracted from its
-# wires, including the nets that the first round changed or added.
+# The flow runs one round (5_3_eco) on the detailed route's database. A second round
+# (ECO_INPUT=5_3_eco ECO_STAGE=5_4_eco) repairs the first round's route with every net
+# extracted from its wires; run 14 ran it by hand, and its route lost what its repair
+# reached as the first round's did, so the flow leaves it out.
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route"}]
 set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_3_eco"}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
@@ -346,8 +347,9 @@ if {$eco_step eq "repair"} {
   # half of the endpoints and half the moves of the tree stage. It keeps the buffers: at
   # run 10's global route each removed buffer let a long net be rerouted and cost 40 to
   # 80 ps at once, and the incremental router later stopped on a corrupt edge usage.
-  # The second round repairs with a margin, for the step from its extraction to the new
-  # route (run 13: -20.2 ps after repair, -182.5 ps after the route).
+  # A second round may repair with a margin, for the step from its extraction to the new
+  # route (run 13: -20.2 ps after repair, -182.5 ps after the route; run 14 with 20 ps:
+  # -5.6 ps after repair, -170.5 ps after the route).
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 50 \
     -max_iterations 400 -verbose
   set masters(setup) [cell_masters]

@@ -10,7 +10,12 @@ with the stage's environment at 12 threads, from copies of the committed
 flow and constraint folders, so that edits in the working tree could not
 reach a running session. A clean ``make`` of commit 8b70ed2 would differ
 from run 14 in one way: its first round would also make the tie cells
-again, which run 13's first round did not.
+again, which run 13's first round did not. After this run the flow went
+back to one ECO round (the final stage reads ``5_3_eco.odb`` unless
+``FINAL_INPUT`` names another), keeping the ties made again; run 14's
+second round and final stage are rerun with ``ECO_INPUT=5_3_eco
+ECO_STAGE=5_4_eco ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=20`` for the three
+ECO sessions and ``FINAL_INPUT=5_4_eco`` for the final stage.
 
 Why a second round
 ------------------

@@ -83,7 +83,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME` and the kit at `$PDK_ROOT`.
 |---|---|
 | `.ci/run` | the test command: checks the tools, then `make ci` |
 | `make ci` | sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its constraint, macro and supply checks, `signoff --early` on the placed database, the floorplan check and the four-state reset check; ends with a passed and failed count |
-| `make synth`, `scan`, `floorplan`, `global_place`, `place`, `chains`, `cts`, `groute`, `route`, `eco`, `final`, `gds` | the flow stages; each saves its database in `build/mcs_top/` and reruns only when the content of its inputs changes; `eco` runs two rounds (`5_3_eco` on the first route, `5_4_eco` on the first round's route, with 20 ps setup and hold margins); each makes the tie cells again beside their loads, repairs setup, hold, slew and capacitance on the routed database at SS and FF with the flow's SDC, takes every wire off and routes every net again in a new global route, then repairs hold in the shift mode and routes every net in detail |
+| `make synth`, `scan`, `floorplan`, `global_place`, `place`, `chains`, `cts`, `groute`, `route`, `eco`, `final`, `gds` | the flow stages; each saves its database in `build/mcs_top/` and reruns only when the content of its inputs changes; `eco` makes the tie cells again beside their loads, repairs setup, hold, slew and capacitance on the routed database at SS and FF with the flow's SDC, takes every wire off and routes every net again in a new global route, then repairs hold in the shift mode and routes every net in detail (a second round on its route, run by hand in run 14 with `ECO_INPUT=5_3_eco ECO_STAGE=5_4_eco` and `FINAL_INPUT=5_4_eco` for the final stage, is left out of the flow, since it did not hold its repair) |
 | `make views`, `check-abstract` | the hand-off views in `build/mcs_top/views/` (GDS, abstract LEF, netlist, SPEF at each corner, an SDC for every mode, timing models of `func` and `shift` at SS and FF, the chain order table), and the timing models against flat timing of the same database |
 | `make pins`, `chain-order`, `images` | the pin table (`doc/mcs_top.pins.txt`) and the chain order table (`doc/mcs_top.chains.txt`) from the databases, and the routed and congestion pictures |
 | `make signoff` | rebuilds to GDS, then runs `signoff` with `--record` (writes `runs/signoff.csv`) and every own check, each to its end, with a passed, failed and open count |
@@ -152,8 +152,7 @@ Open, each in `signoff/pending` with its figure:
 - The cell count is over twice the estimate (Plan, Cell count and window
   depth).
 - No `make signoff` from a clean checkout of the current commit has run to
-  its end: with the second ECO round it needs about twelve hours, more than
-  one session. Run 11, a clean clone of e076b95, stopped in its global
+  its end: at about nine hours it needs more than one session. Run 11, a clean clone of e076b95, stopped in its global
   route when a session ended; runs 13 and 14 were built by hand from run
   10's stages.
 
