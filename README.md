@@ -25,7 +25,8 @@ time on run 13's routed database: every tie cell made again beside its
 load (review row C33), a repair on the extraction of every routed net with
 20 ps setup and hold margins, and a new global and detailed route (review
 row C34). Its route ended with no router marker after ten passes, and
-routing, DRC and LVS pass where sign-off ran them. But the new route of
+sign-off's DRC and LVS pass; its routing check had not finished when these
+figures were committed. But the new route of
 every net again lost what the repair reached: -5.6 ps at SS after repair,
 -170.5 ps after the route in the flow's view (run 13: -182.5 ps), with TNS
 and the hold misses at FF spread over more endpoints than in run 13. Three
