@@ -9,6 +9,8 @@ WINDOW_DEPTH ?= 3
 NUM_THREADS ?= 8
 SDC_FILE ?= constraints/flow.sdc
 PYTHON ?= python3
+# 1 draws the clock trunk (flow/clock_trunk.tcl); 0 leaves the whole tree to the builder
+CLOCK_TRUNK ?= 1
 
 RESULTS ?= build/$(DESIGN)
 LOGS = $(RESULTS)/logs
@@ -18,7 +20,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 SDC_DEPS := $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
 SETUP := flow/config.tcl flow/setup.tcl
 
-export DESIGN WINDOW_DEPTH NUM_THREADS SDC_FILE RTL_FILES RESULTS
+export DESIGN WINDOW_DEPTH NUM_THREADS SDC_FILE RTL_FILES RESULTS CLOCK_TRUNK
 
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
@@ -120,8 +122,8 @@ chains: $(RESULTS)/3_2_chains.odb
 
 # clock tree
 $(STAMPS)/cts: $(RESULTS)/3_2_chains.odb $(SDC_DEPS) $(SETUP) flow/cts.tcl flow/clock_tree.tcl flow/clock_gates.tcl $(wildcard flow/lockups.tcl) \
-    flow/reports.tcl FORCE
-	$(call stamp,)
+    flow/clock_trunk.tcl flow/reports.tcl FORCE
+	$(call stamp,trunk=$(CLOCK_TRUNK))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(call run,4_cts,$(OPENROAD) flow/cts.tcl)

@@ -13,10 +13,11 @@ and C23 from run 9's global route and its one-pass detailed route, and
 C24 to C27 from a reading of the C22 change against the specification and
 the plan that was independent of the change, C28 to C30 from run 10's
 ECO route and final database, C31 from run 10's sign-off in the shift
-mode, C32 from run 12's ECO route and its routed wires, and C33 and C34
-from run 13's final database and its sign-off checks. Every fix below is
+mode, C32 from run 12's ECO route and its routed wires, C33 and C34
+from run 13's final database and its sign-off checks, and C35 and C36
+from run 14's clock trace and the clock trunk trials. Every fix below is
 in the plan and the interface specification, except the flow fixes of C28
-to C34, which are in the flow's scripts. Tests
+to C36, which are in the flow's scripts. Tests
 are runs of the testbench, named by their ``+test`` argument, and the other checks are named by the run that shows them.
 
 .. list-table::
@@ -582,3 +583,41 @@ are runs of the testbench, named by their ``+test`` argument, and the other chec
        fix did not close the finding; setup and hold stay in the pending
        list, and the record names RTL and clock-structure work as the way
        on.
+   * - C35
+     - The clock tree is the tree builder's (finding 3 of the closure
+       work). Its root sits at the centre of the sinks, 216 um from the
+       ``clk`` pin along one port net; the register tree and the clock
+       gates' tree part right behind that net, and the builder evens them
+       with chains of up to nine delay buffers. On run 14's final database
+       the sinks arrive from 612.1 to 818.5 ps at SS with the derates off,
+       and over 500 ps of each sink's latency lies where launch and capture
+       part.
+     - high
+     - A trunk drawn from the outline (``flow/clock_trunk.tcl``, plan,
+       Clocks and modes): a BUFx24 root beside the pin and repeaters to the
+       centre, a binary tree of branch buffers to a tap at the centre of
+       each eighth, each sink on the tap of its eighth, a local tree below
+       each tap and each clock gate, and double width and spacing on the
+       trunk nets. It is the flow's default; ``CLOCK_TRUNK=0`` gives the
+       builder's tree back.
+     - clock trunk trials record: at the tree stage 437.7 to 512.1 ps at
+       SS (run 10's tree: 602.9 to 714.5 ps), 293.4 to 343.7 ps at FF,
+       setup +1.9 ps on the placement estimate (run 10: -10.0 ps), 3,459
+       hold buffers (5,510); global route of the trunk at 4 overflow. Not
+       covered yet: no trunk database has been routed in detail, which is
+       the step that doubled the builder's spread, so the skew and
+       insertion limits stay open.
+   * - C36
+     - In the first trunk trial every macro's clock pins went on a net
+       behind a BUFx4f delay buffer, up to 83 ps later than the flops
+       beside them. The step that delays early branches had moved the four
+       registers of the macro's own leaf buffer behind a delay buffer, and
+       the macro pins then joined the nearest leaf, which was that delay
+       buffer's net.
+     - medium
+     - A macro's leaf buffer counts as one branch, so a delay goes in front
+       of it and its registers stay on its net, and the macro pins join the
+       nearest macro leaf net first (``flow/clock_tree.tcl``,
+       ``flow/cts.tcl``).
+     - clock trunk trials record, trial B: every macro on its own leaf, 3.3
+       um from its buffer, within -10.2 to +1.8 ps of the flops' mean at SS

@@ -9,17 +9,17 @@ what the chip team needs to place, connect, time and test it. The ports and
 their behaviour are in the interface specification, the floorplan and
 clocking in the plan.
 
-Every measured figure below comes from run 13 (RTL of commit 871f7fa, the
-current RTL; run 10's placement, tree and first route with the ECO stage of
-commits ce85a42 and 59bae98, as its run record says) unless it names
-another run, and stands once, in the table under Figures of run 13, so that
-it can be replaced from the final run. Run 13 is the best routed database
-of the current RTL, and it is not signed off: its route stopped after ten
-passes with one router marker, and it misses setup by 183 ps at SS and hold
-by 36 ps at FF (see the table). Run 14, a second ECO round on run 13's
-route, routed clean but missed setup and hold on more endpoints and widened
-the clock spread; its views were not built, and its figures are in its run
-record, not in these notes.
+Every measured figure below comes from run 14 (RTL of commit 871f7fa, the
+current RTL; run 10's placement, tree and first route, run 13's first ECO
+round and a second ECO round of commit 8b70ed2, as its run record says)
+unless it names another run, and stands once, in the table under Figures of
+run 14, so that it can be replaced from the final run. The views were built
+from run 14's final database (``make views``, ``make check-abstract``).
+Run 14 is the best routed database of the current RTL, and it is not signed
+off: one whole ``signoff`` run on it (with ``--record``) passed 26 checks
+and left setup, hold, the clocks and the electrical rules open (see the
+table). Run 13, its first ECO round alone, missed setup by 183 ps on fewer
+endpoints and had a tighter clock, but its route kept one router marker.
 
 Outline and pins
 ----------------
@@ -52,7 +52,7 @@ length, so its latest sinks are at the east end. ``tck`` reaches only the
 TAP, which sits at the west end. Both trees are inside the block, and the
 chip delivers each clock to its pin only. The insertion delays, as the mean
 and the latest arrival at the block's registers, are in the table under
-Figures of run 13. The mean arrival is what the chip's clock tree has to
+Figures of run 14. The mean arrival is what the chip's clock tree has to
 balance against (see Port timing).
 
 In scan test ``clk`` also clocks the TAP, and ``tck`` is not used. The
@@ -136,8 +136,8 @@ The specification allows a static drop of 3% per rail at 1.25 times
 full-load power, which is 2.4% at full load. The block is flat and the
 bumps are its sources, so this level takes the whole limit. No share is
 left for the chip's own drop up to the bumps, which adds to the block's. The drop
-of run 13 is in the figures table: 1.79% on VDD and 1.42% on VSS, so about
-0.61 of the 2.4 points are left on VDD for the chip's grid up to the bumps
+of run 14 is in the figures table: 1.86% on VDD and 1.46% on VSS, so about
+0.54 of the 2.4 points are left on VDD for the chip's grid up to the bumps
 if the chip holds the same total. It rests on the specification's estimate
 of 2.5 mW per macro.
 
@@ -210,9 +210,9 @@ following therefore rest on the typical-only model and are estimates:
   pin capacitance.
 
 The port arcs of the timing models end and start at registers, so no arc
-passes through a macro. The worst setup path of run 13 does not touch a
-macro; its worst hold path at FF ends at a macro's read address (bank 3's
-head pointer), so that figure is an estimate.
+passes through a macro. The worst setup and hold paths of run 14 do not touch
+a macro; its worst hold path at SS starts at a macro's read data (bank 5's
+SRAM into a window register), so that figure is an estimate.
 
 Test
 ----
@@ -231,79 +231,77 @@ length, its elements in order from ``scan_in``, and which of them invert.
 The flow writes it from the final database with the other views, and a
 pattern must be generated from the table of the database that is
 delivered. A full load takes as many shift edges as the longest chain has
-flops, 989 on run 13. The chains are shown to shift in a zero-delay
+flops, 989 on run 14. The chains are shown to shift in a zero-delay
 simulation of the final netlist; the shift mode's hold figure at FF is in
 the table.
 
-Figures of run 13
+Figures of run 14
 -----------------
 
-Run 13's final database was checked by ``signoff run --only`` on
-structure, placement, equivalence, crossings, LVS, DRC, parasitics,
-electrical, slack, corners, clocks and routing, and in a second run on
-power, IR drop, SDC, constraints, exceptions, goals, size, grid, macros and
-gate simulation, and by every own check. Goals judged nothing in that
-second run, since its figures come from checks of the first. The netlist against the RTL and
-the planted faults ran on run 12's final netlist, which is byte for byte
-run 13's. Timing, clocks, electrical rules and routing are open, so the
-layout of run 13 is not signed off. Figures marked as estimates rest on
-the SRAM's typical-only model.
+Run 14's final database was checked by one whole ``signoff`` run with
+``--record`` (every check, the RTL's and the planted faults' included; 26
+passed) and by every own check. Slack, clocks and electrical rules are open,
+so the layout of run 14 is not signed off. Routing passed every rule item;
+the run counted it as failed only because the pending list still named it,
+and the row was removed. Figures marked as estimates rest on the SRAM's
+typical-only model.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 38 22 10
 
    * - Figure
-     - Run 13
+     - Run 14
      - Source
      - Estimate
    * - ``clk`` latest arrival (insertion)
-     - 784.4 ps at SS, 506.4 ps at FF (limit 600 ps)
+     - 855.8 ps at SS, 574.9 ps at FF (limit 600 ps)
      - own clock check
      -
    * - ``clk`` skew over registers and macro clock pins
-     - 171.5 ps at SS, 138.6 ps at FF (limit 95 ps)
+     - 232.1 ps at SS, 197.9 ps at FF (limit 95 ps)
      - own clock check
      - partly
    * - ``tck`` latest arrival and skew
-     - 228.0 and 32.3 ps at SS, 127.3 and 18.2 ps at FF
+     - 228.1 and 32.1 ps at SS, 127.4 and 18.1 ps at FF
      - own clock check
      -
    * - setup, ``func``, ``mbist`` and ``capture`` at SS
-     - WNS -183 ps in each, 455 endpoints in ``func`` (the enqueue's
-       arrival count to ``enq_full``, part A of the match iteration, the
-       occupancy count, the lane-head choice into the banks); met at TT
-       and FF
+     - WNS -170.5 ps in each, 537 of 34,713 endpoints in ``func`` and
+       556 in ``mbist`` and ``capture`` (part A of the match iteration,
+       the enqueue's paths from ``enq_valid``, its arrival count to
+       ``enq_full``, the lane-head choice into the banks); met at TT and FF
      - sign-off, slack
      -
    * - hold
-     - at FF -36.2 ps in ``func`` (44 endpoints; bank 3's head pointer
-       into its SRAM's read address), ``shift`` and ``capture`` (47),
-       -18.0 ps in ``mbist`` (21); at TT -15.0 ps on 3 endpoints
+     - at FF -43.6 ps in ``func``, ``mbist`` and ``shift`` (193 to 194
+       endpoints; ``enq_desc[247]`` into a lane entry) and -43.9 ps in
+       ``capture``; at TT -19.2 ps on 8 endpoints; at SS -3.7 ps on 3
+       (bank 5's SRAM read data into a window register)
      - sign-off, slack
      - the worst path
    * - ``shift``
-     - hold met at SS; at TT and FF as above
+     - hold -3.7 ps at SS on 3 endpoints; at TT and FF as above
      - sign-off, slack
      -
    * - slew and capacitance
-     - 404 pins over the slew limit at SS, worst 0.836 ns (a lane reset
-       synchronizer's reset pin); 2 pins over the capacitance limit, worst
-       32.4 fF against 23.04 fF
+     - 496 pins over the slew limit at SS, worst 0.697 ns (the input of
+       the placement buffer ``place9533``), 222 at TT, 181 at FF; 2 pins
+       over the capacitance limit, worst 30.4 fF against 23.04 fF
      - sign-off, electrical
      -
    * - power
-     - 46.9 mW (sign-off's power check; activity from a run without cell
+     - 47.15 mW (sign-off's power check; activity from a run without cell
        delays, so glitch power is left out; 2.5 mW per macro from the
        specification)
      - sign-off, power
      - yes
    * - static IR drop at full load (limit 2.4%)
-     - VDD 1.79% (12.5 mV), VSS 1.42% (9.9 mV)
+     - VDD 1.86% (13.0 mV), VSS 1.46% (10.2 mV)
      - sign-off, ir
      - yes
    * - cells and area
-     - 120,100 cells, 16,970.8 um2 of cells, 2,247.2 um2 of macros
+     - 127,900 cells, 17,557.7 um2 of cells, 2,247.2 um2 of macros
      - flow's final report
      -
    * - scan chains
@@ -322,27 +320,28 @@ the SRAM's typical-only model.
      - sign-off, gate simulation
      -
    * - routing, DRC and LVS
-     - 1 router marker after ten passes (an M4 spacing to a VDD strap), 0
-       unrouted nets; sign-off's routing check passes 5 of its 6 items and fails on that spacing; no DRC marker in the 80 of 396
-       windows checked; LVS finds no short
+     - 0 router markers after ten passes, 0 unrouted nets; sign-off's
+       routing check passes every rule item; no DRC marker in the 80 of
+       396 windows checked; LVS 7 of 7 items
      - sign-off, routing, drc and lvs
      -
 
-Sign-off's clocks check of run 13 puts the mean ``clk`` arrival at the
-registers at 664.0 ps at SS, 506.8 ps at TT and 420.5 ps at FF (run 12:
-676.3, 516.8 and 429.4 ps); this is what the chip's clock tree has to
-balance against. The port registers lie up to 72.0 ps from that mean at SS
-(65.4 ps at TT, 60.6 ps at FF), and 21 of the 1,099 are beyond sign-off's
+Sign-off's clocks check of run 14 puts the mean ``clk`` arrival at the
+registers at 662.1 ps at SS, 505.1 ps at TT and 418.4 ps at FF (run 13:
+664.0, 506.8 and 420.5 ps); this is what the chip's clock tree has to
+balance against. The port registers lie up to 144.3 ps from that mean at SS
+(124.7 ps at TT, 111.6 ps at FF), and 119 of the 1,099 are beyond sign-off's
 55.6 ps, so the port budgets are not yet held inside the block; the
-farthest is ``u_enqueue.enq_full[30]``, 72 ps early. Clock-pin slew
-reaches 102.4 ps at TT on 13 pins against 60 ps.
+farthest is ``u_enqueue.g_lane[3].g_entry[1].desc[55]``, 144 ps late
+(run 13: 72.0 ps, 21 registers). Clock-pin slew reaches 133.6 ps at TT on
+32 pins against 60 ps (run 13: 102.4 ps on 13).
 
 Timing abstract against flat timing
 -----------------------------------
 
 ``make check-abstract`` compares each timing model with flat timing of the
 same database and parasitics, one mode and corner a session, for a few ports
-of every interface. The table gives run 13's final database in ``func`` at
+of every interface. The table gives run 14's final database in ``func`` at
 SS (ps; setup and hold as the required margin at the port, outputs as clock
 to output), from the check's report of that run (``abstract_func_slow.txt``). The flat figures use the mode's SDC as it stands. With its derates and
 driving cells taken out, every arc equals the model's to within 0.1 ps,
@@ -354,26 +353,29 @@ the 4 fF load that the table counts on top of the arrival.
 ============== ============ ================= ================= ===============
 Port           Arc          Model             Flat              Difference
 ============== ============ ================= ================= ===============
-enq_valid[0]   setup r / f  -200.1 / -190.5   -198.1 / -188.8   -2.0 / -1.7
-enq_valid[0]   hold r / f   464.8 / 444.7     553.6 / 536.1     -88.8 / -91.4
-enq_desc[5]    setup r / f  -359.3 / -331.7   -353.3 / -326.1   -6.0 / -5.6
-enq_desc[5]    hold r / f   409.0 / 387.7     499.9 / 482.1     -90.8 / -94.4
-tdi            setup r / f  73.5 / 73.6       82.9 / 83.9       -9.4 / -10.3
-tdi            hold r / f   8.9 / 27.0        36.9 / 57.0       -28.0 / -30.0
-enq_ready[2]   output r / f 887.6 / 877.7     988.7 / 979.9     -101.1 / -102.2
-enq_full[3]    output r / f 819.7 / 815.9     914.0 / 911.9     -94.3 / -96.0
-xbar_sel[17]   output r / f 895.3 / 878.4     993.8 / 977.9     -98.5 / -99.5
-rel_ptr[9]     output r / f 844.2 / 831.3     939.1 / 927.3     -94.9 / -96.0
-rel_valid[0]   output r / f 866.0 / 847.4     961.7 / 943.8     -95.7 / -96.4
-tdo            output r / f 393.7 / 382.4     432.8 / 422.8     -39.1 / -40.4
+enq_valid[0]   setup r / f  -62.9 / -55.3     -50.9 / -39.3     -12.0 / -16.0
+enq_valid[0]   hold r / f   311.2 / 299.0     402.1 / 392.1     -90.9 / -93.1
+enq_desc[5]    setup r / f  -366.9 / -339.5   -358.0 / -331.0   -8.8 / -8.5
+enq_desc[5]    hold r / f   416.9 / 395.8     505.5 / 487.9     -88.6 / -92.1
+tdi            setup r / f  70.2 / 70.9       79.6 / 81.1       -9.4 / -10.2
+tdi            hold r / f   11.6 / 29.6       39.5 / 59.5       -27.9 / -29.9
+enq_ready[2]   output r / f 883.4 / 872.2     981.6 / 971.3     -98.1 / -99.1
+enq_full[3]    output r / f 806.5 / 801.4     897.1 / 893.7     -90.6 / -92.3
+xbar_sel[17]   output r / f 852.6 / 836.7     945.8 / 931.1     -93.2 / -94.4
+rel_ptr[9]     output r / f 845.7 / 831.6     937.6 / 924.4     -91.9 / -92.8
+rel_valid[0]   output r / f 859.8 / 843.1     952.1 / 936.0     -92.3 / -92.9
+tdo            output r / f 372.3 / 362.9     410.5 / 402.6     -38.2 / -39.7
 ============== ============ ================= ================= ===============
 
-At FF the differences are smaller: about -15 to -17 ps on enqueue setup,
-about -40 to -41 ps on enqueue hold and -45 ps on ``enq_ready[2]``. In
-``shift`` at SS, ``scan_in[3]`` has a setup of -377.7 / -363.5 ps and a hold
-of 428.6 / 417.9 ps in the model, and ``scan_out[3]`` a clock to output of
-748.0 / 743.9 ps. Run 12's models differed from these by up to 47 ps on
-the enqueue setup arcs (``enq_valid[0]`` rising: -153.4 ps in run 12).
+At FF the differences are smaller: about -18 to -23 ps on enqueue setup,
+about -40 to -41 ps on enqueue hold and -43 ps on ``enq_ready[2]``. In
+``shift`` at SS, ``scan_in[3]`` has a setup of -377.5 / -363.5 ps and a hold
+of 428.9 / 418.1 ps in the model, and ``scan_out[3]`` a clock to output of
+747.7 / 743.7 ps. Run 13's models differed from these by up to 137 ps on
+the enqueue setup arcs (``enq_valid[0]`` rising: -200.1 ps in run 13);
+the second ECO round repaired setup on the enqueue's paths from
+``enq_valid`` among others, and which of its changes moved these arcs was
+not traced.
 The ``shift`` models are written, and compared, with ``scan_en``
 free, because with ``scan_en`` held at 1 the timer passes no clock edge
 through the clock gates, and chain 3's first flop sits behind one.

@@ -372,9 +372,11 @@ an ICG whose SE pin is held at 1. With ``scan_en`` set, the flow's hold
 repair would miss the shift paths into gated registers.
 
 The clock tree is built from the ``clk`` pin on the west edge and spans the
-whole length, so its insertion delay is largest at the east end. That
-matters for the shift hold of the chains, which turn at the east end, and
-for the port registers, whose budgets count from the mean clock arrival. The
+whole length. The builder's own tree was latest at the east end; the trunk
+below reaches every eighth through the centre, so its taps are balanced by
+their drawing. The spread matters for the shift hold of the chains, which
+turn at the east end, and for the port registers, whose budgets count from
+the mean clock arrival. The
 window, release copy, skid buffer and bank write registers are gated through
 ``mcs_clock_gate``. The SRAM clock pins join the register tree after CTS.
 
@@ -387,29 +389,49 @@ east end at about 1 ps/um, plus about 170 ps for the clock gates and the local
 levels of the tree. ``tck`` only reaches the TAP at the west end and is held
 to the same figures.
 
-The tree is still the tree builder's, from the ``clk`` pin, with BUFx12 and
-BUFx16f buffers estimated on M5 and the clock gates cloned by groups of about
-16 registers. The tree builder puts the 770 clock gates on a tree of their
-own and the registers on another. Two steps follow it. Each macro gets a
-leaf buffer of its own beside its clock pins, fed from the net of the
-nearest register leaf, because the two pins load 25 fF each and made their
-register leaf the slowest and the only one over the slew limit. Then every
-branch whose earliest register arrives more than 25 ps before the mean at SS
-gets BUFx4f delay buffers, about 17 ps each, in front of its clock gate or
-on its early registers, since the tree builder balances only in whole
-BUFx16f steps. With the derates off, run 10's tree spreads the register and
-SRAM arrivals over 83.1 ps at SS (545 to 628 ps, the latest a lockup latch
-on the falling edge) and 60.2 ps at FF; on run 9's placement the same steps
-took the spread from 102.8 to 83.7 ps and the worst clock-pin slew at TT
-from 94 to 46 ps. The timer's own report, with the derates on, gives 145.9 ps
-(run 10) against 185.8 ps (run 9). Once routed the
-spread roughly doubles (run 7: 182 ps estimated, 230 ps after routing with
-an insertion of 843 ps), because single clock nets then run on whatever
-tracks the signals leave. The structure that the outline asks for is a
-trunk from the west pin along the length, with non-default width and
-spacing on M5 to M7, balanced taps for the bank pockets, the match slices
-and the port bands, and a local tree below each tap, routed ahead of the
-signals. It is not built yet, so both limits stay open.
+Up to run 14 the tree was the tree builder's, from the ``clk`` pin, with
+BUFx12 and BUFx16f buffers estimated on M5 and the clock gates cloned by
+groups of about 16 registers. The builder puts the 770 clock gates on a
+tree of their own and the registers on another, and parts them right
+behind the one buffer on the 216 um port net; it evens the two with chains
+of up to nine BUFx16f delay buffers, so over 500 ps of each sink's latency
+at SS lies past the point where launch and capture part. With the derates
+off, run 10's tree spreads the register and SRAM arrivals over 111.6 ps
+at SS (602.9 to 714.5 ps) on its placement estimate, 120.7 ps on its
+first global route and 203.4 ps after two passes of detailed routing,
+because single clock nets then run on whatever tracks the signals leave;
+run 14's final database gives 206.4 ps (612.1 to 818.5 ps).
+
+From the trunk trials (run record of 2026-12-26) the structure is drawn
+from the outline (``flow/clock_trunk.tcl``):
+
+* a BUFx24 root beside the ``clk`` pin, and BUFx24 repeaters at most 72 um
+  apart along the middle of the core (y = 43.2 um) to its centre;
+* from the centre, a binary tree along the length: BUFx24 branch buffers
+  at the centres of the halves and the quarters, and a BUFx16f tap at the
+  centre of each eighth, each tap 189 um of wire from the centre, so the
+  trunk is balanced by its drawing;
+* each sink of ``clk`` on the tap of its eighth (479 to 1,105 sinks a tap,
+  the two central eighths the largest), and a local tree below each tap
+  and below each clock gate clone, which the tree builder builds on the
+  nets that the script lists;
+* a non-default rule of double width and spacing on the trunk nets and
+  the port net, which the global route keeps.
+
+Two steps follow the builder. Each macro gets a leaf buffer of its own
+beside its clock pins, fed from the net of the nearest register leaf,
+because the two pins load 25 fF each; the macro's pins join that leaf
+buffer's net. Then every branch whose earliest register arrives more than
+25 ps before the mean at SS gets BUFx4f delay buffers, about 17 ps each,
+in front of its clock gate, in front of a macro's leaf buffer, or on its
+early registers. At the tree stage of trial B the register and SRAM
+arrivals span 437.7 to 512.1 ps at SS (74.3 ps) and 293.4 to 343.7 ps at
+FF (50.3 ps), against run 10's 602.9 to 714.5 and 394.7 to 497.1 ps; the
+trial needs 3,459 hold buffers against 5,510 and 916 lockups against
+1,784. No trunk database has been routed in detail yet, and the detailed
+route is the step that doubled the builder's spread, so both limits stay
+open until a routed figure exists. The clock nets are not yet routed ahead
+of the signals.
 
 Run 12 shows where the routed spread comes from (``scripts/clock_arrivals.tcl``,
 derates off, ``func`` at SS). With the placement estimate on the tree

@@ -5,9 +5,14 @@
 # branches about as deep as the free ones (run 4 had 216 ps of skew at SS without). The
 # clock gates get a tree of their own, grouped by four within 30 um, because leaves to four
 # gates 195 um apart were the slowest after routing (run 7: 213 ps).
+# Below a hand-drawn trunk, the builder builds only the nets that clock_trunk.tcl lists.
+set tree_options {}
+if {[info exists cts_nets]} {
+  lappend tree_options -clk_nets [join [lmap net $cts_nets {$net getName}] " "]
+}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -balance_levels -repair_clock_nets \
-  -macro_clustering_size 4 -macro_clustering_max_diameter 30
+  -macro_clustering_size 4 -macro_clustering_max_diameter 30 {*}$tree_options
 
 # SRAM leaves
 # The two clock pins of a macro load 50 fF, more than a whole register leaf. Hung on a
@@ -161,7 +166,10 @@ proc branch_arrivals {} {
         if {$driver eq ""} {
           break
         }
-        if {![string match BUF* [[$driver getMaster] getName]]} {
+        # A macro's own leaf buffer is a branch as a whole, so that a delay goes in front
+        # of it and its registers stay on the net that the macro's pins join later.
+        if {![string match BUF* [[$driver getMaster] getName]] ||
+            [string match clkbuf_sram_* [$driver getName]]} {
           set branch $driver
           break
         }

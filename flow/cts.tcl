@@ -34,6 +34,11 @@ puts "SRAM clock pins taken off clk: [llength $sram_clock_pins]"
 # The platform estimates clock wires at 51 ohm/um, and the tree is estimated on M5 at 19.
 set_wire_rc -clock -layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The trunk (clock_trunk.tcl) is drawn by hand unless CLOCK_TRUNK is 0, which leaves the
+# whole tree to the builder as in runs 7 to 14.
+if {![info exists ::env(CLOCK_TRUNK)] || $::env(CLOCK_TRUNK) ne "0"} {
+  source [file join [file dirname [info script]] clock_trunk.tcl]
+}
 source [file join [file dirname [info script]] clock_tree.tcl]
 set_propagated_clock [all_clocks]
 
@@ -62,7 +67,11 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
       incr registers
     }
   }
-  if {$registers > 0 && $net ne $clock_net} {
+  # A net behind one of clock_tree.tcl's BUFx4f delay buffers is no place for 50 fF of
+  # macro pins: in the first trial of the trunk every macro went on one, 80 ps late.
+  set driver [$net getFirstOutput]
+  if {$registers > 0 && $net ne $clock_net &&
+      !($driver ne "NULL" && [string match clkbuf_delay_* [[$driver getInst] getName]])} {
     lappend leaves $net
   }
 }
@@ -72,11 +81,18 @@ proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The leaves of the macros' own buffers (clock_tree.tcl) come first.
+set sram_leaves {}
+foreach net $leaves {
+  if {[string match clkbuf_sram_* [[[$net getFirstOutput] getInst] getName]]} {
+    lappend sram_leaves $net
+  }
+}
 foreach iterm $sram_clock_pins {
   lassign [centre [$iterm getBBox]] pin_x pin_y
   set nearest ""
   set nearest_distance 1e12
-  foreach net $leaves {
+  foreach net [expr {[llength $sram_leaves] > 0 ? $sram_leaves : $leaves}] {
     foreach driver [$net getITerms] {
       if {[$driver getIoType] eq "OUTPUT"} {
         lassign [centre [[$driver getInst] getBBox]] x y

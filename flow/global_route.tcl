@@ -6,10 +6,12 @@ source [file join [file dirname [info script]] grt_layers.tcl]
 
 # The tree builder gives its nets double spacing. With them the router dropped the rule one
 # clock net at a time and began another 15 congestion iterations after each, for over an
-# hour, so the clock nets are routed at the normal rule.
+# hour, so the clock nets are routed at the normal rule. The trunk's dozen nets
+# (clock_trunk.tcl) keep their rule of double width and spacing: with it, the global route
+# of the first trunk trial took 22 minutes and left 4 overflow.
 set cleared 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
+  if {[$net getNonDefaultRule] ne "NULL" && [[$net getNonDefaultRule] getName] ne "clock_trunk"} {
     $net setNonDefaultRule NULL
     incr cleared
   }

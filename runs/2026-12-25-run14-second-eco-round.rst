@@ -230,6 +230,39 @@ on 44 to 47 endpoints to -43.6 ps on 193 to 194; slew pins at SS 404 to
 171.5 to 232.1 ps and insertion 784.4 to 855.8 ps; IR drop VDD 1.79 to
 1.86%; hold-buffer area 4.17 to 7.23%.
 
+Whole sign-off run
+------------------
+
+After this record was first written, one whole ``signoff run --record``
+(``-j 6``) ran on run 14's final database from a clean clone of commit
+c79e6ec, with ``build/mcs_top`` pointing at run 14's folder. It took about 110
+minutes, the planted faults last. Its verdict, and the checks that the
+partial runs above had left unfinished:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mcs_top (not signed off): 26 passed; failed: routing; open: slack, clocks,
+   electrical; not applicable: frozen, antenna, levels, record
+   FAIL  routing      6 of 7 items passed   (the one failure: nothing fails under the
+                                             pending row mcs_top:routing: remove the row)
+   OPEN  clocks       13 of 26 items passed (port-register skew 144.3 ps at SS, 124.7 at TT,
+                                             111.6 at FF against 55.6 ps, 119 of 1,099 port
+                                             registers over at SS, the latest
+                                             u_enqueue.g_lane[3].g_entry[1].desc[55] at
+                                             806.4 ps against a mean of 662.1 ps; clock-pin
+                                             slew 133.6 ps at TT on 32 pins against 60 ps)
+   PASS  sdc 39 of 39, constrained 33 of 33, exceptions 3 of 3, goals 4 of 4,
+         faults 10 of 10, rtl 6 of 6, bench 16 of 16, coverage 3 of 3, mutants 2 of 2
+   OPEN  slack 75 of 90, electrical 1 of 25 (as above)
+
+The routing row was removed from ``signoff/pending``. The run wrote
+``runs/signoff.csv`` (commit bb7d627): setup -0.170477 ns, hold -0.043904
+ns, 47.1508 mW, 17,557.7 um2 of cells, 1.45119e+06 um of wire, 141,072
+timed endpoints. ``make views`` and ``make check-abstract`` then rebuilt
+the hand-off views from this database (the check passes in ``func`` and
+``shift`` at SS and FF), and the integration notes now give run 14's
+figures.
+
 What run 14 decides
 -------------------
 

@@ -219,3 +219,23 @@ is at D = 3.
      - 0 router markers after the tenth pass, 0 unrouted
      - 17,557.7 at the final stage
      - ``2026-12-25-run14-second-eco-round.rst``
+   * - run14, whole sign-off run
+     - 871f7fa, run 14's final database, scripts of c79e6ec
+     - ``signoff run --record`` with every check, from a clean clone; SIGNOFF FAIL (26 passed; routing failed only on its stale pending row; slack, clocks and electrical open)
+     - -170.5 in ``func``, ``mbist`` and ``capture`` (sign-off, extracted)
+     - -17,070 in ``capture``
+     - -43.9 ps at FF in ``capture``, -43.6 ps on 193 to 194 endpoints in the other modes
+     - 
+     - routing check: every rule item passes
+     - 17,557.7
+     - ``2026-12-25-run14-second-eco-round.rst`` (Whole sign-off run) and ``runs/signoff.csv``
+   * - trunk trials A, A2, B
+     - 871f7fa, run 10's chained database, scripts of this commit
+     - tree stage (A stopped in its setup repair; A2 without repair, then the first global route; B the whole stage, then the first global route)
+     - B: +1.9 at the tree stage; see the record for the global route
+     - B: 0 at the tree stage
+     - B: 3,459 hold buffers, 1.56%, after the tree
+     - A2: 4 on the first global route
+     - not run
+     - B: 16,140.7 after the tree
+     - ``2026-12-26-clock-trunk-trials.rst``

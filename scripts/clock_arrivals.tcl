@@ -2,7 +2,8 @@
 # earliest and latest sinks and the tree path to each of them. It traces where the skew
 # comes from and judges nothing; the skew check is check_clocks.tcl.
 # (openroad -no_init -exit; INPUT_ODB, CORNER SS or FF, MODE, and SPEF_FILE, or none for
-# the placement estimate of a database without routes; SINKS_LISTED and TRACE_SINKS)
+# the placement estimate of a database without routes, or "guides" for the estimate from
+# a global route saved in the database; SINKS_LISTED and TRACE_SINKS)
 source [file join [file dirname [info script]] check_common.tcl]
 
 set results [environment RESULTS build/mcs_top]
@@ -14,7 +15,7 @@ set corner [environment CORNER SS]
 set mode [environment MODE func]
 set spef [environment SPEF_FILE ""]
 set sdc constraints/$mode.sdc
-foreach file [concat [list $input_odb $sdc] [expr {$spef eq "" ? {} : [list $spef]}]] {
+foreach file [concat [list $input_odb $sdc] [expr {$spef in {"" guides} ? {} : [list $spef]}]] {
   if {![file readable $file]} {
     give_up clock_arrivals "cannot read $file"
   }
@@ -28,7 +29,12 @@ source $platform/setRC.tcl
 # The estimate needs the timer's graph, and the SDC's loads on a built graph crash the
 # timer, so the SDC comes first there; the SPEF is read before it, as check_clocks does.
 set ::clock_tree_built 1
-if {$spef eq ""} {
+if {$spef eq "guides"} {
+  # a global route saved in the database: every net estimated from its guides
+  read_sdc $sdc
+  estimate_parasitics -global_routing
+  set parasitics "global-route estimate"
+} elseif {$spef eq ""} {
   read_sdc $sdc
   estimate_parasitics -placement
   set parasitics "placement estimate"

@@ -35,29 +35,37 @@ repair and the route, so setup stays open with its best figure and cause
 in `signoff/pending`. Run 13's database remains the source of the hand-off
 views; run 14's has not been given them.
 
-Runs 13 and 14 were not whole sign-off runs. On each final database
-`signoff run --only` ran the checks that the ECO changes, in two runs beside
-each other; the lists are in the run records and below. The checks of the
-RTL alone (lock, design, bench, coverage, mutants) last ran in run 10's
-whole sign-off run and run in CI. No `make signoff` from a clean checkout
-of the current commit has run to its end, so there is no verdict line and
-`runs/signoff.csv` still holds run 7's figures.
+One whole `signoff run --record` ran on run 14's final database, from a
+clean clone of commit c79e6ec: SIGNOFF FAIL, with 26 checks passed,
+slack, clocks and electrical open, and routing failed only because its
+pending row had nothing left under it (the row is removed). Its figures
+are in `runs/signoff.csv` (commit bb7d627) and in the table below. The
+hand-off views were rebuilt from run 14's database. No `make signoff`
+from a clean checkout has run to its end: the flow's stages of run 14 were
+built by hand from run 10's, as its record says.
+
+The clock structure of finding 3 is now in the flow: a trunk drawn from
+the outline, with a tap at the centre of each eighth
+(`runs/2026-12-26-clock-trunk-trials.rst`, review rows C35 and C36). On
+run 10's placement it gives 437.7 to 512.1 ps of clock arrival at SS at
+the tree stage against 602.9 to 714.5 ps, and -265.6 ps on its first
+global route against -337.8 ps. No trunk database has been routed in
+detail yet, so none of the sign-off figures below comes from it.
 
 ## Targets and results
 
-Run 14 figures are from the `signoff` checks named and the own checks on
-run 14's final database; "not rerun" marks a check that did not run on
-it, for time. The run 13 column is the first ECO round alone
+Run 14 figures are from one whole `signoff run --record` (commit c79e6ec)
+and the own checks on run 14's final database. The run 13 column is the first ECO round alone
 (`runs/2026-12-25-run13-full-global-route.rst`).
 
 | Target (specification) | Run 14 | Run 13 | Source | State |
 |---|---|---|---|---|
 | 900 MHz at SS, 0.63 V, 100 C, 5% OCV | WNS -170 ps in `func`, `mbist` and `capture`, 537 of 34,713 endpoints in `func` (556 in `mbist` and `capture`), TNS -17.0 ns (part A of the match iteration, the enqueue's paths from `enq_valid`, its arrival count to `enq_full`, the lane-head choice into the banks); met at TT and FF | -183 ps in `func`, `mbist` and `capture`, 455 of 34,713 endpoints, TNS -13.9 ns; met at TT and FF | `signoff` slack | open |
 | Hold also at FF | -43.6 ps at FF on 194 endpoints in `func` and `mbist` (the worst `enq_desc[247]` into a lane entry), -43.6 ps on 193 in `shift`, -43.9 ps in `capture`; -19.2 ps at TT on 8; -3.7 ps at SS on 3 (an SRAM read data path, on the SRAM's typical-only model) | -36.2 ps at FF on 44 to 47 endpoints, -18.0 ps in `mbist`; -15.0 ps at TT on 3 | `signoff` slack | open |
-| TCK 25 MHz, asynchronous | crossings pass; sdc and constrained not rerun (same SDC) | constrained (33 of 33 items) and sdc (39 of 39); crossings pass | `signoff` sdc, constrained, crossings | met |
+| TCK 25 MHz, asynchronous | constrained (33 of 33 items), sdc (39 of 39), exceptions (3 of 3) and crossings (14 of 14) pass | constrained and sdc pass; crossings pass | `signoff` sdc, constrained, crossings | met |
 | Modes func, mbist, shift, capture closed | all four timed at SS, TT and FF (corners 17 of 17); setup fails at SS, hold at SS, TT and FF | setup fails at SS, hold at TT and FF | `signoff` slack, corners | open |
-| Setup and hold uncertainty 33 and 8 ps | same SDC as run 13 (sdc not rerun) | in every SDC (sdc 39 of 39 items) | `signoff` sdc | met |
-| Port budgets 500 and 555 ps, TAP and scan 40% | not judged: sign-off's clocks check had not finished on run 14 when these figures were committed | port-register skew 72.0 ps at SS against 55.6 ps; clock-pin slew 102.4 ps at TT on 13 pins against 60 ps | `signoff` sdc, clocks | open |
+| Setup and hold uncertainty 33 and 8 ps | in every SDC (sdc 39 of 39 items) | same | `signoff` sdc | met |
+| Port budgets 500 and 555 ps, TAP and scan 40% | port-register skew 144.3 ps at SS against 55.6 ps (119 of 1,099 port registers over, the latest an enqueue lane entry below a clock gate clone); clock-pin slew 133.6 ps at TT on 32 pins against 60 ps (clocks 13 of 26 items) | port-register skew 72.0 ps at SS; clock-pin slew 102.4 ps at TT on 13 pins | `signoff` sdc, clocks | open |
 | One matching per 8-cycle slot, 112.5 M cells/s per port | 8.000 cycles per slot (RTL unchanged); gate simulation of every bench run passes on the final netlist (24 of 24) | 8.000 cycles per slot; gate simulation passes (24 of 24) | bench `+test=workload`, `signoff` gatesim | met |
 | Slot start to crossbar configuration at most 9 cycles | 8 cycles (RTL unchanged) | 8 cycles | bench `+test=workload` | met |
 | SLVT at most 35% of instances | 20.7% | 21.6% | `make check-cells` | met |
@@ -69,7 +77,7 @@ it, for time. The run 13 column is the first ECO round alone
 | 16 scan chains within 2%, lockups | 988 to 989 flops a chain, 1,800 lockup latches | same | `make check-chains` | met |
 | Final netlist shifts every chain | all 16 chains shift over 1,986 cycles | same | `make scan-shift` (zero-delay) | met |
 | MBIST at 900 MHz through the TAP, on the final netlist | the bench's runs, MBIST through the TAP with a planted fault in one macro among them, pass in gate simulation (24 of 24) | the bench's runs with MBIST and a planted fault pass in gate simulation (24 of 24) | `signoff` gatesim | met |
-| Routing, DRC, LVS | 0 router markers after ten passes (bounded), 0 unrouted nets; sign-off's routing check had not finished when these figures were committed; DRC no marker in the 80 of 396 windows the deck ran on (3 of 3 items); LVS 7 of 7 items | 1 router marker; routing 5 of 6 items; DRC and LVS pass | `signoff` routing, drc, lvs | open (routing not judged on run 14); DRC and LVS met |
+| Routing, DRC, LVS | 0 router markers after ten passes (bounded), 0 unrouted nets; routing passes every rule item; DRC no marker in the 80 of 396 windows the deck ran on (3 of 3 items); LVS 7 of 7 items | 1 router marker; routing 5 of 6 items; DRC and LVS pass | `signoff` routing, drc, lvs | met |
 | Clock skew 95 ps and insertion 600 ps (plan) | skew 232.1 ps at SS and 197.9 ps at FF; insertion 855.8 ps at SS and 574.9 ps at FF | 171.5 and 138.6 ps; 784.4 and 506.4 ps | `make check-clocks` | open |
 | Slew and capacitance limits | 496 pins over the slew limit at SS (worst 0.697 ns at `place9533/A`), 222 at TT, 181 at FF; the lane reset synchronizers' pins are off the list (review row C33); 2 pins over the capacitance limit (worst 30.4 fF against 23.0) | 404 pins over the slew limit at SS (worst 0.836 ns), 129 at TT, 115 at FF; 2 pins over the capacitance limit (32.4 fF) | `signoff` electrical | open |
 
@@ -84,7 +92,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME` and the kit at `$PDK_ROOT`.
 |---|---|
 | `.ci/run` | the test command: checks the tools, then `make ci` |
 | `make ci` | sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its constraint, macro and supply checks, `signoff --early` on the placed database, the floorplan check and the four-state reset check; ends with a passed and failed count |
-| `make synth`, `scan`, `floorplan`, `global_place`, `place`, `chains`, `cts`, `groute`, `route`, `eco`, `final`, `gds` | the flow stages; each saves its database in `build/mcs_top/` and reruns only when the content of its inputs changes; `eco` makes the tie cells again beside their loads, repairs setup, hold, slew and capacitance on the routed database at SS and FF with the flow's SDC, takes every wire off and routes every net again in a new global route, then repairs hold in the shift mode and routes every net in detail (a second round on its route, run by hand in run 14 with `ECO_INPUT=5_3_eco ECO_STAGE=5_4_eco` and `FINAL_INPUT=5_4_eco` for the final stage, is left out of the flow, since it did not hold its repair) |
+| `make synth`, `scan`, `floorplan`, `global_place`, `place`, `chains`, `cts`, `groute`, `route`, `eco`, `final`, `gds` | the flow stages; each saves its database in `build/mcs_top/` and reruns only when the content of its inputs changes; `cts` draws the clock trunk and lets the tree builder build below its taps (`CLOCK_TRUNK=0` leaves the whole tree to the builder, as in runs 7 to 14); `eco` makes the tie cells again beside their loads, repairs setup, hold, slew and capacitance on the routed database at SS and FF with the flow's SDC, takes every wire off and routes every net again in a new global route, then repairs hold in the shift mode and routes every net in detail (a second round on its route, run by hand in run 14 with `ECO_INPUT=5_3_eco ECO_STAGE=5_4_eco` and `FINAL_INPUT=5_4_eco` for the final stage, is left out of the flow, since it did not hold its repair) |
 | `make views`, `check-abstract` | the hand-off views in `build/mcs_top/views/` (GDS, abstract LEF, netlist, SPEF at each corner, an SDC for every mode, timing models of `func` and `shift` at SS and FF, the chain order table), and the timing models against flat timing of the same database |
 | `make pins`, `chain-order`, `images` | the pin table (`doc/mcs_top.pins.txt`) and the chain order table (`doc/mcs_top.chains.txt`) from the databases, and the routed and congestion pictures |
 | `make signoff` | rebuilds to GDS, then runs `signoff` with `--record` (writes `runs/signoff.csv`) and every own check, each to its end, with a passed, failed and open count |
@@ -98,64 +106,75 @@ machine, with an empty HOME and a flow run beside it (global placement at eight 
 
 ## What is closed and what is open
 
-Closed, each by the check named (on run 14's final database unless it
-names another run):
+Closed, each by the check named (run 14's final database and its whole
+`signoff` run unless another run is named):
 
 - the interface specification, plan, integration notes and review table
   with every finding and its test (`doc/`), the reference model and the
   twelve-run testbench, all brought to the reopened RTL;
-- bench, coverage and mutants on the RTL of 871f7fa (in CI, and in run 10's
-  sign-off run); a second mutant draw (seed 2) leaves three survivors,
-  argued equivalent in the run 8 record;
-- equivalence of the final netlist with the synthesized one, size,
-  structure, placement and taps, crossings, macros and the grid
-  (`signoff`, run 14); gate simulation of every bench run on both netlists with the MBIST runs
-  through the TAP (24 of 24), the project's planted faults (each of the
-  ten fails its check), the static IR drop (VDD 1.86%, VSS 1.46% against
-  2.4%) and power (47.2 mW) (`signoff`, run 14); the netlist against the
-  RTL (`rtl`) last ran on run 12's final netlist and was not rerun on run
-  14, whose synthesized netlist is the same;
-- LVS (7 of 7 items) and DRC with no marker in the 80 of 396 windows that
-  the deck ran on (`signoff`, run 14);
-- sdc (39 of 39 items), constrained (33 of 33) and exceptions (3 of 3) on
-  run 13 (the SDC is unchanged since);
+- lock, design, bench, coverage and mutants on the RTL of 871f7fa (in CI
+  and in run 14's whole run); a second mutant draw (seed 2) leaves three
+  survivors, argued equivalent in the run 8 record;
+- the netlist against the RTL, equivalence of the final netlist with the
+  synthesized one, size, structure, placement and taps, crossings, macros,
+  the grid, parasitics and corners; gate simulation of every bench run on
+  both netlists with the MBIST runs through the TAP (24 of 24); the
+  project's planted faults (each of the ten fails its check); the static
+  IR drop (VDD 1.86%, VSS 1.46% against 2.4%) and power (47.15 mW); sdc
+  (39 of 39 items), constrained (33 of 33) and exceptions (3 of 3); goals
+  (4 of 4);
+- routing (every rule item; the router left no marker after ten passes),
+  LVS (7 of 7 items) and DRC with no marker in the 80 of 396 windows that
+  the deck ran on;
 - floorplan, pins and layers, SLVT share (20.7%), hold-buffer area (7.23%),
   chain balance and lockups, and the scan shift of all 16 chains on the
-  final netlist (own checks, run 14);
-- the hand-off views from run 13's final database (`make views`), and the
+  final netlist (own checks);
+- the hand-off views from run 14's final database (`make views`), and the
   timing models against flat timing (`make check-abstract` passes in
-  `func` and `shift` at SS and FF, run 13);
+  `func` and `shift` at SS and FF);
 - placement of the RTL of 871f7fa at -45.3 ps (run 10), inside the bar of
   -55 ps.
 
 Open, each in `signoff/pending` with its figure:
 
-- Setup: -170 ps at SS in `func`, `mbist` and `capture` (537 to 556 endpoints, run 14; run 13: -183 ps on 455); met at TT and FF. Three ECO attempts have missed it: run 12 (repair,
-  incremental global route of the repair's nets: -318 ps), run 13 (repair,
-  new global route of every net: -183 ps) and run 14 (second repair on
-  the extraction of every net with 20 ps margin, new route: -170.5 ps in
-  the flow's view). Each repair reached -6 to -20 ps; each full route then
-  gave every net, clock nets included, new wires and lost 160 to 300 ps.
-  The worst classes are part A of the match iteration, the enqueue's
-  paths from `enq_valid` and its arrival count to `enq_full`, and the
-  lane-head choice into the banks; they need RTL or clock-structure work,
-  not another ECO round.
-- Hold: -43.6 ps at FF in `func`, `mbist` and `shift` on 193 to 194 endpoints and -43.9 ps in `capture` (the worst from `enq_desc[247]` into a lane entry), -19.2 ps at TT on 8, -3.7 ps at SS on 3 (run 14). The second round's repair held every path by 20 ps on the extraction of run 13's route; its new route moved them again. Run 13 missed by -36.2 ps on 44 to 47 endpoints.
-- Slew and capacitance: 496 pins over the slew limit at SS (worst 0.697 ns, at the input of the placement buffer `place9533`), 222 at TT, 181 at FF; two pins over the capacitance limit (30.4 fF against 23.0) (run 14; run 13: 404 pins, worst 0.836 ns). The ties of the lane reset synchronizers are fixed (C33); why the repair of slew leaves some long buffered nets over the limit was not traced.
-- Skew and insertion of clk: 232.1 and 855.8 ps at SS against 95 and 600
-  ps (197.9 and 574.9 ps at FF; run 13: 171.5 and 784.4 ps at SS).
-  Port-register skew and clock-pin slew are run 13's figures (72.0 ps at SS against 55.6 ps; 102.4 ps at TT against 60 ps); sign-off's clocks check had not finished on run 14 when these figures were committed. The trunk and the clock routing ahead of the signals are
-  not built; each full route moves the clock arrivals by tens of ps.
-- Routing: run 14's route ended with no router marker and no unrouted net, but sign-off's routing check (85 minutes on run 13) had not finished on it when these figures were committed, so the item stays open. On run 13 it failed on one M4 spacing to a VDD strap.
-- Goals were not judged on runs 13 and 14: their figures (bench slot
-  cycles, period, die area) come from checks of a whole run. It passed 4
-  of 4 in run 10's whole sign-off run.
+- Setup: -170.5 ps at SS in `func`, `mbist` and `capture` (537 to 556
+  endpoints; run 13: -183 ps on 455); met at TT and FF. Three ECO
+  attempts have missed it: run 12 (repair, incremental global route of
+  the repair's nets: -318 ps), run 13 (repair, new global route of every
+  net: -183 ps) and run 14 (second repair on the extraction of every net
+  with 20 ps margin, new route: -170.5 ps). Each repair reached -6 to -20
+  ps; each full route then gave every net, clock nets included, new wires
+  and lost 160 to 300 ps. The worst classes are part A of the match
+  iteration, the enqueue's paths from `enq_valid` and its arrival count to
+  `enq_full`, and the lane-head choice into the banks. The clock trunk
+  took part A from -337.8 to -265.6 ps and the arrival count from -278.3
+  to -211.1 ps on the first global route of run 10's placement, and it has
+  not been routed in detail; the rest needs RTL work.
+- Hold: -43.6 ps at FF in `func`, `mbist` and `shift` on 193 to 194
+  endpoints and -43.9 ps in `capture` (the worst from `enq_desc[247]` into
+  a lane entry), -19.2 ps at TT on 8, -3.7 ps at SS on 3. The second
+  round's repair held every path by 20 ps on the extraction of run 13's
+  route; its new route moved them again.
+- Slew and capacitance: 496 pins over the slew limit at SS (worst 0.697
+  ns, at the input of the placement buffer `place9533`), 222 at TT, 181 at
+  FF; two pins over the capacitance limit (30.4 fF against 23.0). Why the
+  repair of slew leaves some long buffered nets over the limit was not
+  traced.
+- Clocks: own check skew and insertion of clk 232.1 and 855.8 ps at SS
+  against 95 and 600 ps (197.9 and 574.9 ps at FF); sign-off's
+  port-register skew 144.3 ps at SS against 55.6 ps, and clock-pin slew
+  133.6 ps at TT on 32 pins against 60 ps. The second ECO round changed no
+  clock cell (run 13's and run 14's clock cells are the same), so the
+  wider spread of run 14 comes from the new route of the clock nets. The
+  trunk (review row C35) is built and measured at the tree stage and on
+  the global route only; the clock nets are not routed ahead of the
+  signals.
 - The cell count is over twice the estimate (Plan, Cell count and window
   depth).
 - No `make signoff` from a clean checkout of the current commit has run to
-  its end: at about nine hours it needs more than one session. Run 11, a clean clone of e076b95, stopped in its global
-  route when a session ended; runs 13 and 14 were built by hand from run
-  10's stages.
+  its end: at about nine hours it needs more than one session. Run 11, a
+  clean clone of e076b95, stopped in its global route when a session
+  ended; runs 13 and 14 were built by hand from run 10's stages.
 
 ## Release
 
