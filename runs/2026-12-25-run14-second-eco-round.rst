@@ -263,6 +263,26 @@ the hand-off views from this database (the check passes in ``func`` and
 ``shift`` at SS and FF), and the integration notes now give run 14's
 figures.
 
+Release run
+-----------
+
+``signoff run signoff/mcs_top.toml --release`` then ran on a clean clone of
+commit bb7d627 (the recorded figures and the pending list without the
+routing row), on the same database, at ``-j 6``, in about 100 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mcs_top (not signed off): 28 passed; failed: slack, clocks, electrical;
+   not applicable: frozen, antenna, levels
+   PASS  record       20 of 20 items passed
+   PASS  routing      6 of 6 items passed
+   FAIL  slack        75 of 90 items passed   (as above)
+   FAIL  clocks       13 of 26 items passed   (as above)
+   FAIL  electrical   1 of 25 items passed    (as above)
+
+A release counts the pending rows as failures; every other check passed.
+The README's Release section names bb7d627 as release 1.0, not signed off.
+
 What run 14 decides
 -------------------
 

@@ -229,6 +229,16 @@ is at D = 3.
      - routing check: every rule item passes
      - 17,557.7
      - ``2026-12-25-run14-second-eco-round.rst`` (Whole sign-off run) and ``runs/signoff.csv``
+   * - run14, release run
+     - 871f7fa, run 14's final database, release commit bb7d627
+     - ``signoff run --release`` with every check, from a clean clone; SIGNOFF FAIL (28 passed; slack, clocks and electrical failed; record 20 of 20)
+     - -170.5 in ``func``, ``mbist`` and ``capture``
+     - as the whole run above
+     - as the whole run above
+     - 
+     - routing check: 6 of 6 items
+     - 17,557.7
+     - ``2026-12-25-run14-second-eco-round.rst`` (Release run)
    * - trunk trials A, A2, B
      - 871f7fa, run 10's chained database, scripts of this commit
      - tree stage (A stopped in its setup repair; A2 without repair, then the first global route; B the whole stage, then the first global route)

@@ -52,6 +52,10 @@ the tree stage against 602.9 to 714.5 ps, and -265.6 ps on its first
 global route against -337.8 ps. No trunk database has been routed in
 detail yet, so none of the sign-off figures below comes from it.
 
+Release 1.0 is commit bb7d627, run 14's database with its views; its
+`signoff run --release` fails on slack, clocks and electrical (section
+Release).
+
 ## Targets and results
 
 Run 14 figures are from one whole `signoff run --record` (commit c79e6ec)
@@ -178,16 +182,33 @@ Open, each in `signoff/pending` with its figure:
 
 ## Release
 
-Release 1.0 is not cut. Its bar is one `make signoff` and `make views` from
-a clean checkout of its commit with SIGNOFF PASS. Runs 13 and 14 are the
-best routed databases of the current RTL (run 13 with fewer setup and hold
-endpoints and a tighter clock, run 14 with a clean route and the better
-worst setup slack), and the hand-off views were built from run 13's
-(`make views`, `make check-abstract`). Neither is a release: both fail
-sign-off on the open items above, and neither was built by one clean run.
-`signoff run signoff/mcs_top.toml --release` was not run: its bars include
-every check of a whole run, which takes longer than a session, and the
-items above are open already.
+Release 1.0 is commit bb7d627: the hand-off of run 14's final database,
+the best routed database of the RTL of 871f7fa. **It is not signed off.**
+The views were built from that database with `make views` (and checked
+with `make check-abstract`) in the working tree of bb7d627, and run 14's
+stages were built by hand from run 10's, as its record says, not by one
+clean `make signoff`. Commits after bb7d627 change the flow (the clock
+trunk) and the documents; no database has been built with them to GDS.
+
+`signoff run signoff/mcs_top.toml --release` ran on a clean clone of
+bb7d627 with `build/mcs_top` pointing at run 14's folder (`-j 6`, about
+100 minutes). Its verdict:
+
+    SIGNOFF FAIL mcs_top (not signed off): 28 passed; failed: slack, clocks,
+    electrical; not applicable: frozen, antenna, levels
+
+A release counts the pending rows as failures. The record check passed
+(20 of 20 figures within 2% of `runs/signoff.csv`), and so did every other
+check, routing included. The three that fail, with their figures:
+
+| Check | Items passed | What fails |
+|---|---|---|
+| slack | 75 of 90 | setup at SS: -170.5 ps in `func` (537 of 34,713 endpoints), `mbist` and `capture` (556), worst `u_match.free_mask[16]` to a request register of slice 1; hold at FF: -43.6 ps in `func`, `mbist` and `shift` (193 to 194 endpoints), -43.9 ps in `capture`, worst `enq_desc[247]` into a lane entry; hold at TT -19.2 ps (func, mbist) to -19.5 ps (shift) on 8 endpoints, and at SS -3.7 ps on 3 |
+| clocks | 13 of 26 | port-register skew 144.3 ps at SS, 124.7 ps at TT, 111.6 ps at FF against 55.6 ps (119 of 1,099 port registers over at SS); clock-pin slew 133.6 ps at TT on 32 of 17,631 pins against 60 ps |
+| electrical | 1 of 25 | slew: 496 pins at SS (worst `place9533/A` 0.697 ns against 0.32 ns), 222 at TT, 181 at FF in every mode; capacitance: 2 pins, worst 30.4 fF against 23.04 fF |
+
+The own checks on run 14 leave the skew and insertion of clk open (232.1
+and 855.8 ps at SS against 95 and 600 ps).
 
 Run records and the run table are in `runs/`, the specification, plan,
 integration notes and review table in `doc/`.
