@@ -238,6 +238,10 @@ $(RESULTS)/images/routing.png: $(RESULTS)/6_final.odb flow/image_routed.tcl
 	@mkdir -p $(@D)
 	$(call run,image_routing,IMAGE_VIEW=routing INPUT_ODB=$< IMAGE=$@ IMAGE_ZOOM='212 0 221 6' $(GUI) flow/image_routed.tcl)
 
+$(RESULTS)/images/clock.png: $(RESULTS)/6_final.odb flow/image_routed.tcl
+	@mkdir -p $(@D)
+	$(call run,image_clock,IMAGE_VIEW=clock INPUT_ODB=$< IMAGE=$@ $(GUI) flow/image_routed.tcl)
+
 $(RESULTS)/images/congestion.png: $(RESULTS)/5_1_grt.odb flow/image_routed.tcl
 	@mkdir -p $(@D)
 	$(call run,image_congestion,IMAGE_VIEW=congestion INPUT_ODB=$< IMAGE=$@ $(GUI) flow/image_routed.tcl)
@@ -246,7 +250,7 @@ $(RESULTS)/images/congestion.png: $(RESULTS)/5_1_grt.odb flow/image_routed.tcl
 	$(call run,image_congestion_vertical,IMAGE_VIEW=congestion IMAGE_DIRECTION=Vertical INPUT_ODB=$< \
 	  IMAGE=$(@D)/congestion_vertical.png $(GUI) flow/image_routed.tcl)
 
-images: $(RESULTS)/images/routing.png $(RESULTS)/images/congestion.png
+images: $(RESULTS)/images/routing.png $(RESULTS)/images/clock.png $(RESULTS)/images/congestion.png
 
 .PHONY: route eco final gds images
 

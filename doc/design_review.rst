@@ -603,10 +603,13 @@ are runs of the testbench, named by their ``+test`` argument, and the other chec
      - clock trunk trials record: at the tree stage 437.7 to 512.1 ps at
        SS (run 10's tree: 602.9 to 714.5 ps), 293.4 to 343.7 ps at FF,
        setup +1.9 ps on the placement estimate (run 10: -10.0 ps), 3,459
-       hold buffers (5,510); global route of the trunk at 4 overflow. Not
-       covered yet: no trunk database has been routed in detail, which is
-       the step that doubled the builder's spread, so the skew and
-       insertion limits stay open.
+       hold buffers (5,510); first global route -265.6 ps against
+       -337.8 ps; after one pass of detailed routing 440.4 to 587.9 ps at
+       SS (run 10's tree after two passes: 588.3 to 791.8 ps). Not covered:
+       the trunk has not been through the global-route repair, the full
+       route and the ECO stage, and 346 sinks below clock gate clones on
+       slow leaves keep the spread over 95 ps, so the skew limit stays
+       open.
    * - C36
      - In the first trunk trial every macro's clock pins went on a net
        behind a BUFx4f delay buffer, up to 83 ps later than the flops

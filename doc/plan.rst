@@ -428,10 +428,18 @@ early registers. At the tree stage of trial B the register and SRAM
 arrivals span 437.7 to 512.1 ps at SS (74.3 ps) and 293.4 to 343.7 ps at
 FF (50.3 ps), against run 10's 602.9 to 714.5 and 394.7 to 497.1 ps; the
 trial needs 3,459 hold buffers against 5,510 and 916 lockups against
-1,784. No trunk database has been routed in detail yet, and the detailed
-route is the step that doubled the builder's spread, so both limits stay
-open until a routed figure exists. The clock nets are not yet routed ahead
-of the signals.
+1,784. The detailed route is the step that doubled the builder's spread.
+After one pass of detailed routing of trial B's first global route, with
+the kit's extraction, the arrivals span 470.1 to 587.9 ps at SS (117.8 ps,
+one lockup of an east turn left out at 440.4 ps) and 293.8 to 399.5 ps at
+FF, against 588.3 to 791.8 ps (203.4 ps) for run 10's tree after two
+passes. All but 346 of the 16,692 sinks lie within 60 ps; the tail is the
+registers below clock gate clones that the builder hung on slow leaves of
+a tap's tree (bank 3's write gate, the enqueue's lane entries). That trace
+meets the 600 ps of insertion and misses the 95 ps of skew, before the
+global-route repair, the full route and the ECO stage, which no trunk
+database has been through yet, so both limits stay open. The clock nets
+are not yet routed ahead of the signals.
 
 Run 12 shows where the routed spread comes from (``scripts/clock_arrivals.tcl``,
 derates off, ``func`` at SS). With the placement estimate on the tree

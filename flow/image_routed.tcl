@@ -1,4 +1,5 @@
-# Routed layout or global-route congestion, run in an offscreen GUI session
+# Routed layout, its clock nets alone, or global-route congestion, run in an offscreen GUI
+# session (IMAGE_VIEW routing, clock or congestion)
 set input $::env(INPUT_ODB)
 set image $::env(IMAGE)
 set view $::env(IMAGE_VIEW)
@@ -43,7 +44,8 @@ foreach inst [$block getInsts] {
 set caption "mcs_top $run, [file tail $input]"
 set entries {}
 switch $view {
-  routing {
+  routing -
+  clock {
     set routed 0
     foreach net [$block getNets] {
       if {[$net getWire] ne "NULL"} {
@@ -54,7 +56,9 @@ switch $view {
     if {!$routed} {
       error "[file tail $input] has no routed wires"
     }
-    gui::set_display_controls "Nets/Signal" visible true
+    if {$view eq "routing"} {
+      gui::set_display_controls "Nets/Signal" visible true
+    }
     gui::set_display_controls "Nets/Clock" visible true
     gui::set_display_controls "Shape Types/Routing/*" visible true
     gui::set_display_controls "Instances/Macro" visible true
@@ -65,7 +69,11 @@ switch $view {
       lappend entries $color $layer
     }
     lappend entries #ffff80 "macros (outlined)"
-    append caption ": signal and clock routing by layer, power grid and fill hidden"
+    if {$view eq "routing"} {
+      append caption ": signal and clock routing by layer, power grid and fill hidden"
+    } else {
+      append caption ": clock routing by layer, signal nets, power grid and fill hidden"
+    }
   }
   congestion {
     if {[$block getGCellGrid] eq "NULL"} {
@@ -84,7 +92,7 @@ switch $view {
     append caption ": global-route usage over capacity per GCell, $layers"
   }
   default {
-    error "IMAGE_VIEW must be routing or congestion, not $view"
+    error "IMAGE_VIEW must be routing, clock or congestion, not $view"
   }
 }
 

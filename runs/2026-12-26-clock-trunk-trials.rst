@@ -5,9 +5,10 @@ RTL of commit 871f7fa. Each trial runs the tree stage (``flow/cts.tcl``)
 of the working tree's scripts, from copies of the flow and constraint
 folders, on run 14's chained database (``3_2_chains.odb``, which is run
 10's), at four threads, so that the trials start from the same placement
-as the tree of runs 10 to 14. Nothing after the global route ran: no
-trial has a detailed route, an ECO stage or a sign-off run, so no figure
-here is a sign-off figure. The question was finding 3 of the closure work
+as the tree of runs 10 to 14. Trial B alone went on to one pass of
+detailed routing, bounded, to measure its routed clock; no trial has the
+global-route repair, an ECO stage or a sign-off run, so no figure here is
+a sign-off figure. The question was finding 3 of the closure work
 and the plan's clocking section: whether a trunk drawn from the outline
 lowers the insertion delay and the spread that the tree builder's own tree
 gives.
@@ -179,6 +180,10 @@ repair and the ECO would change.
      - guides
      - 403.4 to 532.3 ps (128.8; 102.9 without the lockup of an east turn at 403.4)
      - 256.4 to 349.2 ps (92.8)
+   * - trial B's one-pass detailed route
+     - extraction of its wires
+     - 440.4 to 587.9 ps (147.5; 117.8 without the lockup of an east turn)
+     - 293.8 to 399.5 ps (105.7)
    * - run 10's two-pass detailed route
      - extraction of its wires
      - 588.3 to 791.8 ps (203.4)
@@ -213,27 +218,68 @@ repair and the ECO would change.
      - 21.8%
      - 21.2%
 
+Trial B's detailed route
+------------------------
+
+B's global route was routed in detail by the route stage's script
+(``flow/detail_route.tcl``, 12 threads, ``ROUTE_ITERATIONS=0``, so one
+pass) once the release run had ended: a first try at 6 threads beside the
+release run was stopped at 30% of its pass at 27.8 GB, with 3 GB of the
+machine left. The pass took 30 minutes (37 with loading and the antenna
+check, peak 40.7 GB) and left 64,935 markers and no unrouted net (run 10's
+first pass: 69,271). The database was extracted with the kit's rules
+(``extract_parasitics``) and traced with ``scripts/clock_arrivals.tcl``:
+
+.. code-block:: text
+
+   trial B, one pass, derates off   SS 440.4 to 587.9 ps (147.5; 470.1 to 587.9 without
+                                       the lockup of an east turn)
+                                    FF 293.8 to 399.5 ps (105.7)
+   sinks by arrival at SS           470-530 ps: 16,345 of 16,692; 530-588 ps: 346
+   run 10, two passes               SS 588.3 to 791.8 ps (203.4)
+   run 14, final database           SS 612.1 to 818.5 ps (206.4)
+
+The latest sinks are bank 3's write registers (587.9 ps) and the
+enqueue's lane entries (576.5 ps), each below a clock gate clone that
+hangs on a slow leaf of its tap's tree: bank 3's write gate clone sits on
+a leaf net that takes 97 ps from its buffer at (142.2, 58.6) um, and two
+more levels follow the clone. The picture ``runs/trunkB_clock.png`` shows
+B's routed clock nets by layer, the trunk the long M6 line at mid-height;
+``runs/run14_clock.png`` shows run 14's for comparison.
+
+The one pass is not the two of run 10's route, and neither is the route
+that an ECO stage leaves; the figure is the first measure of the trunk
+after a detailed route, not its final one.
+
 Reading
 -------
 
 At the tree stage the trunk takes about 200 ps off the insertion delay at
 SS and a third off the spread, and it needs fewer hold buffers and half the
-lockups. The global route does not widen the spread much for either tree;
-the step that doubles it is the detailed route (run 10: 111.6 ps at the
-tree stage, 120.7 on the guides, 203.4 after two passes). The estimate
-from the guides therefore cannot judge the trunk, and the one figure that
-can, the spread after a detailed route, is not measured yet. The latest
-sinks of both trees are the enqueue's lane entries below the clock gate
-clones at the north edge, whose two levels under each clone are the
-builder's.
+lockups. The step that doubled the builder's spread is the detailed route
+(run 10: 111.6 ps at the tree stage, 120.7 on the guides, 203.4 after two
+passes); the trunk's went from 74.3 to 102.9 (guides) and 117.8 ps after
+one pass, with the lockup of an east turn left out, and its latest sink
+from 512.1 to 587.9 ps against the builder's 714.5 to 791.8 ps. Routed,
+the trunk meets the plan's 600 ps of insertion at SS in this trace, and
+misses its 95 ps of skew on the tail of 346 sinks below clock gate clones
+on slow leaves; without them the sinks lie within 60 ps. On the first
+global route the trunk moved part A and the enqueue's count to ``enq_full``
+by 72 and 67 ps, and the banks' phase paths the other way: to the release
+registers by 31 to 87 ps, and to the window clock gates into a class of
+their own at -155.2 ps.
 
 Not done
 --------
 
-- No detailed route of a trunk database, so the trunk's routed skew and
-  insertion, and what they do to setup, are unknown.
-- The flow's later stages (global-route repair, route, ECO) have not run
-  on a trunk database; the flow's default is the trunk from this commit
-  on, so the next full run is the first.
+- The detailed route of trial B is one pass long and ran without the
+  global-route repair, so its setup figures mean nothing and were not
+  taken; the own clock check with the derates on, sign-off's clocks check
+  and the port-register skew were not run on it.
+- The flow's later stages (global-route repair, the full route, ECO) have
+  not run on a trunk database; the flow's default is the trunk from commit
+  832fff6 on, so the next full run is the first.
+- The slow leaves that carry the clock gate clones of the tail are the
+  tree builder's; nothing was changed for them.
 - The clock nets are not routed ahead of the signals; the trunk nets only
   keep their rule.

@@ -241,11 +241,11 @@ is at D = 3.
      - ``2026-12-25-run14-second-eco-round.rst`` (Release run)
    * - trunk trials A, A2, B
      - 871f7fa, run 10's chained database, scripts of this commit
-     - tree stage (A stopped in its setup repair; A2 without repair, then the first global route; B the whole stage, then the first global route)
-     - B: +1.9 at the tree stage; see the record for the global route
-     - B: 0 at the tree stage
+     - tree stage (A stopped in its setup repair; A2 without repair, then the first global route; B the whole stage, the first global route and one pass of detailed routing)
+     - B: +1.9 at the tree stage; -265.6 on the first global route's guides
+     - B: 0 at the tree stage; -48,439 on the guides
      - B: 3,459 hold buffers, 1.56%, after the tree
-     - A2: 4 on the first global route
-     - not run
+     - A2: 4, B: 7 on the first global route
+     - B: 64,935 router markers after one pass (bounded), 0 unrouted
      - B: 16,140.7 after the tree
      - ``2026-12-26-clock-trunk-trials.rst``

@@ -25,15 +25,13 @@ time on run 13's routed database: every tie cell made again beside its
 load (review row C33), a repair on the extraction of every routed net with
 20 ps setup and hold margins, and a new global and detailed route (review
 row C34). Its route ended with no router marker after ten passes, and
-sign-off's DRC and LVS pass; its routing check had not finished when these
-figures were committed. But the new route of
+sign-off's routing, DRC and LVS checks pass. But the new route of
 every net again lost what the repair reached: -5.6 ps at SS after repair,
 -170.5 ps after the route in the flow's view (run 13: -182.5 ps), with TNS
 and the hold misses at FF spread over more endpoints than in run 13. Three
 ECO attempts (runs 12, 13 and 14) have each lost 160 to 300 ps between the
 repair and the route, so setup stays open with its best figure and cause
-in `signoff/pending`. Run 13's database remains the source of the hand-off
-views; run 14's has not been given them.
+in `signoff/pending`. The hand-off views are now run 14's.
 
 One whole `signoff run --record` ran on run 14's final database, from a
 clean clone of commit c79e6ec: SIGNOFF FAIL, with 26 checks passed,
@@ -49,8 +47,10 @@ the outline, with a tap at the centre of each eighth
 (`runs/2026-12-26-clock-trunk-trials.rst`, review rows C35 and C36). On
 run 10's placement it gives 437.7 to 512.1 ps of clock arrival at SS at
 the tree stage against 602.9 to 714.5 ps, and -265.6 ps on its first
-global route against -337.8 ps. No trunk database has been routed in
-detail yet, so none of the sign-off figures below comes from it.
+global route against -337.8 ps. One pass of detailed routing of that
+trial put the clock arrivals at 440.4 to 587.9 ps at SS (run 10's tree
+after two passes: 588.3 to 791.8 ps); the trunk has not been through the
+rest of the flow, so none of the sign-off figures below comes from it.
 
 Release 1.0 is commit bb7d627, run 14's database with its views; its
 `signoff run --release` fails on slack, clocks and electrical (section
@@ -98,7 +98,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME` and the kit at `$PDK_ROOT`.
 | `make ci` | sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its constraint, macro and supply checks, `signoff --early` on the placed database, the floorplan check and the four-state reset check; ends with a passed and failed count |
 | `make synth`, `scan`, `floorplan`, `global_place`, `place`, `chains`, `cts`, `groute`, `route`, `eco`, `final`, `gds` | the flow stages; each saves its database in `build/mcs_top/` and reruns only when the content of its inputs changes; `cts` draws the clock trunk and lets the tree builder build below its taps (`CLOCK_TRUNK=0` leaves the whole tree to the builder, as in runs 7 to 14); `eco` makes the tie cells again beside their loads, repairs setup, hold, slew and capacitance on the routed database at SS and FF with the flow's SDC, takes every wire off and routes every net again in a new global route, then repairs hold in the shift mode and routes every net in detail (a second round on its route, run by hand in run 14 with `ECO_INPUT=5_3_eco ECO_STAGE=5_4_eco` and `FINAL_INPUT=5_4_eco` for the final stage, is left out of the flow, since it did not hold its repair) |
 | `make views`, `check-abstract` | the hand-off views in `build/mcs_top/views/` (GDS, abstract LEF, netlist, SPEF at each corner, an SDC for every mode, timing models of `func` and `shift` at SS and FF, the chain order table), and the timing models against flat timing of the same database |
-| `make pins`, `chain-order`, `images` | the pin table (`doc/mcs_top.pins.txt`) and the chain order table (`doc/mcs_top.chains.txt`) from the databases, and the routed and congestion pictures |
+| `make pins`, `chain-order`, `images` | the pin table (`doc/mcs_top.pins.txt`) and the chain order table (`doc/mcs_top.chains.txt`) from the databases, and the routed, clock-net and congestion pictures |
 | `make signoff` | rebuilds to GDS, then runs `signoff` with `--record` (writes `runs/signoff.csv`) and every own check, each to its end, with a passed, failed and open count |
 | `make check-floorplan`, `check-chains`, `scan-shift`, `check-cells`, `check-clocks`, `check-xprop` | the project's own checks: floorplan, pins and layers; chain balance and lockups; scan shift simulation of the final netlist; SLVT share and hold-buffer area; skew and insertion per mode and corner; four-state reset run in Icarus |
 | `make sizing` | synthesis at window depths 2, 3 and 4 with cell, flop and area counts |
