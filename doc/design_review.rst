@@ -607,9 +607,10 @@ are runs of the testbench, named by their ``+test`` argument, and the other chec
        -337.8 ps; after one pass of detailed routing 440.4 to 587.9 ps at
        SS (run 10's tree after two passes: 588.3 to 791.8 ps). Not covered:
        the trunk has not been through the global-route repair, the full
-       route and the ECO stage, and 346 sinks below clock gate clones on
-       slow leaves keep the spread over 95 ps, so the skew limit stays
-       open.
+       route and the ECO stage; the own clock check on the one-pass route
+       gives 166.8 ps of skew and 628.3 ps of insertion at SS (run 14:
+       232.1 and 855.8 ps), with 346 sinks below clock gate clones on slow
+       leaves as the tail, so both limits stay open.
    * - C36
      - In the first trunk trial every macro's clock pins went on a net
        behind a BUFx4f delay buffer, up to 83 ps later than the flops

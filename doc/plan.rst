@@ -435,10 +435,12 @@ one lockup of an east turn left out at 440.4 ps) and 293.8 to 399.5 ps at
 FF, against 588.3 to 791.8 ps (203.4 ps) for run 10's tree after two
 passes. All but 346 of the 16,692 sinks lie within 60 ps; the tail is the
 registers below clock gate clones that the builder hung on slow leaves of
-a tap's tree (bank 3's write gate, the enqueue's lane entries). That trace
-meets the 600 ps of insertion and misses the 95 ps of skew, before the
-global-route repair, the full route and the ECO stage, which no trunk
-database has been through yet, so both limits stay open. The clock nets
+a tap's tree (bank 3's write gate, the enqueue's lane entries). The own
+clock check on that route, which also counts the lockups' falling edges,
+gives 166.8 ps of skew and 628.3 ps of insertion at SS (125.7 and 425.6 ps
+at FF), against run 14's 232.1 and 855.8 ps. Both limits stay open; no
+trunk database has yet been through the global-route repair, the full
+route and the ECO stage. The clock nets
 are not yet routed ahead of the signals.
 
 Run 12 shows where the routed spread comes from (``scripts/clock_arrivals.tcl``,

@@ -260,10 +260,15 @@ lockups. The step that doubled the builder's spread is the detailed route
 (run 10: 111.6 ps at the tree stage, 120.7 on the guides, 203.4 after two
 passes); the trunk's went from 74.3 to 102.9 (guides) and 117.8 ps after
 one pass, with the lockup of an east turn left out, and its latest sink
-from 512.1 to 587.9 ps against the builder's 714.5 to 791.8 ps. Routed,
-the trunk meets the plan's 600 ps of insertion at SS in this trace, and
-misses its 95 ps of skew on the tail of 346 sinks below clock gate clones
-on slow leaves; without them the sinks lie within 60 ps. On the first
+from 512.1 to 587.9 ps against the builder's 714.5 to 791.8 ps. The own
+clock check (``scripts/check_clocks.tcl``, ``func``, on the one-pass route
+and its extraction), which also counts the lockups' falling edges, gives
+a skew of 166.8 ps at SS and 125.7 ps at FF and an insertion of 628.3 ps
+at SS and 425.6 ps at FF (run 14's final database: 232.1 and 197.9 ps,
+855.8 and 574.9 ps); ``tck`` passes. So the routed trunk still misses the
+plan's 95 ps of skew, on the tail of 346 sinks below clock gate clones on
+slow leaves (without them the sinks lie within 60 ps), and the 600 ps of
+insertion at SS by 28 ps. On the first
 global route the trunk moved part A and the enqueue's count to ``enq_full``
 by 72 and 67 ps, and the banks' phase paths the other way: to the release
 registers by 31 to 87 ps, and to the window clock gates into a class of

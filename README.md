@@ -49,8 +49,10 @@ run 10's placement it gives 437.7 to 512.1 ps of clock arrival at SS at
 the tree stage against 602.9 to 714.5 ps, and -265.6 ps on its first
 global route against -337.8 ps. One pass of detailed routing of that
 trial put the clock arrivals at 440.4 to 587.9 ps at SS (run 10's tree
-after two passes: 588.3 to 791.8 ps); the trunk has not been through the
-rest of the flow, so none of the sign-off figures below comes from it.
+after two passes: 588.3 to 791.8 ps), and the own clock check there gives
+166.8 ps of skew and 628.3 ps of insertion at SS (run 14: 232.1 and 855.8
+ps, limits 95 and 600 ps). The trunk has not been through the rest of the
+flow, so none of the sign-off figures below comes from it.
 
 Release 1.0 is commit bb7d627, run 14's database with its views; its
 `signoff run --release` fails on slack, clocks and electrical (section
