@@ -31,7 +31,7 @@ every net again lost what the repair reached: -5.6 ps at SS after repair,
 and the hold misses at FF spread over more endpoints than in run 13. Three
 ECO attempts (runs 12, 13 and 14) have each lost 160 to 300 ps between the
 repair and the route, so setup stays open with its best figure and cause
-in `signoff/pending`. The hand-off views are now run 14's.
+in `signoff/pending`.
 
 One whole `signoff run --record` ran on run 14's final database, from a
 clean clone of commit c79e6ec: SIGNOFF FAIL, with 26 checks passed,
