@@ -189,7 +189,8 @@ Writes to select 3 are ignored.
 
 A read takes a place in a four-entry readback queue at the end of the
 cycle in which it leaves the head of lane 0. It can appear on the release
-stream from the second cycle after that. It returns the value that the
+stream from the second cycle after that. A read leaves the queue at the end
+of the cycle before the one in which it shows on release lane 0. It returns the value that the
 register holds in the cycle in which it leaves the head: the shadow copy of enable
 or priority, the drop counters, or zero for select 3. To make sure that a
 read always finds a place, lane 0 reserves one: ``enq_ready[0]`` is low in
@@ -199,11 +200,12 @@ already hold four reads.
 Readback
 ~~~~~~~~
 
-A readback leaves on lane 0 of the release stream, in a cycle in which lane
-0 carries no release, oldest first. It shows ``rel_valid[0]`` and
-``rel_type`` high, ``rel_input[4:0]`` = the packet's input field,
-``rel_ptr[15:0]`` = the select (zero-extended), ``rel_fanout[31:0]`` = the
-value and ``rel_seq[7:0]`` = the tag.
+A readback leaves on lane 0 of the release stream, in the first cycle, from
+the second cycle after its entry, in which lane 0 carries no release,
+oldest first. It shows ``rel_valid[0]`` and ``rel_type`` high,
+``rel_input[4:0]`` = the packet's input field, ``rel_ptr[15:0]`` = the
+select (zero-extended), ``rel_fanout[31:0]`` = the value, zero-extended (a
+priority in bits 1:0), and ``rel_seq[7:0]`` = the tag.
 
 To bound the wait under saturation, the scheduler masks inputs whose
 release would use lane 0. At phase 0 of each slot s it counts k, the reads
@@ -375,7 +377,15 @@ While MBIST runs, the functional logic is held in reset exactly as by
 core reset: ``enq_ready`` falls within two cycles of the core seeing the
 start, and cells accepted before that are discarded with the queues. The
 core leaves MBIST with empty queues and the configuration at its reset
-values.
+values. When the run ends, the functional logic leaves the hold at the
+second rising edge of ``clk`` after the core reaches done. The next cycle
+is phase 0 of slot 0, and ``enq_ready`` rises in phase 1, as after
+``rst_n``.
+
+From the third rising edge of ``clk`` after ``rst_n`` falls, or after an
+MBIST run starts, until the core leaves reset, ``xbar_valid``,
+``xbar_sel``, ``enq_full`` and every release lane are 0. ``xbar_sel`` stays
+0 until the configuration of slot 0 appears at phase 0 of slot 1.
 
 Test access port
 ----------------
@@ -493,6 +503,8 @@ status register     0x000                        0x000, cleared on entry only
 run in progress     finishes, and its result     finishes, and its result loads
                     loads when the reset has     even while the controller stays in
                     ended                        Test-Logic-Reset
+run finished, its   loads when the reset has     loads even while the controller
+result not loaded   ended                        stays in Test-Logic-Reset
 =================== ============================ ==================================
 
 A core reset (``rst_n``) leaves the TAP, its instruction, the start bit and
@@ -553,7 +565,8 @@ total                                               1,286
 =================================================== ======
 
 The total is 1,287 edges when the synchronizer's first stage misses the
-start. At 900 MHz (1.111 ns) that is at most 1,430 ns. The done state then
+start. The core then stays done until it sees that the TAP has taken the
+result, and returns to idle by itself. At 900 MHz (1.111 ns) that is at most 1,430 ns. The done state then
 crosses to ``tck`` through a two-flop synchronizer, and the status loads at
 the following rising edge, which takes at most four rising edges of
 ``tck`` (160 ns at 25 MHz). The result is therefore in the status register
@@ -619,9 +632,8 @@ aborted by a core reset     0100000000 0x002
 no result yet               0000000000 0x000
 =========================== ========== ==========
 
-A second run repeats steps 2 to 7. Writing 0 moves the core from done back
-to idle and leaves the status as it is, so the last result can still be
-read. Writing 1 then clears the status at the next rising edge of ``tck``,
+A second run repeats steps 2 to 7. Writing 0 leaves the status as it is,
+so the last result can still be read. Writing 1 then clears the status at the next rising edge of ``tck``,
 and a read before the new run has finished shows 0x000, never the old
 result. Writing 1 over a 1 is no edge and does nothing, so the 0 must come
 first. If the TAP was reset since the last run, the start bit is already 0
@@ -633,8 +645,8 @@ Resets and restarts during a run
 ==================================== ===================================================
 Event                                Outcome
 ==================================== ===================================================
-start written 0 during a run         the run goes on, and the core stays done after it
-                                     until the next rising edge
+start written 0 during a run or at   the run goes on, and its result loads as usual and
+its end                              stays until the next rising edge
 start written 0 and then 1 during    the run starts again from M0, and the fail flags
 a run                                and the status are cleared
 core reset during a run              the run stops and the flags are cleared; the status
@@ -642,12 +654,17 @@ core reset during a run              the run stops and the flags are cleared; th
                                      ``tck``
 core reset after the start is        no run starts; the status shows aborted
 written, before the core sees it
-core reset after the run, before     the result is lost; the status shows aborted
-the status has loaded
-core reset after the status has      the result stays readable
-loaded
+core reset after done, before the    the result is lost; the status shows aborted
+next rising edge of ``tck``
+core reset from that edge on         the result loads as usual and stays readable
 ``trst_n`` or Test-Logic-Reset       the run goes on, and its result loads as usual
 during a run
+``trst_n`` or Test-Logic-Reset       the result loads when the reset has ended, or for
+after done, before the status has    Test-Logic-Reset entered by ``tms`` even while the
+loaded                               controller stays there
+``trst_n`` or Test-Logic-Reset       the status is 0x000 (a ``trst_n`` within about one
+after the status has loaded          cycle of ``clk`` of the load lets the result load
+                                     once more when it ends)
 ==================================== ===================================================
 
 After a core reset the start bit is still 1, and the core's edge detector
@@ -694,6 +711,10 @@ first capture edge and before the first shift after capture.
 ``rst_n`` has no effect on the chains while ``scan_en`` is high, because
 every element then takes its scan input. In capture it is a data input
 like any other, timed to reach its registers within one cycle of ``clk``.
+With ``test_mode`` high, ``rst_n`` acts at the rising edges of ``clk``:
+``enq_ready`` is low from the second edge that samples ``rst_n`` low, and
+the core leaves reset at the second edge that samples it high. The next
+cycle is phase 0 of slot 0, and ``enq_ready`` rises in phase 1.
 
 Chains
 ~~~~~~
@@ -752,7 +773,7 @@ MBIST against traffic                        MBIST holds the functional logic in
 Core reset during MBIST                      The run stops; status shows aborted
 TAP reset during MBIST                       The run finishes; its result loads as usual
 Start written while a run is in progress     Start is already 1, so no edge and no new run
-Core reset at a start or status crossing     No run starts; a finished result that the TAP has loaded stays
+Core reset at a start or status crossing     No run starts; a result loads if the TAP sampled done before the reset, and otherwise the status shows aborted
 ============================================ =====================================================
 
 Revisions

@@ -540,8 +540,8 @@ In test mode the TAP flops are clocked from ``clk`` through
 ``mcs_clock_mux``, and their asynchronous reset is held off. They can then
 be stitched into the chains like any core flop. Otherwise a fault such as a
 stuck-at-pass on the status load path would stay untested. The clock mux and
-the reset gating are in the RTL. The stitching comes with scan insertion,
-which is not built yet, and until then ``scan_out`` is driven low.
+the reset gating are in the RTL. The flow stitches them at scan insertion,
+and the RTL drives ``scan_out`` low.
 
 The platform's default don't-use list excludes the ``SDF*`` and ``ICG*``
 cells. The flow must allow them for scan and clock gating.

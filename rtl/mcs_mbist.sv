@@ -2,11 +2,13 @@
 // once, one operation per cycle on a broadcast bus, and every bank compares its own read data against the
 // expected bit that we send one cycle after the read. The functional logic is held in reset for the whole run.
 // The state goes to the TAP as a Gray code: idle 00, running 01, done 11, and 10 for one cycle on the way back.
+// Done holds until the TAP has taken the result, so no start write or TAP reset can hide a finished run.
 module mcs_mbist (
   input  logic       clk,
   input  logic       core_rst,
   output logic       func_rst,
   input  logic       start,
+  input  logic       taken,
   output logic [1:0] state,
   output logic       active,
   output logic       read,
@@ -29,8 +31,8 @@ module mcs_mbist (
   logic start_sync;
   logic start_history;
   logic start_rise;
-  logic start_fall;
   logic run_start;
+  logic taken_sync;
   logic drained;
 
   logic       issuing;
@@ -67,15 +69,26 @@ module mcs_mbist (
   end
 
   assign start_rise = start_sync & ~start_history;
-  assign start_fall = ~start_sync & start_history;
 
-  // A rise in the LEAVING cycle is dropped. The TAP cannot change start twice within two core cycles.
+  // A rise in the LEAVING cycle is dropped, because LEAVING to RUNNING would change both state bits.
+  // The TAP takes a result and writes start on opposite edges of tck, so this needs clk below 200 MHz.
   assign run_start = start_rise & (state != LEAVING);
 
-  // state
+  // result taken by the TAP
+  mcs_sync #(
+    .RESET_VALUE (1'b0),
+    .ASYNC_RESET (1'b0)
+  ) u_taken_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (taken),
+    .q     (taken_sync)
+  );
+
+  // A core reset leaves done through LEAVING, so that the TAP sees one bit change at a time.
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      state <= IDLE;
+      state <= (state == DONE) ? LEAVING : IDLE;
     end else begin
       case (state)
         IDLE: begin
@@ -89,7 +102,7 @@ module mcs_mbist (
         DONE: begin
           if (start_rise)
             state <= RUNNING;
-          else if (start_fall)
+          else if (taken_sync)
             state <= LEAVING;
         end
         LEAVING: begin

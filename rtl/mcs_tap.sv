@@ -1,7 +1,8 @@
 // IEEE 1149.1 test access port with IDCODE, BYPASS and the two MBIST registers. The control bit is a level
 // that the core turns into a run on its rising edge. The status register watches the core's Gray-coded
-// state through synchronizers: it loads done and the fail flags when the state becomes done, and it marks
-// the run aborted when the core is seen idle after a start.
+// state through synchronizers: it loads done and the fail flags when it first sees the state done, unless
+// the run was already marked aborted, and it marks the run aborted when the core is seen idle after a start.
+// The core holds done until it sees mbist_taken, our copy of the done we have acted on.
 module mcs_tap (
   input  logic       tck,
   input  logic       trst_n,
@@ -11,6 +12,7 @@ module mcs_tap (
   input  logic       clk,
   input  logic       test_mode,
   output logic       mbist_start,
+  output logic       mbist_taken,
   input  logic [1:0] mbist_state,
   input  logic [7:0] mbist_fail
 );
@@ -52,7 +54,6 @@ module mcs_tap (
   logic [31:0] data_shifted;
 
   logic [1:0] core_state;
-  logic [1:0] core_state_seen;
   logic [7:0] core_fail;
   logic       start_seen;
   logic       start_write;
@@ -210,21 +211,22 @@ module mcs_tap (
   // status
   always_ff @(posedge tap_clk or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
-      core_state_seen <= 2'b00;
+      mbist_taken <= 1'b0;
       start_seen <= 1'b0;
     end else begin
-      core_state_seen <= core_state;
+      mbist_taken <= (core_state == 2'b11);
       start_seen <= mbist_start;
     end
   end
 
   assign start_write = mbist_start & ~start_seen;
-  assign core_done = (core_state == 2'b11) & (core_state_seen != 2'b11);
+  assign core_done = (core_state == 2'b11) & ~mbist_taken;
   assign reset_entry = (tap_state == SELECT_IR_SCAN) & tms;
 
   // Test-Logic-Reset clears the status on entry only, so a run that ends while the controller
   // rests there still loads. After a start the synchronized state is stale for two edges, so it
-  // is ignored for one more edge after arming.
+  // is ignored for one more edge after arming. A TAP reset disarms, and the TAP arms again when
+  // it sees a run in progress, so that a core reset later in that run still shows aborted.
   always_ff @(posedge tap_clk or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       armed <= 1'b0;
@@ -247,11 +249,16 @@ module mcs_tap (
       state_fresh <= 1'b1;
     end else if (core_done) begin
       armed <= 1'b0;
-      status_done <= 1'b1;
-      status_fail <= core_fail;
+      if (!status_aborted) begin
+        status_done <= 1'b1;
+        status_fail <= core_fail;
+      end
     end else if (armed & (core_state == 2'b00)) begin
       armed <= 1'b0;
       status_aborted <= 1'b1;
+    end else if (~armed & ~status_done & ~status_aborted & (core_state == 2'b01)) begin
+      armed <= 1'b1;
+      state_fresh <= 1'b1;
     end
   end
 

@@ -84,6 +84,7 @@ module mcs_top #(
   logic        mbist_clear;
   logic [7:0]  mbist_fail;
   logic        mbist_start;
+  logic        mbist_taken;
   logic [1:0]  mbist_state;
 
   mcs_reset_sync u_reset_sync (
@@ -217,6 +218,7 @@ module mcs_top #(
     .core_rst      (core_rst),
     .func_rst      (func_rst),
     .start         (mbist_start),
+    .taken         (mbist_taken),
     .state         (mbist_state),
     .active        (mbist_active),
     .read          (mbist_read),
@@ -237,6 +239,7 @@ module mcs_top #(
     .clk         (clk),
     .test_mode   (test_mode),
     .mbist_start (mbist_start),
+    .mbist_taken (mbist_taken),
     .mbist_state (mbist_state),
     .mbist_fail  (mbist_fail)
   );

@@ -48,7 +48,12 @@ reason = "the MBIST start level, written in Update-DR on tck, enters the core th
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.state*"]
-reason = "the MBIST state is Gray coded, so the TAP's two-flop synchronizers see one bit change at a time"
+reason = "the MBIST state is Gray coded and every change, a core reset in done included, moves one bit, so the TAP's two-flop synchronizers see one bit change at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_taken"]
+reason = "the TAP's flag that it has acted on done, a level from one register on tck, enters the core through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

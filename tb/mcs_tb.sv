@@ -92,10 +92,18 @@ module mcs_tb;
     end
   end
 
-  // tck falls on multiples of its period
+  // tck falls on multiples of its period, later by any stretched low phase
+  real tck_stretch_ns = 0.0;
+  real tck_shift_ns = 0.0;
+
   initial begin
     forever begin
       #(TCK_PERIOD / 2.0) tck = ~tck;
+      if (!tck && tck_stretch_ns > 0.0) begin
+        #(tck_stretch_ns);
+        tck_shift_ns += tck_stretch_ns;
+        tck_stretch_ns = 0.0;
+      end
     end
   end
 
@@ -103,6 +111,7 @@ module mcs_tb;
   int errors = 0;
   int max_errors = 1;
   string test_name = "workload";
+  realtime watchdog_ns = 200000.0;
 
   function automatic void fail(string message);
     errors++;
@@ -1017,7 +1026,7 @@ module mcs_tb;
   always @(tdo) begin
     if (tap_armed && trst_n === 1'b1 && $realtime != trst_fall_time) begin
       realtime offset;
-      offset = $realtime - TCK_PERIOD * $floor($realtime / TCK_PERIOD);
+      offset = $realtime - tck_shift_ns - TCK_PERIOD * $floor(($realtime - tck_shift_ns) / TCK_PERIOD);
       if (offset > 0.001 && offset < TCK_PERIOD - 0.001) begin
         fail("tdo changed away from a falling tck edge");
       end
@@ -1415,6 +1424,89 @@ module mcs_tb;
     while (core_state != CORE_RUN || model.phase != phase) begin
       @(posedge clk);
     end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Runs timed against the rising clk edge at which the core becomes done
+
+  localparam int RUN_EDGES = 1286;
+
+  realtime start_rise_time = 0;
+  realtime done_time = 0;
+
+  function automatic bit same_time(realtime a, realtime b);
+    return a - b < 0.002 && b - a < 0.002;
+  endfunction
+
+  // Steps 2 to 4 of the procedure. Done is the 1,286th rising clk edge, counted from the first one
+  // after the start bit rises.
+  task automatic start_timed_run();
+    bit [31:0] captured;
+    tap_instruction(IR_CONTROL);
+    tap_dr_scan(1, 32'd0, captured);
+    mbist_window = 1;
+    fork
+      tap_dr_scan(1, 32'd1, captured);
+      begin
+        @(update_dr_entered);
+        @(negedge tck);
+        start_rise_time = $realtime;
+        @(posedge clk);
+        done_time = $realtime + (RUN_EDGES - 1) * (clk_low_ns + clk_high_ns);
+      end
+    join
+    mbist_start_time = update_dr_time;
+  endtask
+
+  // Idle in Run-Test/Idle until the next falling tck edge is at the given time. One low phase of
+  // tck is stretched for it, as a tester may stop tck while it is low.
+  task automatic idle_until_fall(input realtime fall_time);
+    longint period_ps;
+    longint gap_ps;
+    period_ps = longint'(TCK_PERIOD * 1000.0);
+    tap_move(0);
+    gap_ps = longint'((fall_time - $realtime - TCK_PERIOD / 2.0) * 1000.0);
+    if (gap_ps < 0 || (gap_ps < period_ps && gap_ps != 0)) begin
+      fail($sformatf("no falling tck edge can be placed at %0.3f ns", fall_time));
+      return;
+    end
+    tck_stretch_ns = (gap_ps % period_ps) / 1000.0;
+    while ($realtime + TCK_PERIOD / 2.0 < fall_time - 0.001) begin
+      tap_move(0);
+    end
+  endtask
+
+  // The controller passes the first two rising tck edges after the release in Test-Logic-Reset,
+  // and tms low at the third takes it to Run-Test/Idle.
+  task automatic trst_at(input realtime when, input realtime length);
+    if (when > $realtime) begin
+      #(when - $realtime);
+    end
+    trst_n = 1'b0;
+    #(length);
+    trst_n = 1'b1;
+    tap_idle(3);
+  endtask
+
+  // rst_n falls at the first falling clk edge after the given time
+  task automatic rst_at(input realtime when, output realtime fall_time);
+    if (when > $realtime) begin
+      #(when - $realtime);
+    end
+    fork
+      pulse_rst(RESET_CYCLES);
+      begin
+        @(negedge rst_n);
+        fall_time = $realtime;
+      end
+    join
+  endtask
+
+  task automatic expect_clean_run(input string context_text);
+    start_mbist();
+    finish_mbist();
+    wait_until_time(mbist_start_time + 2000.0);
+    expect_status(STATUS_PASS, context_text);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -2176,6 +2268,213 @@ module mcs_tb;
     drain(200);
   endtask
 
+  // MBIST status at the end of a run, around TAP and core resets, and with clk too slow
+  task automatic test_mbist_handshake();
+    bit [9:0]  status;
+    bit [31:0] captured;
+    realtime   offsets[$];
+    realtime   first_edge;
+    realtime   reset_edge;
+    realtime   rst_fall;
+    int        loaded = 0;
+    int        cleared = 0;
+    int        aborted = 0;
+    int        kept = 0;
+    watchdog_ns = $realtime + 800000.0;
+    traffic_off();
+    tap_move(0);
+
+    // start written 0 from well before done to after the load, with MBIST_CONTROL still selected.
+    // Update-DR of the scan falls five tck periods after its first falling edge.
+    offsets = '{-120.0, -40.0, -12.0, -4.0, -1.5, -0.5, 0.3, 0.6, 1.0, 1.5, 2.5, 4.0, 6.0, 9.0, 12.0, 15.0, 17.0, 19.0,
+                21.0, 25.0, 40.0, 160.0};
+    foreach (offsets[n]) begin
+      start_timed_run();
+      idle_until_fall(done_time + offsets[n] - 5.0 * TCK_PERIOD);
+      tap_dr_scan(1, 32'd0, captured);
+      if (!same_time(update_dr_time + TCK_PERIOD / 2.0, done_time + offsets[n])) begin
+        fail($sformatf("start written 0 at %0.3f ns, planned for %0.3f ns", update_dr_time + TCK_PERIOD / 2.0,
+                       done_time + offsets[n]));
+      end
+      tap_idle(30);
+      expect_status(STATUS_PASS, $sformatf("start written 0 at %0.1f ns from done", offsets[n]));
+      finish_mbist();
+    end
+    expect_clean_run("run after the start writes around done");
+
+    // trst_n 1.6 ns before done, with the run still in progress
+    start_timed_run();
+    trst_at(done_time - 1.6, TRST_NS);
+    tap_idle(20);
+    expect_status(STATUS_PASS, "trst_n 1.6 ns before done");
+    tap_idle(200);
+    expect_status(STATUS_PASS, "200 tck periods after trst_n 1.6 ns before done");
+    finish_mbist();
+
+    // trst_n across done and the load, with the first rising tck edge after done at 32 or 6 ns.
+    // Falling before the second edge, trst_n lets the result load after it. Falling more than 6 ns
+    // after the third, where the status loads, it clears the status for good.
+    for (int k = 0; k < 2; k++) begin
+      if (k == 0) begin
+        offsets = '{-10.0, -5.0, -2.0, -0.8, 0.3, 1.0, 2.0, 4.0, 8.0, 13.0, 20.0, 30.0, 60.0, 100.0, 125.0, 200.0};
+      end else begin
+        offsets = '{30.0, 44.0, 50.0, 60.0, 90.0, 120.0, 140.0};
+      end
+      foreach (offsets[n]) begin
+        string context_text;
+        start_timed_run();
+        first_edge = done_time + ((k == 0) ? 32.0 : 6.0);
+        idle_until_fall(first_edge - 4.5 * TCK_PERIOD);
+        trst_at(done_time + offsets[n], TRST_NS);
+        tap_idle(20);
+        read_status(status);
+        context_text = $sformatf("trst_n at %0.1f ns from done and %0.1f ns from the first tck edge after it",
+                                 offsets[n], done_time + offsets[n] - first_edge);
+        if (done_time + offsets[n] < first_edge + TCK_PERIOD) begin
+          if (status != STATUS_PASS) begin
+            fail($sformatf("%s: MBIST status %b, expected %b", context_text, status, STATUS_PASS));
+          end
+        end else if (done_time + offsets[n] > first_edge + 2.0 * TCK_PERIOD + 6.0) begin
+          if (status != 10'd0) begin
+            fail($sformatf("%s: MBIST status %b, expected 0", context_text, status));
+          end
+        end else if (status == STATUS_PASS) begin
+          loaded++;
+        end else if (status == 10'd0) begin
+          cleared++;
+        end else begin
+          fail($sformatf("%s: MBIST status %b, expected %b or 0", context_text, status, STATUS_PASS));
+        end
+        finish_mbist();
+      end
+    end
+    $display("trst_n around the load: %0d results loaded, %0d cleared", loaded, cleared);
+    expect_clean_run("run after trst_n around done");
+
+    // start written 0 one to six tck edges after the 1, then a TAP reset after the load
+    for (int n = 1; n <= 6; n++) begin
+      for (int by_tms = 0; by_tms < 2; by_tms++) begin
+        string reset_name;
+        reset_name = by_tms ? "Test-Logic-Reset" : $sformatf("trst_n of %0d ns", 20 * n + 20);
+        start_timed_run();
+        tap_idle(n - 1);
+        tap_dr_scan(1, 32'd0, captured);
+        tap_idle(40);
+        expect_status(STATUS_PASS, $sformatf("start written 0 %0d tck edges after the 1", n));
+        finish_mbist();
+        if (by_tms) begin
+          tap_reset_by_tms();
+        end else begin
+          trst_at($realtime + 7.0, 20.0 * n + 20.0);
+        end
+        expect_status(10'd0, {reset_name, " after the load"});
+        tap_idle(30);
+        expect_status(10'd0, {reset_name, " after the load, 30 tck periods later"});
+      end
+    end
+    expect_clean_run("run after TAP resets that followed a load");
+
+    // clk at 50 and at 100 MHz, too slow for the TAP to see the run start
+    for (int n = 0; n < 2; n++) begin
+      real half_period;
+      string clock_name;
+      half_period = (n == 0) ? 10.0 : 5.0;
+      clock_name = $sformatf("clk at %0d MHz", int'(500.0 / half_period));
+      clk_low_ns = half_period;
+      clk_high_ns = half_period;
+      cycles(4);
+      start_timed_run();
+      expect_status_at(start_rise_time + 2000.0, STATUS_ABORTED, {clock_name, ", 2 us after the start"});
+      while ($realtime + 18.0 * TCK_PERIOD < start_rise_time + 30000.0) begin
+        tap_dr_scan(10, random_word(), captured);
+        if (captured[9:0] != STATUS_ABORTED) begin
+          fail($sformatf("%s, %0.1f ns after the start: MBIST status %b, expected %b", clock_name,
+                         capture_dr_time - start_rise_time, captured[9:0], STATUS_ABORTED));
+        end
+      end
+      expect_status_at(start_rise_time + 30000.0, STATUS_ABORTED, {clock_name, ", 30 us after the start"});
+      clk_low_ns = $floor(period_ns * 500.0) / 1000.0;
+      clk_high_ns = period_ns - clk_low_ns;
+      wait_running(100);
+      expect_clean_run({"run after one with ", clock_name});
+    end
+
+    // trst_n and then rst_n in one run: the run stops, and aborted shows by the fifth rising tck
+    // edge after rst_n falls
+    start_timed_run();
+    cycles(200);
+    trst_at($realtime + 3.0, TRST_NS);
+    tap_instruction(IR_STATUS);
+    @(posedge tck);
+    reset_edge = $realtime;
+    #5.0;
+    rst_at($realtime, rst_fall);
+    expect_status_at(reset_edge + 5.0 * TCK_PERIOD - 1.0, STATUS_ABORTED, "rst_n after trst_n in one run");
+    wait_running(40);
+    wait_until_time(start_rise_time + 2000.0);
+    expect_status(STATUS_ABORTED, "rst_n after trst_n in one run, after the time of a whole run");
+    expect_clean_run("run after rst_n and trst_n in one run");
+
+    // Test-Logic-Reset entered by tms around done, three rising edges from Run-Test/Idle. The
+    // result loads while the controller stays there.
+    offsets = '{-50.0, -12.0, -3.0, -0.6, 0.4, 2.0, 6.0, 15.0, 30.0, 39.0, 50.0, 70.0};
+    foreach (offsets[n]) begin
+      start_timed_run();
+      idle_until_fall(done_time + offsets[n] - 2.5 * TCK_PERIOD);
+      repeat (3) tap_move(1);
+      if (!same_time($realtime, done_time + offsets[n])) begin
+        fail($sformatf("Test-Logic-Reset entered at %0.3f ns, planned for %0.3f ns", $realtime,
+                       done_time + offsets[n]));
+      end
+      repeat (6) tap_move(1);
+      tap_move(0);
+      expect_status(STATUS_PASS, $sformatf("Test-Logic-Reset entered %0.1f ns from done", offsets[n]));
+      finish_mbist();
+    end
+    expect_clean_run("run after Test-Logic-Reset around done");
+
+    // rst_n of minimum length around done, with the first rising tck edge after done at 20.3 or
+    // 4.2 ns: aborted before that edge, the result from it on, and either within 3 ns of it
+    for (int k = 0; k < 2; k++) begin
+      if (k == 0) begin
+        offsets = '{-3.0, 0.2, 5.2, 10.2, 15.2, 16.7, 17.8, 18.9, 20.0, 21.1, 22.2, 23.3, 25.2, 30.2, 40.2, 60.2};
+      end else begin
+        offsets = '{0.2, 1.5, 2.6, 4.0, 5.1, 6.2, 8.2};
+      end
+      foreach (offsets[n]) begin
+        string context_text;
+        start_timed_run();
+        first_edge = done_time + ((k == 0) ? 20.3 : 4.2);
+        idle_until_fall(first_edge - 4.5 * TCK_PERIOD);
+        rst_at(done_time + offsets[n], rst_fall);
+        wait_running(40);
+        wait_until_time(start_rise_time + 2000.0);
+        read_status(status);
+        context_text = $sformatf("rst_n at %0.3f ns from done and %0.3f ns from the first tck edge after it",
+                                 rst_fall - done_time, rst_fall - first_edge);
+        if (rst_fall < first_edge - 3.0) begin
+          if (status != STATUS_ABORTED) begin
+            fail($sformatf("%s: MBIST status %b, expected %b", context_text, status, STATUS_ABORTED));
+          end
+        end else if (rst_fall > first_edge + 3.0) begin
+          if (status != STATUS_PASS) begin
+            fail($sformatf("%s: MBIST status %b, expected %b", context_text, status, STATUS_PASS));
+          end
+        end else if (status == STATUS_ABORTED) begin
+          aborted++;
+        end else if (status == STATUS_PASS) begin
+          kept++;
+        end else begin
+          fail($sformatf("%s: MBIST status %b, expected %b or %b", context_text, status, STATUS_ABORTED,
+                         STATUS_PASS));
+        end
+      end
+    end
+    $display("rst_n within 3 ns of the first tck edge after done: %0d aborted, %0d results kept", aborted, kept);
+    expect_clean_run("run after rst_n around done");
+    drain(200);
+  endtask
+
   // Resets alone, together, at their minimum lengths, and at each cycle of the MBIST crossings
   task automatic test_reset();
     bit [9:0]  status;
@@ -2451,8 +2750,6 @@ module mcs_tb;
   // ---------------------------------------------------------------------------------------------
   // Run
 
-  realtime watchdog_ns = 200000.0;
-
   initial begin
     forever begin
       #1000.0;
@@ -2503,7 +2800,10 @@ module mcs_tb;
       "config": test_config();
       "full": test_full();
       "tap": test_tap();
-      "mbist": test_mbist();
+      "mbist": begin
+        test_mbist();
+        test_mbist_handshake();
+      end
       "reset": test_reset();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
