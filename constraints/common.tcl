@@ -82,12 +82,18 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
-# asynchronous resets
-# rst_n reaches the core's reset synchronizer, and every core register when test_mode
-# bypasses it. One clk period bounds the release, and hold is cut because the pin has no
-# clock of its own.
-set_max_delay $crossing_limit -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# core reset
+if {$tap_clock eq "tck"} {
+  # rst_n reaches the core's reset synchronizer and the enqueue lane copies. One clk period
+  # bounds the release, and hold is cut because the pin has no clock of its own.
+  set_max_delay $crossing_limit -ignore_clock_latency -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+} else {
+  # With test_mode high the core's synchronizer is bypassed, and the tester drives rst_n in
+  # step with clk straight into the MBIST sequencer's reset terms, so it is timed like scan_en.
+  set_input_delay {*}$core_clock -max $scan_budget [get_ports rst_n]
+  set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+}
 
 # trst_n clears the TAP registers asynchronously. Bounded and hold cut like rst_n.
 set_max_delay $crossing_limit -ignore_clock_latency -from [get_ports trst_n]

@@ -160,7 +160,8 @@ are runs of the testbench, named by their ``+test`` argument, and the other chec
        into a gated window flop at FF has only a few ps of hold margin.
      - medium
      - The flow's SDC leaves ``scan_en`` and ``test_mode`` free. The
-       sign-off modes set them by case analysis.
+       sign-off modes set them by case analysis, except ``scan_en`` in
+       ``shift``, where it stays free and is timed by its port budget.
      - shift-mode hold at FF, flow report against signoff timing; not run
        yet, since there is no clock tree
    * - C1

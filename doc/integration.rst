@@ -79,6 +79,7 @@ Ports                                 Clock     Input delay, max and min Output 
 ``xbar_valid``, ``xbar_sel``,         ``clk``                            555 ps, 0
 ``rel_*``
 ``scan_in``, ``scan_en``              ``clk``   40% of the period, 0
+``rst_n`` in ``shift``, ``capture``   ``clk``   40% of the period, 0
 ``scan_out``                          ``clk``                            40% of the period, 0
 ``tms``, ``tdi``                      ``tck``   16 ns, 0
 ``tdo``                               ``tck``                            16 ns, 0
@@ -92,10 +93,22 @@ edge of ``clk``. In functional use ``tdo`` changes at the falling edge of
 ``tck``, 20 ns into the period, which leaves 4 ns before its 16 ns output
 delay.
 
+In ``shift`` no case analysis holds ``scan_en``, although the tester keeps
+it at 1 while the chains shift. OpenSTA passes no clock edge through a
+clock gate whose SE pin is held at 1, and more than half of the chain flops
+sit behind a gate, so they would go untimed. The port is timed by its
+budget instead, and the capture paths are timed at the shift period beside
+the chains.
+
 Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every port
-carries a 4 fF load. ``rst_n`` and ``trst_n`` have no port budget. They are
-asynchronous, and each is only bounded to one ``clk`` period from its pin,
-with no hold check.
+carries a 4 fF load. In ``func`` and ``mbist``, ``rst_n`` and ``trst_n``
+have no port budget. They are asynchronous there, and each is only bounded
+to one ``clk`` period from its pin, with no hold check. ``trst_n`` keeps
+that bound in the scan modes. In ``shift`` and ``capture`` the core's reset
+synchronizer is bypassed and the tester drives ``rst_n`` in step with
+``clk``, so ``rst_n`` has the scan input budget and keeps its hold check.
+It is checked at the MBIST sequencer's reset terms, which reset every core
+register, and for recovery and removal at the reset synchronizers.
 
 Resets
 ------
@@ -188,9 +201,8 @@ cell on any port, because the timer would otherwise count the constraint's
 62 ps at SS (20 ps at FF) on ``clk`` and 33 ps on ``tck``, and would make
 hold at the chip level look better than it is. The chip times the ports
 with its own drivers and applies its own OCV, since the models leave out the
-constraints' derates. The timer passes no clock edge through a clock gate
-whose SE is held at 1, so the ``shift`` models are written with ``scan_en``
-left free, and they hold the functional arcs as well. The mode SDCs still list the driving cells by port,
+constraints' derates. Since ``scan_en`` is free in ``shift``, the ``shift``
+models hold the functional arcs as well. The mode SDCs still list the driving cells by port,
 for timing the block on its own. The abstract is written by the slow
 ``func`` session, with the obstructions widened over every occupied layer.
 
@@ -376,6 +388,3 @@ the enqueue setup arcs (``enq_valid[0]`` rising: -200.1 ps in run 13);
 the second ECO round repaired setup on the enqueue's paths from
 ``enq_valid`` among others, and which of its changes moved these arcs was
 not traced.
-The ``shift`` models are written, and compared, with ``scan_en``
-free, because with ``scan_en`` held at 1 the timer passes no clock edge
-through the clock gates, and chain 3's first flop sits behind one.

@@ -343,7 +343,7 @@ the SRAM, which has a typical view only.
      - 10 ns
      - 40 ns
      - 1
-     - 1
+     - not set
      - not set
      - ``clk``
    * - ``capture``
@@ -363,13 +363,18 @@ The crossings between ``clk`` and ``tck`` are the MBIST start level (into
 ``mcs_sync`` on ``clk``), the two-bit MBIST state (into ``mcs_sync`` on
 ``tck``) and the eight fail bits, which are stable whenever the TAP loads
 them. They get a maximum delay of one ``clk`` period with the hold check
-cut, and the two reset pins get the same bound. There are no multicycle
-paths.
+cut, and the two reset pins get the same bound in ``func`` and ``mbist``.
+In the scan modes ``test_mode`` bypasses the core's reset synchronizer and
+the tester drives ``rst_n`` in step with ``clk``, so ``rst_n`` gets the scan
+input budget with its hold check. There are no multicycle paths.
 
-The flow's own SDC leaves ``scan_en`` and ``test_mode`` free, while the
-sign-off modes set them by case analysis. OpenSTA passes no clock through
-an ICG whose SE pin is held at 1. With ``scan_en`` set, the flow's hold
-repair would miss the shift paths into gated registers.
+The flow's own SDC leaves ``scan_en`` and ``test_mode`` free. The other
+modes set ``test_mode`` by case analysis, and ``scan_en`` too except in
+``shift``. OpenSTA passes no clock through an ICG whose SE pin is held at
+1, so with ``scan_en`` held in ``shift`` the chain flops behind the gates
+would go untimed, in the ECO's shift hold repair and at the chip alike.
+There it is timed by its port budget, and the capture paths are timed at
+the shift period beside the chains.
 
 The clock tree is built from the ``clk`` pin on the west edge and spans the
 whole length. The builder's own tree was latest at the east end; the trunk

@@ -54,12 +54,6 @@ if {$corner eq "slow"} {
 # out the SDC's derates, so its arcs hold no OCV and the next level applies its own.
 if {$mode in [split $::env(VIEW_LIBERTY_MODES)]} {
   set_clock_latency -source 0 [all_clocks]
-  # The timer passes no clock edge through a clock gate whose SE is held at 1, so with
-  # scan_en at 1 the chains behind the gates would have no arcs. The shift model is
-  # therefore written with scan_en left free, and it covers the functional arcs as well.
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-  }
   write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design \
     $views/${design}_${mode}_$corner.lib
 }

@@ -139,13 +139,6 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-# The shift model is written with scan_en free, because the timer passes no clock edge
-# through a clock gate whose SE is held at 1 (flow/views.tcl). Flat timing takes the same
-# view: with scan_en held, scan_in[3] of run 10 had no setup path, its first flop being
-# behind a clock gate.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 
 proc ps {seconds} {
   return [expr {$seconds * 1e12}]

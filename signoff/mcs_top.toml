@@ -87,11 +87,11 @@ to = ["scan_out"]
 modes = ["func", "mbist"]
 reason = "the stitching ends a chain where its flops lie, which may be the TAP's data register (chain 15 of run 10 ends on u_tap.data_shift[17], clocked by tck); scan_out is read only with test_mode high, when the TAP runs on clk"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
+# In the scan modes the tester drives the core reset in step with clk, like the scan inputs.
+[[timing.port]]
+name = ["rst_n"]
 modes = ["shift", "capture"]
-reason = "test_mode bypasses the core's reset synchronizer and silences the enqueue lane copies, so the tester drives rst_n in step with clk as a synchronous reset"
+input_pct = [0.0, 40.0]
 
 # scan
 [[inserted]]
