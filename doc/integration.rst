@@ -132,27 +132,69 @@ Power grid
 ----------
 
 The block carries its own grid: the M1 and M2 rails of the cell rows,
-straps on M5, M6 and M7, a mesh on M8 (1.6 um wide at a 10.8 um pitch) and
-vertical M9 straps 1.6 um wide at a 25 um pitch for each rail, VDD and VSS
-12.5 um apart. The M9 straps are the supply pins of the abstract, and each
-SRAM has its own M5 grid from its M4 supply bars to the core's M6.
+straps on M5, M6 and M7, a mesh on M8 (1.6 um wide at a 5.4 um pitch for
+each rail) and vertical M9 straps 1.6 um wide at a 25 um pitch for each
+rail, VDD and VSS 12.5 um apart. The M9 straps are the supply pins of the
+abstract, and each SRAM has its own M5 grid from its M4 supply bars to the
+core's M6.
 
-The block expects bumps over it at a 50 um pitch for each rail, with the
-VSS array offset from the VDD array by half a pitch in both directions, 18
-bumps of each rail over the outline. Each bump is modelled as feed points
-4 um apart on the M9 strap of its rail under its 16 um pad. The
+The block expects bumps over it at a 50 um pitch for each rail, with each
+pad centred on an M9 strap of its own rail. The VSS array therefore sits
+12.5 um west and 25 um north of the VDD array. Positions are measured from
+the south-west corner of the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Columns, x (um)
+     - Rows, y (um)
+     - Bumps
+   * - VDD
+     - 19.66 to 419.66, every 50
+     - 6.25 and 56.25
+     - 18
+   * - VSS
+     - 7.16 to 407.16, every 50
+     - 31.25 and 81.25
+     - 18
+
+A bump is then 28 um from the nearest bump of the other rail, and the
+nearest strap of the other rail is 12.5 um from its centre, outside its
+16 um pad. Note that an array with the rails half a pitch apart in x does
+not fit this grid, because every VSS pad would lie on a VDD strap. Each
+bump is modelled as feed points 4 um apart on its strap under its pad. The
 coordinates are in the sign-off configuration's bump file, which ``make
-bumps`` writes from the floorplan. A chip with other bump positions needs
-the IR analysis run again with its own.
+bumps`` writes from the floorplan. The script stops if a pad has no strap
+of its own rail under it or covers a strap of the other rail.
+
+The chip must place the block so that a VDD bump lies at x = 19.66 um,
+y = 6.25 um from its south-west corner, because the drop below has been
+analysed at that alignment only. The straps fix the columns, but the rows
+follow the block's height in the chip's bump array. The analysis counts a
+bump only where its centre lies over the straps (y 2.15 to 84.25 um), so
+both rails keep two rows only while the first VDD row lies 2.2 to 10.0 um
+or 27.2 to 34.2 um above the south edge. In the other 70% of positions
+one rail has a single row, and some cell rows are then up to 50 um from
+its bumps in y instead of 29 um. No such position has had a sign-off IR
+run. On a trial database a single row raised the drop by 1.3 to 3
+times, which would take VDD past the limit (run record "Bump arrangement
+and alignment", Estimates). A chip with other bump positions needs the IR
+analysis run again with its own, and ``scripts/bump_sources.tcl`` takes
+the height of the first VDD row from ``BUMP_ROW_Y`` for that.
 
 The specification allows a static drop of 3% per rail at 1.25 times
 full-load power, which is 2.4% at full load. The block is flat and the
 bumps are its sources, so this level takes the whole limit. No share is
-left for the chip's own drop up to the bumps, which adds to the block's. The drop
-of run 14 is in the figures table: 1.86% on VDD and 1.46% on VSS, so about
+left for the chip's own drop up to the bumps, which adds to the block's.
+Run 14's sign-off run gives 1.86% on VDD with the VDD bumps above, so about
 0.54 of the 2.4 points are left on VDD for the chip's grid up to the bumps
-if the chip holds the same total. It rests on the specification's estimate
-of 2.5 mW per macro.
+if the chip holds the same total. Its 1.46% on VSS was computed with an
+earlier bump file, whose VSS columns stood 12.5 um east of the VDD columns
+and whose last column, at the east edge, fed a strap 25 um from its
+centre. The VSS drop with the array above has not yet had a sign-off run,
+but on the trial database it reads within 0.03 points of the old file.
+Both rest on the specification's estimate of 2.5 mW per macro.
 
 Routing layers and keep-outs
 ----------------------------

@@ -668,10 +668,20 @@ Power grid and IR drop
 
 The grid has the M1 and M2 rails of the standard-cell rows, straps on M5
 and M6, a macro grid that picks up each SRAM's M4 power pins, and a mesh
-on M8 and M9. Bumps are modelled at a 50 um pitch for each rail, with VDD
-and VSS interleaved, and each bump is modelled as the feed points on the
-M9 straps under its pad. The block is flat and the bumps are its
-sources, which leaves the whole drop limit to this level.
+on M8 and M9. Bumps are modelled at a 50 um pitch for each rail, each pad
+centred on an M9 strap of its own rail, as the feed points on that strap
+under its 16 um pad. The M9 straps of the two rails are 12.5 um apart, so
+the VSS array sits 12.5 um west and 25 um north of the VDD array, and no
+pad covers a strap of the other rail. The block is flat and the
+bumps are its sources, which leaves the whole drop limit to this level.
+
+The rows are placed so that each rail has two over the 86.4 um height,
+with VDD at 6.25 and 56.25 um and VSS at 31.25 and 81.25 um. For most
+other heights of the block in the chip's bump array one rail would have a
+single row, with cells up to 50 um from it instead of 29 um. On a trial
+database that raised the drop by 1.3 to 3 times (run record "Bump
+arrangement and alignment"). The drop is analysed at this alignment only,
+and the integration notes (Power grid) make it a condition on the chip.
 
 The specification allows 3% per rail at 1.25 times full-load power.
 Static drop is linear in current, so at full load the limit is 2.4%, or
