@@ -15,9 +15,12 @@ the plan that was independent of the change, C28 to C30 from run 10's
 ECO route and final database, C31 from run 10's sign-off in the shift
 mode, C32 from run 12's ECO route and its routed wires, C33 and C34
 from run 13's final database and its sign-off checks, and C35 and C36
-from run 14's clock trace and the clock trunk trials. Every fix below is
+from run 14's clock trace and the clock trunk trials. C37 to C40 come
+from a reading of the MBIST handshake, the test-mode constraints and the
+bump model against the specification after run 14. Every fix below is
 in the plan and the interface specification, except the flow fixes of C28
-to C36, which are in the flow's scripts. Tests
+to C36, which are in the flow's scripts, and C38 to C40, which are in the
+constraints and the bump generator. Tests
 are runs of the testbench, named by their ``+test`` argument, and the other checks are named by the run that shows them.
 
 .. list-table::
@@ -626,3 +629,58 @@ are runs of the testbench, named by their ``+test`` argument, and the other chec
        ``flow/cts.tcl``).
      - clock trunk trials record, trial B: every macro on its own leaf, 3.3
        um from its buffer, within -10.2 to +1.8 ps of the flops' mean at SS
+   * - C37
+     - The core left done on a fall of the start bit whether or not the TAP
+       had sampled done, and the TAP loaded any synchronized change into
+       done without looking at whether a run was armed. A write of 0 or a
+       ``trst_n`` at the end of a run then gave aborted or no result at
+       all, a ``trst_n`` after a loaded result brought the result back, and
+       with ``clk`` below 200 MHz the late done loaded beside aborted. A
+       core reset in done also changed both state bits at one edge.
+     - high
+     - The TAP keeps ``mbist_taken``, its registered view that the state
+       is done, and the core holds done until it sees it through a
+       two-flop synchronizer. The status loads on the first done seen
+       unless aborted is set, a TAP reset arms again on a run in progress,
+       and a core reset leaves done through the one-bit step to 10
+       (Interface specification, Memory BIST).
+     - ``+test=mbist`` (start written 0 around done, ``trst_n`` around
+       done and the load, TAP resets after a load, ``clk`` at 50 and 100
+       MHz, ``trst_n`` then ``rst_n`` in one run, Test-Logic-Reset around
+       done, ``rst_n`` around the first ``tck`` edge after done); 81
+       errors on the earlier RTL, none on the mended one
+   * - C38
+     - With ``test_mode`` high ``rst_n`` bypasses the reset synchronizer
+       and reaches the MBIST sequencer's reset terms straight from the pin,
+       yet every mode bounded it as an asynchronous input with no hold
+       check, so a change at a ``clk`` edge could act one edge early.
+     - medium
+     - In ``shift`` and ``capture`` ``rst_n`` has the scan input budget
+       against the mean clock arrival with its hold check; ``func`` and
+       ``mbist`` keep the asynchronous bound (integration notes, Port
+       timing).
+     - tree-stage build with estimated parasitics: hold +17.9 ps at FF at
+       the sequencer, removal -18.5 ps at FF at the reset synchronizer,
+       which the flow now repairs; not yet measured on a routed database
+   * - C39
+     - The ``shift`` SDC held ``scan_en`` at 1, so OpenSTA passed no clock
+       edge through the clock gates and the chain flops behind them were
+       untimed in the ECO's shift hold repair and in a chip's shift
+       analysis with the delivered SDC.
+     - medium
+     - ``scan_en`` is free in ``shift`` and timed by its port budget.
+     - tree-stage build: unconstrained endpoints in ``shift`` from 11,098
+       to 0; not yet measured on a routed database
+   * - C40
+     - The bump model put the VSS columns 12.5 um east of the VDD columns
+       and fed its last VSS bump from a strap 25 um away, while the
+       integration notes asked for VSS half a pitch off, which puts every
+       VSS pad on a VDD strap. The drop was also analysed at one vertical
+       alignment of the chip's bumps only.
+     - medium
+     - Each pad is centred on a strap of its own rail (VSS 12.5 um west
+       and 25 um north of VDD), the generator stops on any other case, and
+       the integration notes make the alignment a condition on the chip.
+     - bump arrangement and alignment record (estimates on a trial
+       database: a single row raises the drop 1.3 to 3 times); no sign-off
+       ir run with the new file yet
