@@ -249,3 +249,13 @@ is at D = 3.
      - B: 64,935 router markers after one pass (bounded), 0 unrouted
      - B: 16,140.7 after the tree
      - ``2026-12-26-clock-trunk-trials.rst``
+   * - run15 (in progress)
+     - 328b71a, constraints of 176f0ea, clock trunk
+     - synthesis to the new global route of the repaired netlist; two-pass detailed route started
+     - +0.2 placed; -4.5 after the tree; -168.9 on the first global route; +0.3 after its repair; -133.0 on the new global route
+     - -30.9 after the tree; -11,350 on the new global route
+     - 3,380 hold buffers, 1.53%, after the tree
+     - 8 on the first global route, 9 on the new one
+     - not run yet
+     - 16,284.4 after the global route
+     - ``2026-12-26-run15-mbist-handshake.rst``

@@ -14,12 +14,27 @@ ASAP7 at 900 MHz, with a TAP, memory BIST and 16 scan chains.
 
 **Status: not signed off.** The RTL was frozen at commit fde062e and
 opened again for the enqueue, with routed timing as the reason (Interface
-specification, Revisions). It stands at commit 871f7fa, where the
-testbench, coverage, mutants and the four-state reset run pass. No cycle
-count of the interface changed. The outline stays as fixed at the freeze
-(432.864 by 86.4 um).
+specification, Revisions), and then for the MBIST status handshake. It
+stands at commit 328b71a, where the testbench, coverage, mutants and the
+four-state reset run pass. No cycle count of the interface changed. The
+outline stays as fixed at the freeze (432.864 by 86.4 um).
 
-The figures below come from runs 13 and 14. Run 14 (record
+**The layout does not yet carry the current RTL and constraints.** Commit
+328b71a holds the MBIST core in done until the TAP has taken its result
+and loads the status only when no abort is recorded (review row C37),
+commit 176f0ea times `rst_n` against `clk` in `shift` and `capture` and
+leaves `scan_en` free in `shift` (C38, C39), and commit 8e19e72 centres
+every bump pad on a strap of its own rail (C40). Run 15, the first run
+with all three and with the clock trunk, has reached the new global route
+of its repaired netlist at -133.0 ps (overflow 9) and its two-pass
+detailed route; its ECO stage, final stage, views and sign-off are still
+to run (`runs/2026-12-26-run15-mbist-handshake.rst`). On run 15's global
+route the crossings check passes (16 of 16, the new `mbist_taken`
+crossing among them).
+
+The figures below come from runs 13 and 14, which carry the RTL of
+871f7fa, the constraints before 176f0ea and the earlier bump file. Their
+databases are not on the current build machine. Run 14 (record
 `runs/2026-12-25-run14-second-eco-round.rst`) ran the ECO stage a second
 time on run 13's routed database: every tie cell made again beside its
 load (review row C33), a repair on the extraction of every routed net with
@@ -78,7 +93,7 @@ and the own checks on run 14's final database. The run 13 column is the first EC
 | Hold buffers under 8% of cell area | 17,419 buffers, 7.23% | 9,704 buffers, 4.17% | `make check-cells` | met |
 | Outline about 5:1 at 46% starting utilization | die 432.864 x 86.4 um (5.01:1), 46.6% at the floorplan | same | `make check-floorplan` on the final database | met |
 | Pins by edge, signals on M1 to M7, M8 and M9 for power | floorplan check passes on the final database (9 of 9) | passes | `make check-floorplan` | met |
-| Static IR drop 3% at 1.25 times full load (2.4% at full load) | VDD 1.86% (13.0 mV), VSS 1.46% (10.2 mV) at full load | VDD 1.79%, VSS 1.42% at full load | `signoff` ir | met |
+| Static IR drop 3% at 1.25 times full load (2.4% at full load) | VDD 1.86% (13.0 mV), VSS 1.46% (10.2 mV) at full load; VSS with the earlier bump file, no sign-off run yet with the current one; holds only at the bump alignment that the integration notes (Power grid) set as a condition on the chip | VDD 1.79%, VSS 1.42% at full load | `signoff` ir | met at one alignment |
 | About 48,000 cells | 127,900 cells at the final stage | 120,100 | flow's final report | over twice the estimate (Plan, Cell count) |
 | 16 scan chains within 2%, lockups | 988 to 989 flops a chain, 1,800 lockup latches | same | `make check-chains` | met |
 | Final netlist shifts every chain | all 16 chains shift over 1,986 cycles | same | `make scan-shift` (zero-delay) | met |
@@ -118,8 +133,9 @@ Closed, each by the check named (run 14's final database and its whole
 - the interface specification, plan, integration notes and review table
   with every finding and its test (`doc/`), the reference model and the
   twelve-run testbench, all brought to the reopened RTL;
-- lock, design, bench, coverage and mutants on the RTL of 871f7fa (in CI
-  and in run 14's whole run); a second mutant draw (seed 2) leaves three
+- lock, design, bench, coverage and mutants on the RTL of 328b71a (a
+  partial `signoff` run on this machine; on 871f7fa also in run 14's
+  whole run); a second mutant draw (seed 2) on 871f7fa leaves three
   survivors, argued equivalent in the run 8 record;
 - the netlist against the RTL, equivalence of the final netlist with the
   synthesized one, size, structure, placement and taps, crossings, macros,
@@ -141,7 +157,20 @@ Closed, each by the check named (run 14's final database and its whole
 - placement of the RTL of 871f7fa at -45.3 ps (run 10), inside the bar of
   -55 ps.
 
-Open, each in `signoff/pending` with its figure:
+Open, each in `signoff/pending` with its figure, unless said otherwise:
+
+- The layout of the current RTL, constraints and bump file (run 15) has
+  not reached the ECO stage, so none of the checks below has run on it,
+  and the figures are run 14's. Not in `signoff/pending`, since no check
+  has failed on it.
+- `rst_n` in `shift` and `capture`: on a tree-stage build of the earlier
+  RTL with estimated parasitics the removal check at the core's reset
+  synchronizer missed by 18.5 ps at FF. The flow repairs it from run 15 on;
+  not yet measured on a routed database.
+- The IR drop with the current bump file, and at any other alignment of
+  the chip's bumps, has no sign-off run. On a trial database a single row
+  of one rail raised the drop 1.3 to 3 times (record "Bump arrangement and
+  alignment").
 
 - Setup: -170.5 ps at SS in `func`, `mbist` and `capture` (537 to 556
   endpoints; run 13: -183 ps on 455); met at TT and FF. Three ECO
@@ -190,7 +219,9 @@ The views were built from that database with `make views` (and checked
 with `make check-abstract`) in the working tree of bb7d627, and run 14's
 stages were built by hand from run 10's, as its record says, not by one
 clean `make signoff`. Commits after bb7d627 change the flow (the clock
-trunk) and the documents; no database has been built with them to GDS.
+trunk), the RTL (the MBIST handshake), the constraints, the bump file and
+the documents; no database has been built with them to GDS yet, so
+release 1.0 has the MBIST status faults of review row C37.
 
 `signoff run signoff/mcs_top.toml --release` ran on a clean clone of
 bb7d627 with `build/mcs_top` pointing at run 14's folder (`-j 6`, about
