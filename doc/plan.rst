@@ -359,10 +359,10 @@ The MBIST select is a register in each ``mcs_sram_128x64`` wrapper, so
 analysis on its output. ``test_mode`` selects ``clk`` at ``mcs_clock_mux``
 for the TAP flops.
 
-The crossings between ``clk`` and ``tck`` are the MBIST start level (into
-``mcs_sync`` on ``clk``), the two-bit MBIST state (into ``mcs_sync`` on
-``tck``) and the eight fail bits, which are stable whenever the TAP loads
-them. They get a maximum delay of one ``clk`` period with the hold check
+The crossings between ``clk`` and ``tck`` are the MBIST start level and
+the TAP's flag that it has taken the result (into ``mcs_sync`` on
+``clk``), the two-bit MBIST state (into ``mcs_sync`` on ``tck``) and the
+eight fail bits, which are stable whenever the TAP loads them. They get a maximum delay of one ``clk`` period with the hold check
 cut, and the two reset pins get the same bound in ``func`` and ``mbist``.
 In the scan modes ``test_mode`` bypasses the core's reset synchronizer and
 the tester drives ``rst_n`` in step with ``clk``, so ``rst_n`` gets the scan
@@ -498,7 +498,10 @@ the skid buffers and the slot timer.
 The TAP flops use ``trst_n`` as an asynchronous reset. The MBIST start is
 a level held in the TAP, and the core's edge detector for it resets to 1,
 so neither reset alone can start a run. The MBIST status lives in ``tck``
-flops, where a core reset after a run leaves the result readable. With
+flops, where a core reset after the TAP has sampled done leaves the result
+to load and stay readable. The core holds done until it sees that the TAP
+has taken the result, so neither a start write nor a TAP reset can hide a
+finished run. With
 ``test_mode`` high the core's reset synchronizer is bypassed, and ``rst_n``
 reaches the core directly for the tester to control. The lane copies then
 stop gating ``enq_ready``, which leaves no path from ``rst_n`` across the
