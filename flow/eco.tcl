@@ -438,6 +438,17 @@ if {$eco_step eq "repair"} {
   set block [ord::get_db_block]
   step_done load
 
+  # Every chain flop must be timed in shift, those behind the clock gates too, or this
+  # session repairs no hold into them.
+  tee -variable text {check_setup -verbose -unconstrained_endpoints -no_clock -loops}
+  set handle [open $reports/${eco_stage}_shift_check_setup.txt w]
+  puts $handle $text
+  close $handle
+  if {[regexp {unconstrained endpoint|unclocked|combinational loop} $text]} {
+    error "check_setup in the shift mode found unconstrained or unclocked pins, see\
+      $reports/${eco_stage}_shift_check_setup.txt"
+  }
+
   # Routed nets keep the repair session's extraction; the nets that the repair changed or
   # added are estimated from their placement.
   estimate_parasitics -placement

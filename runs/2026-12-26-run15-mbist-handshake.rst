@@ -74,6 +74,110 @@ of the trunk's centre, on M4 and M6 (horizontal), each of one track. Runs
 10 to 14 routed in detail with 7 to 8 overflows of the same kind, so the
 detailed route was started with them.
 
+The two-pass detailed route took 65.7 minutes at eight threads and
+peaked at 42.8 GB in the router's own count:
+
+.. code-block:: text
+
+   pass 0: 67,903 markers (26.2 min)      pass 1: 20,061 (33.6 min)
+   0 unrouted nets; 0 antenna violations on the route's own check
+
+Run 10's two passes left 20,576 markers. A local CI run beside the route
+was stopped when the machine had 5 GB left.
+
+``signoff run --only power,ir`` on the routed database (``-D
+final=build/mcs_top/5_2_route``) gave 46.28 mW (power 4 of 4 items; run
+14: 47.15 mW). Its ir check ended in an error, because 9,135 cells made
+after the floorplan (clock and repair buffers among them) are joined to
+the supply nets only by the final stage:
+
+.. code-block:: text
+
+   ERROR ir           0 of 1 items passed, 407 s
+           error run: the current of clkbuf_0_g_bank[5].u_bank.g_queue[1].u_window.g_move[0].gated_clk,
+           clkload850, ... and 9132 more cannot be counted, since their supply pins are on no supply net
+
+So the drop with the new bump file waits for the final database.
+
+ECO repair and shift sessions
+-----------------------------
+
+The ECO stage's first two sessions were run by hand with the stage's
+environment (``flow/eco.tcl``, ``ECO_STEP=repair`` then ``shift``, eight
+threads), after ``make build/mcs_top/stamps/eco`` had written the stage's
+stamp, so that the route session can follow in a later session on the
+saved database. The repair session took 35.0 minutes and peaked at 5.3 GB:
+
+.. code-block:: text
+
+   repair                      added  resized  removed
+   slew and capacitance          149        4        0
+   setup                           0     1395        0
+   hold                         1984        0        0
+
+   hold buffers added      1984, 144.6 um2, 0.88% of 16471.3 um2 of cells
+   hold buffers in all     5584, 407.1 um2, 2.47% of cells (limit 8%)
+   nets to route           5620 changed, 3836 new
+
+.. list-table:: ECO repair, the flow's SDC (kit's extraction; repaired nets estimated)
+   :header-rows: 1
+
+   * - Figure
+     - Before repair
+     - After repair
+     - On the new global route
+   * - setup at SS (ps), endpoints
+     - -197.1, 1,121
+     - -29.8, 14
+     - -91.7, 108
+   * - setup TNS at SS (ps)
+     - -75,457
+     - -140
+     - -2,104
+   * - hold at FF (ps), endpoints
+     - -21.2, 94
+     - 0.0, 0
+     - -5.0, 5
+   * - pins over the slew limit at SS
+     - 666 (worst 703.7 ps)
+     - 88
+     - 120
+   * - new global route overflow
+     -
+     -
+     - 12 (M2 5, M4 5, M6 2)
+
+Against run 14's second round (-182.5, -5.6 and -80.5 ps in the same
+columns, 7.23% of hold buffers), run 15 starts from a route whose hold
+needs far fewer buffers: 5,584 in all, 2.47% of the cell area.
+
+The shift session now runs ``check_setup`` in the shift mode first and
+stops on an unconstrained or unclocked pin. With the shift SDC of commit
+356bd5b (``scan_en`` held at 1) on this database it stopped as it should:
+
+.. code-block:: text
+
+   Warning: There are 11098 unconstrained endpoints.
+   Error: eco.tcl, 594 check_setup in the shift mode found unconstrained or unclocked pins, ...
+
+With the current shift SDC it found none, and the shift hold was 13.1 ps
+at both corners, so the session added nothing. The session was first run
+without the check, with the same outcome, and then again with it on the
+same database (it had changed nothing), in 3.9 minutes.
+
+``rst_n`` on the repaired database, with the repair session's extraction
+(``report_checks -from rst_n`` in the ``capture`` and ``shift`` SDCs):
+
+.. code-block:: text
+
+   capture, SS setup   u_mbist.address[6]/D              +38.7 ps
+   capture, FF hold    u_mbist.start_history/D           +74.6 ps
+   capture, FF removal u_reset_sync.stages[0]/SETN       +34.9 ps
+   capture, SS recovery u_enqueue.g_lane_reset[3] stage  +208.8 ps
+
+The removal miss of -18.5 ps that a tree-stage build of the earlier
+constraints showed is repaired here.
+
 Crossings on the new global route's database (``signoff run --only
 crossings``): 16 of 16 items, with the new ``u_tap.mbist_taken`` crossing
 among them.
@@ -81,7 +185,8 @@ among them.
 Not done yet
 ------------
 
-The two-pass detailed route, the ECO stage, the final stage, the views
-and sign-off have not run on run 15. Until they have, the README's
+The ECO stage's route session (every net routed from the new guides,
+about two hours at twelve threads with 43 to 45 GB), the final stage, the
+views and sign-off have not run on run 15. Until they have, the README's
 figures are run 14's, which carry the RTL of 871f7fa and the constraints
 and bump file from before these changes.

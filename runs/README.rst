@@ -251,11 +251,11 @@ is at D = 3.
      - ``2026-12-26-clock-trunk-trials.rst``
    * - run15 (in progress)
      - 328b71a, constraints of 176f0ea, clock trunk
-     - synthesis to the new global route of the repaired netlist; two-pass detailed route started
-     - +0.2 placed; -4.5 after the tree; -168.9 on the first global route; +0.3 after its repair; -133.0 on the new global route
-     - -30.9 after the tree; -11,350 on the new global route
-     - 3,380 hold buffers, 1.53%, after the tree
-     - 8 on the first global route, 9 on the new one
-     - not run yet
-     - 16,284.4 after the global route
+     - synthesis to the ECO stage's repair and shift sessions; the ECO route not run yet
+     - +0.2 placed; -4.5 after the tree; -133.0 on the global route; -197.1 extracted after two detail passes; -29.8 after the ECO repair; -91.7 on its new guides
+     - -11,350 on the global route; -75,457 extracted; -2,104 on the ECO guides
+     - 5,584 hold buffers, 2.47%; hold at FF -21.2 ps extracted, -5.0 ps on the ECO guides
+     - 9 on the global route, 12 on the ECO's
+     - 20,061 router markers after two passes (bounded), 0 unrouted
+     - 16,471.3 after the ECO repair
      - ``2026-12-26-run15-mbist-handshake.rst``

@@ -25,10 +25,13 @@ and loads the status only when no abort is recorded (review row C37),
 commit 176f0ea times `rst_n` against `clk` in `shift` and `capture` and
 leaves `scan_en` free in `shift` (C38, C39), and commit 8e19e72 centres
 every bump pad on a strap of its own rail (C40). Run 15, the first run
-with all three and with the clock trunk, has reached the new global route
-of its repaired netlist at -133.0 ps (overflow 9) and its two-pass
-detailed route; its ECO stage, final stage, views and sign-off are still
-to run (`runs/2026-12-26-run15-mbist-handshake.rst`). On run 15's global
+with all three and with the clock trunk, has been built from synthesis
+through the two-pass detailed route and the ECO stage's repair and shift
+sessions: -197.1 ps at SS on the extraction of the route, -29.8 ps after
+the ECO repair and -91.7 ps on its new global route, with hold buffers at
+2.47% of the cell area (run 14: 7.23%). The ECO route, the final stage,
+the views and sign-off are still to run
+(`runs/2026-12-26-run15-mbist-handshake.rst`). On run 15's global
 route the crossings check passes (16 of 16, the new `mbist_taken`
 crossing among them).
 
@@ -163,10 +166,9 @@ Open, each in `signoff/pending` with its figure, unless said otherwise:
   not reached the ECO stage, so none of the checks below has run on it,
   and the figures are run 14's. Not in `signoff/pending`, since no check
   has failed on it.
-- `rst_n` in `shift` and `capture`: on a tree-stage build of the earlier
-  RTL with estimated parasitics the removal check at the core's reset
-  synchronizer missed by 18.5 ps at FF. The flow repairs it from run 15 on;
-  not yet measured on a routed database.
+- `rst_n` in `shift` and `capture`: met on run 15's ECO-repaired database
+  with the repair's extraction (capture: setup +38.7 ps at SS, hold +74.6
+  ps and removal +34.9 ps at FF), not yet in sign-off.
 - The IR drop with the current bump file, and at any other alignment of
   the chip's bumps, has no sign-off run. On a trial database a single row
   of one rail raised the drop 1.3 to 3 times (record "Bump arrangement and
