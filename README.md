@@ -125,7 +125,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME` and the kit at `$PDK_ROOT`.
 | `make bumps` | the bump feed points for the IR analysis, from the floorplan, into `signoff/mcs_top.bumps.toml` |
 
 `build/` may be a link to a scratch folder. Every result is rebuilt from
-the committed files. `.ci/run` took 31 minutes from a clean clone of commit 34a42d7 on this
+the committed files. `.ci/run` took 35 minutes from a clean clone of commit 4391339 on this
 machine, with an empty HOME and a flow run beside it (global placement at eight threads is most of it).
 
 ## What is closed and what is open
