@@ -165,8 +165,9 @@ are runs of the testbench, named by their ``+test`` argument, and the other chec
      - The flow's SDC leaves ``scan_en`` and ``test_mode`` free. The
        sign-off modes set them by case analysis, except ``scan_en`` in
        ``shift``, where it stays free and is timed by its port budget.
-     - shift-mode hold at FF, flow report against signoff timing; not run
-       yet, since there is no clock tree
+     - run 15's ECO shift session: no unconstrained endpoint in the
+       ``shift`` SDC, and shift hold +13.1 ps at SS and FF on the repaired
+       database; sign-off's ``shift`` mode not yet run on run 15
    * - C1
      - One high-priority input that wins every slot moves a single shared
        pointer to 1 each time. Of two priority-0 inputs that want another
