@@ -178,6 +178,12 @@ same database (it had changed nothing), in 3.9 minutes.
 The removal miss of -18.5 ps that a tree-stage build of the earlier
 constraints showed is repaired here.
 
+Gate simulation (``signoff run --only gatesim -D
+final=build/mcs_top/5_2_route``) passed 24 of 24 items in 782 s, every
+bench run on the synthesized netlist and on the routed database's netlist
+from three random starts and from all ones. The ``+test=mbist`` run, with
+the MBIST handshake cases, simulates 616 us and took 510 s a start.
+
 Crossings on the new global route's database (``signoff run --only
 crossings``): 16 of 16 items, with the new ``u_tap.mbist_taken`` crossing
 among them.

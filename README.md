@@ -33,7 +33,9 @@ the ECO repair and -91.7 ps on its new global route, with hold buffers at
 the views and sign-off are still to run
 (`runs/2026-12-26-run15-mbist-handshake.rst`). On run 15's global
 route the crossings check passes (16 of 16, the new `mbist_taken`
-crossing among them).
+crossing among them), and on its detailed route gate simulation passes
+every bench run on both netlists (24 of 24), the MBIST handshake cases
+included.
 
 The figures below come from runs 13 and 14, which carry the RTL of
 871f7fa, the constraints before 176f0ea and the earlier bump file. Their
