@@ -421,7 +421,11 @@ from the outline (``flow/clock_trunk.tcl``):
   and below each clock gate clone, which the tree builder builds on the
   nets that the script lists;
 * a non-default rule of double width and spacing on the trunk nets and
-  the port net, which the global route keeps.
+  the port net, which the global route keeps; the ECO stage's route gives
+  these nets double spacing at the layers' own width instead, because
+  where a wire of two tracks meets a via or pin of one track the router's
+  checker marks the shape (Rect Only) and its passes did not clear it
+  (run 15).
 
 Two steps follow the builder. Each macro gets a leaf buffer of its own
 beside its clock pins, fed from the net of the nearest register leaf,

@@ -504,6 +504,35 @@ if {$eco_step eq "repair"} {
   puts "wires removed from $cleared nets; the guides stay"
   step_done "wires removed"
 
+  # The clock trunk's nets come from the tree stage with a rule of double width and
+  # spacing, which the global route keeps. Where such a wire of two tracks meets a via or
+  # a pin of one track, their union on the layer is no rectangle, and the router's
+  # checker marks it (Rect Only). On run 15 the route with that rule left 110 to 226
+  # markers after each of its passes 10 to 25, 108 to 177 of them Rect Only on these
+  # nets, and was stopped. The nets are routed with double spacing at the layers' own
+  # width instead.
+  set narrowed {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+      continue
+    }
+    foreach layer [[ord::get_db_tech] getLayers] {
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth]} {
+        lappend narrowed [$net getName]
+        break
+      }
+    }
+  }
+  if {[llength $narrowed] > 0} {
+    create_ndr -name clock_trunk_spacing -spacing *2
+    foreach name $narrowed {
+      assign_ndr -ndr clock_trunk_spacing -net $name
+    }
+  }
+  puts "double spacing at the layers' width on [llength $narrowed] nets: [lsort -dictionary $narrowed]"
+
   # The router can stop with DRT-1231, a pin without an access point, on a net that repair
   # did not touch. That net loses its wires too and the route is run once more.
   set route_options [list -output_drc $reports/${eco_stage}_drc.rpt -drc_report_iter_step 5 -verbose 1]
