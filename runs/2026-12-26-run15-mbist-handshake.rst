@@ -188,11 +188,147 @@ Crossings on the new global route's database (``signoff run --only
 crossings``): 16 of 16 items, with the new ``u_tap.mbist_taken`` crossing
 among them.
 
-Not done yet
-------------
+ECO route session
+-----------------
 
-The ECO stage's route session (every net routed from the new guides,
-about two hours at twelve threads with 43 to 45 GB), the final stage, the
-views and sign-off have not run on run 15. Until they have, the README's
-figures are run 14's, which carry the RTL of 871f7fa and the constraints
-and bump file from before these changes.
+The route session was run by hand in a later session on the saved repair
+database, with the stage's environment at twelve threads.
+
+The first attempt kept the tree stage's rule of double width and spacing
+on the eleven clock trunk nets (the ``clk`` port net and the trunk's
+feed and branch nets). It fell from 66,882 markers after pass 0 to 131
+after pass 9 and then stayed between 110 and 226 from pass 10 to pass
+25, at 1.3 to 2.6 minutes a pass, with 108 to 177 of them Rect Only on
+the trunk nets, on M4 to M6 where a wire of two tracks meets a via or a
+pin of one track:
+
+.. code-block:: text
+
+   pass 0: 66,882 (21.5 min)   pass 3: 1,544 (12.1 min)   pass 10: 117
+   pass 1: 20,144 (29.6 min)   pass 4:   426 (3.9 min)    pass 16: 110
+   pass 2: 17,859 (24.1 min)   pass 9:   131              pass 25: 226
+
+   report after pass 15: 113 markers, 108 Rect Only on trunk nets,
+   3 more markers on trunk nets, 1 short of a match net to VDD (M3),
+   1 spacing of VSS to a signal (M3)
+
+It was stopped after 26 passes and 2.5 hours, since the remaining 38
+passes would have taken about 100 minutes with no sign of the count
+falling. The route session (commit 87a813a) now gives those nets double
+spacing at the layers' own width before routing; the eco stamp was
+written again for it, and the second attempt started from the same
+repair database.
+
+The second attempt routed every net in 14 passes and 91.7 minutes, with a
+peak of 44.2 GB in the router's own count (the session 100.6 minutes):
+
+.. code-block:: text
+
+   pass 0: 66,433 (21.1 min)   pass 3: 1,311 (11.1 min)   pass 6: 23    pass 12: 1
+   pass 1: 19,494 (28.2 min)   pass 4:   174 (3.1 min)    pass 9:  7    pass 13: 0
+   pass 2: 17,957 (22.3 min)   pass 5:    61              pass 10: 2
+   0 markers, 0 unrouted nets
+
+The stage's summary (``reports/5_3_eco_summary.txt``; the flow's SDC, the
+kit's extraction of the new route in the last column):
+
+.. code-block:: text
+
+   corner figure                      before  after repair  global route  after route
+   slow   setup WNS (ps)              -197.1         -29.8         -91.7       -242.1
+   slow   setup TNS (ps)            -75457.4        -140.2       -2104.3     -35147.9
+   slow   setup failing endpoints       1121            14           108          736
+   slow   pins over slew limit           666            88           120          492
+   fast   hold WNS (ps)                -21.2           0.0          -5.0         -8.0
+   fast   hold failing endpoints          94             0             5           16
+
+As in runs 12 to 14, the new route of every net lost what the repair had
+reached: 212 ps here (run 14: 165 ps, run 13: 162 ps).
+
+Final stage and GDS
+-------------------
+
+``make NUM_THREADS=12 final gds`` took 5.7 minutes and 23 s. The final
+report (``6_final_summary.txt``, the flow's SDC at SS):
+
+.. code-block:: text
+
+   cells 115,033; flops 15,832; buffers 21,504; cell area 16,471.3 um2; SLVT 22.8%
+   setup WNS -242.1 ps, TNS -35,147.9 ps
+    slack ps  paths  depth  from -> to
+      -242.1    584     17  u_match.free_mask -> u_match.g_slice.u_slice.request_q
+      -108.5      7     17  u_enqueue.read_pointer -> u_enqueue.g_bank_port.pick_q
+      -101.1      4     11  u_match.accepted -> ...u_window.g_move.u_gate.u_icg_clone3
+       -93.7     32     26  u_match.g_slice.u_slice.request_q -> u_match.free_mask
+       -88.4     12     20  u_enqueue.arrival_input_q -> u_enqueue.enq_full
+
+The worst path (``6_final_part_a.txt``) leaves ``free_mask[3]`` with its
+clock at 492.9 ps and reaches the request register of slice 3, whose
+clock arrives at 410.4 ps, so 82.5 ps of skew stand against it. Its data
+runs through an INVx4 and three BUFx5 (123.9, 214.9 and 97.6 ps, the
+second driving 35.7 fF) into the windows of bank 2, and back through a
+BUFx3 of 173.7 ps on a net of 40.4 fF and an AND3 of 170.9 ps behind it.
+
+The routed picture (``run15_routed.png``) shows M6 and M7 carrying most
+of the middle half of the length, where the free mask and the requests
+cross between the banks and the match unit. The clock picture
+(``run15_clock.png``) shows the trunk along the middle and the local trees
+below its taps.
+
+Sign-off
+--------
+
+``signoff run signoff/mcs_top.toml -j 10 --record`` on the final database,
+in the working tree of commit 87a813a (documents and the own checks'
+pending rows changed while it ran), took 77 minutes:
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, size, structure, design 14/14, bench 16/16, coverage 3/3, grid, placement,
+         equiv, mutants 2/2, rtl, lvs 7/7, drc 3/3 (80 of 396 windows), gatesim 24/24, macros,
+         crossings 16/16, parasitics, corners 17/17, power 4/4 (46.43 mW), exceptions 3/3,
+         constrained 33/33, sdc 39/39, ir 2/2, routing 6/6, goals 4/4, faults 10/10
+   OPEN  slack 89 of 96: setup -242.1 ps at SS in func, mbist, capture (736 of 33,922 endpoints,
+         35.15 ns in all); hold -14.1 ps at FF in func (85), mbist (84), shift and capture (86),
+         worst enq_desc[3] into u_enqueue.g_lane[0].g_entry[0].desc[3]
+   OPEN  clocks 19 of 26: clock-pin slew 90.2 ps at TT on 32 of 16,837 pins; port-register skew
+         in capture 142.0 ps at SS, 99.2 at TT, 77.7 at FF (u_tap.tdo, 1 of 1,168)
+   OPEN  electrical 1 of 25: slew 492 pins at SS (0.549 ns), 184 at TT, 151 at FF;
+         capacitance 2 pins at SS, 3 at TT and FF (25.97 fF)
+   SIGNOFF OPEN mcs_top (not signed off): 27 passed; open: slack, clocks, electrical;
+   not applicable: frozen, antenna, levels, record
+
+The ir check reads VDD 1.60% (11.2 mV) and VSS 1.35% (9.4 mV) with the
+bump file of commit 8e19e72, the first sign-off figures with it. The
+mean ``clk`` arrival at the registers is 460.2 ps at SS, 354.1 ps at TT and
+294.2 ps at FF (run 14: 662.1, 505.1 and 418.4 ps). In ``capture``,
+``rst_n``'s recovery is met by 222.2 ps at SS and its removal by 24.6 ps at
+FF.
+
+Own checks
+----------
+
+.. code-block:: text
+
+   check_cells: PASS (2 passed)      SLVT 22.8%, hold buffers 2.47% of cell area (5,584)
+   check_chains: PASS (6 passed)     988 to 989 flops a chain, 1,005 lockup latches
+   check_floorplan: PASS (9 passed)  on 6_final.odb, 46.6% at the floorplan
+   scan_shift: PASS                  16 chains shifted over 1986 cycles (zero-delay, 6_final.v)
+   xcheck: PASS                      1300 cycles checked
+   check_clocks (8 sessions)         clk skew 156.3 ps at SS, 108.6 ps at FF (open);
+                                     insertion 579.2 ps at SS in func and mbist (pass),
+                                     620.0 ps in shift and capture (open), 375.2 to 382.6 ps at FF (pass);
+                                     tck 15.7 and 193.4 ps at SS, 8.8 and 109.5 ps at FF (pass)
+
+Against run 14 (232.1 and 855.8 ps at SS), the trunk took 76 ps off the
+skew and 276 ps off the latest arrival in ``func``. Which sinks make the
+remaining spread, and the latest sink of the scan modes, were not traced.
+
+Views
+-----
+
+``make NUM_THREADS=4 views`` and ``make check-abstract`` ran on the final
+database; the check passes in ``func`` and ``shift`` at SS and FF, with
+every arc within 0.1 ps of flat timing once derates and driving cells are
+taken out. ``make pins`` left the pin table unchanged, and the chain order
+table was written again from this database.

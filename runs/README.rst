@@ -249,13 +249,13 @@ is at D = 3.
      - B: 64,935 router markers after one pass (bounded), 0 unrouted
      - B: 16,140.7 after the tree
      - ``2026-12-26-clock-trunk-trials.rst``
-   * - run15 (in progress)
-     - 328b71a, constraints of 176f0ea, clock trunk
-     - synthesis to the ECO stage's repair and shift sessions; the ECO route not run yet
-     - +0.2 placed; -4.5 after the tree; -133.0 on the global route; -197.1 extracted after two detail passes; -29.8 after the ECO repair; -91.7 on its new guides
-     - -11,350 on the global route; -75,457 extracted; -2,104 on the ECO guides
-     - 5,584 hold buffers, 2.47%; hold at FF -21.2 ps extracted, -5.0 ps on the ECO guides
+   * - run15
+     - 328b71a, constraints of 176f0ea, clock trunk, flow of 87a813a
+     - GDS, one whole ``signoff run --record`` (SIGNOFF OPEN: 27 passed; slack, clocks and electrical open), own checks, views
+     - +0.2 placed; -4.5 after the tree; -133.0 on the global route; -197.1 extracted after two detail passes; -29.8 after the ECO repair; -91.7 on its new guides; -242.1 in sign-off after the ECO route
+     - -11,350 on the global route; -75,457 extracted; -2,104 on the ECO guides; -35,148 in sign-off
+     - 5,584 hold buffers, 2.47%; hold at FF -14.1 ps on 85 endpoints in sign-off, met at TT and SS
      - 9 on the global route, 12 on the ECO's
-     - 20,061 router markers after two passes (bounded), 0 unrouted
-     - 16,471.3 after the ECO repair
+     - ECO route with the trunk's wide rule stopped at 110 to 226 markers after 26 passes; with double spacing at the layers' width 0 markers after 14 passes; sign-off routing 6 of 6, DRC 3 of 3, LVS 7 of 7
+     - 16,471.3
      - ``2026-12-26-run15-mbist-handshake.rst``
