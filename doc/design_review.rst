@@ -17,10 +17,11 @@ mode, C32 from run 12's ECO route and its routed wires, C33 and C34
 from run 13's final database and its sign-off checks, and C35 and C36
 from run 14's clock trace and the clock trunk trials. C37 to C40 come
 from a reading of the MBIST handshake, the test-mode constraints and the
-bump model against the specification after run 14. Every fix below is
+bump model against the specification after run 14, and C41 from run 15's
+ECO route. Every fix below is
 in the plan and the interface specification, except the flow fixes of C28
-to C36, which are in the flow's scripts, and C38 to C40, which are in the
-constraints and the bump generator. Tests
+to C36 and C41, which are in the flow's scripts, and C38 to C40, which are
+in the constraints and the bump generator. Tests
 are runs of the testbench, named by their ``+test`` argument, and the other checks are named by the run that shows them.
 
 .. list-table::
@@ -615,7 +616,10 @@ are runs of the testbench, named by their ``+test`` argument, and the other chec
        route and the ECO stage; the own clock check on the one-pass route
        gives 166.8 ps of skew and 628.3 ps of insertion at SS (run 14:
        232.1 and 855.8 ps), with 346 sinks below clock gate clones on slow
-       leaves as the tail, so both limits stay open.
+       leaves as the tail, so both limits stay open. Run 15, the first
+       trunk through the whole flow, on its final database: skew 156.3 ps
+       and insertion 579.2 ps at SS in ``func`` (620.0 ps in the scan
+       modes), 108.6 and 375.2 ps at FF; the skew stays open.
    * - C36
      - In the first trunk trial every macro's clock pins went on a net
        behind a BUFx4f delay buffer, up to 83 ps later than the flops
@@ -662,7 +666,9 @@ are runs of the testbench, named by their ``+test`` argument, and the other chec
        timing).
      - tree-stage build with estimated parasitics: hold +17.9 ps at FF at
        the sequencer, removal -18.5 ps at FF at the reset synchronizer,
-       which the flow now repairs; not yet measured on a routed database
+       which the flow now repairs; run 15's final database in sign-off:
+       sdc and constrained pass, recovery +222.2 ps at SS and removal
+       +24.6 ps at FF in ``capture``
    * - C39
      - The ``shift`` SDC held ``scan_en`` at 1, so OpenSTA passed no clock
        edge through the clock gates and the chain flops behind them were
@@ -671,7 +677,10 @@ are runs of the testbench, named by their ``+test`` argument, and the other chec
      - medium
      - ``scan_en`` is free in ``shift`` and timed by its port budget.
      - tree-stage build: unconstrained endpoints in ``shift`` from 11,098
-       to 0; not yet measured on a routed database
+       to 0; run 15's ECO shift session: ``check_setup`` finds none (and
+       stopped on 11,098 with the earlier SDC), shift hold +13.1 ps before
+       the route; sign-off's constrained check passes on the final
+       database
    * - C40
      - The bump model put the VSS columns 12.5 um east of the VDD columns
        and fed its last VSS bump from a strap 25 um away, while the
@@ -683,5 +692,20 @@ are runs of the testbench, named by their ``+test`` argument, and the other chec
        and 25 um north of VDD), the generator stops on any other case, and
        the integration notes make the alignment a condition on the chip.
      - bump arrangement and alignment record (estimates on a trial
-       database: a single row raises the drop 1.3 to 3 times); no sign-off
-       ir run with the new file yet
+       database: a single row raises the drop 1.3 to 3 times); sign-off's
+       ir check on run 15's final database with the new file: VDD 1.60%,
+       VSS 1.35% at the stated alignment; no other alignment run
+   * - C41
+     - The clock trunk's nets kept the tree stage's rule of double width
+       and spacing into the detailed route. Where a wire of two tracks
+       meets a via or a pin of one track, the union on the layer is no
+       rectangle; on run 15 the ECO route left 110 to 226 router markers
+       from its pass 10 to its pass 25, 108 to 177 of them Rect Only on
+       those nets, and did not converge.
+     - medium
+     - The ECO stage's route gives every net whose rule is wider than a
+       layer's width double spacing at the layer's own width before
+       routing (``flow/eco.tcl``); the tree and the global route keep the
+       wide rule.
+     - run 15 record, ECO route session: 0 markers after 14 passes, and
+       sign-off's routing check on the final database

@@ -9,17 +9,15 @@ what the chip team needs to place, connect, time and test it. The ports and
 their behaviour are in the interface specification, the floorplan and
 clocking in the plan.
 
-Every measured figure below comes from run 14 (RTL of commit 871f7fa, the
-current RTL; run 10's placement, tree and first route, run 13's first ECO
-round and a second ECO round of commit 8b70ed2, as its run record says)
-unless it names another run, and stands once, in the table under Figures of
-run 14, so that it can be replaced from the final run. The views were built
-from run 14's final database (``make views``, ``make check-abstract``).
-Run 14 is the best routed database of the current RTL, and it is not signed
-off: one whole ``signoff`` run on it (with ``--record``) passed 26 checks
-and left setup, hold, the clocks and the electrical rules open (see the
-table). Run 13, its first ECO round alone, missed setup by 183 ps on fewer
-endpoints and had a tighter clock, but its route kept one router marker.
+Every measured figure below comes from run 15 (RTL of commit 328b71a, the
+current RTL; constraints of 176f0ea; the flow of 87a813a with the clock
+trunk, from synthesis, as its run record says) unless it names another
+run, and stands once, in the table under Figures of run 15, so that it
+can be replaced from the final run. The views were built from run 15's
+final database (``make views``, ``make check-abstract``). Run 15 is not
+signed off: one whole ``signoff`` run on it (with ``--record``) left
+setup, hold, the clocks and the electrical rules open and passed the other 27 checks (SIGNOFF OPEN) (see the
+table).
 
 Outline and pins
 ----------------
@@ -52,7 +50,7 @@ length, so its latest sinks are at the east end. ``tck`` reaches only the
 TAP, which sits at the west end. Both trees are inside the block, and the
 chip delivers each clock to its pin only. The insertion delays, as the mean
 and the latest arrival at the block's registers, are in the table under
-Figures of run 14. The mean arrival is what the chip's clock tree has to
+Figures of run 15. The mean arrival is what the chip's clock tree has to
 balance against (see Port timing).
 
 In scan test ``clk`` also clocks the TAP, and ``tck`` is not used. The
@@ -187,13 +185,10 @@ The specification allows a static drop of 3% per rail at 1.25 times
 full-load power, which is 2.4% at full load. The block is flat and the
 bumps are its sources, so this level takes the whole limit. No share is
 left for the chip's own drop up to the bumps, which adds to the block's.
-Run 14's sign-off run gives 1.86% on VDD with the VDD bumps above, so about
-0.54 of the 2.4 points are left on VDD for the chip's grid up to the bumps
-if the chip holds the same total. Its 1.46% on VSS was computed with an
-earlier bump file, whose VSS columns stood 12.5 um east of the VDD columns
-and whose last column, at the east edge, fed a strap 25 um from its
-centre. The VSS drop with the array above has not yet had a sign-off run,
-but on the trial database it reads within 0.03 points of the old file.
+Run 15's sign-off run gives 1.60% on VDD and 1.35% on VSS with the bumps
+above, so about 0.8 of the 2.4 points are left on VDD for the chip's grid
+up to the bumps if the chip holds the same total (run 14, with the earlier
+bump file: 1.86% and 1.46%).
 Both rest on the specification's estimate of 2.5 mW per macro.
 
 Routing layers and keep-outs
@@ -264,9 +259,8 @@ following therefore rest on the typical-only model and are estimates:
   pin capacitance.
 
 The port arcs of the timing models end and start at registers, so no arc
-passes through a macro. The worst setup and hold paths of run 14 do not touch
-a macro; its worst hold path at SS starts at a macro's read data (bank 5's
-SRAM into a window register), so that figure is an estimate.
+passes through a macro. The worst setup and hold paths of run 15 do not touch
+a macro.
 
 Test
 ----
@@ -285,82 +279,77 @@ length, its elements in order from ``scan_in``, and which of them invert.
 The flow writes it from the final database with the other views, and a
 pattern must be generated from the table of the database that is
 delivered. A full load takes as many shift edges as the longest chain has
-flops, 989 on run 14. The chains are shown to shift in a zero-delay
+flops, 989 on run 15. The chains are shown to shift in a zero-delay
 simulation of the final netlist; the shift mode's hold figure at FF is in
 the table.
 
-Figures of run 14
+Figures of run 15
 -----------------
 
-Run 14's final database was checked by one whole ``signoff`` run with
-``--record`` (every check, the RTL's and the planted faults' included; 26
-passed) and by every own check. Slack, clocks and electrical rules are open,
-so the layout of run 14 is not signed off. Routing passed every rule item;
-the run counted it as failed only because the pending list still named it,
-and the row was removed. Figures marked as estimates rest on the SRAM's
-typical-only model.
+Run 15's final database was checked by one whole ``signoff`` run with
+``--record`` (every check, the RTL's and the planted faults' included; 27
+passed, SIGNOFF OPEN) and by every own check. Slack, clocks and electrical
+rules are open, so the layout of run 15 is not signed off. Figures marked
+as estimates rest on the SRAM's typical-only model.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 38 22 10
 
    * - Figure
-     - Run 14
+     - Run 15
      - Source
      - Estimate
    * - ``clk`` latest arrival (insertion)
-     - 855.8 ps at SS, 574.9 ps at FF (limit 600 ps)
+     - 579.2 ps at SS in ``func`` and ``mbist``, 620.0 ps in ``shift`` and
+       ``capture``; 375.2 to 382.6 ps at FF (limit 600 ps)
      - own clock check
      -
    * - ``clk`` skew over registers and macro clock pins
-     - 232.1 ps at SS, 197.9 ps at FF (limit 95 ps)
+     - 156.3 ps at SS, 108.6 ps at FF (limit 95 ps)
      - own clock check
      - partly
    * - ``tck`` latest arrival and skew
-     - 228.1 and 32.1 ps at SS, 127.4 and 18.1 ps at FF
+     - 193.4 and 15.7 ps at SS, 109.5 and 8.8 ps at FF
      - own clock check
      -
    * - setup, ``func``, ``mbist`` and ``capture`` at SS
-     - WNS -170.5 ps in each, 537 of 34,713 endpoints in ``func`` and
-       556 in ``mbist`` and ``capture`` (part A of the match iteration,
-       the enqueue's paths from ``enq_valid``, its arrival count to
-       ``enq_full``, the lane-head choice into the banks); met at TT and FF
+     - WNS -242.1 ps in each, 736 of 33,922 endpoints, TNS -35.2 ns (part
+       A of the match iteration, the enqueue's read pointer to the
+       bank-port choice, the match's accepted bits into the windows' clock
+       gates, the arrival count to ``enq_full``); met at TT and FF
      - sign-off, slack
      -
    * - hold
-     - at FF -43.6 ps in ``func``, ``mbist`` and ``shift`` (193 to 194
-       endpoints; ``enq_desc[247]`` into a lane entry) and -43.9 ps in
-       ``capture``; at TT -19.2 ps on 8 endpoints; at SS -3.7 ps on 3
-       (bank 5's SRAM read data into a window register)
-     - sign-off, slack
-     - the worst path
-   * - ``shift``
-     - hold -3.7 ps at SS on 3 endpoints; at TT and FF as above
+     - at FF -14.1 ps on 85 endpoints in ``func``, 84 in ``mbist`` and 86
+       in ``shift`` and ``capture`` (``enq_desc[3]`` into a lane entry);
+       met at TT (+5.6 ps) and SS (+22.5 ps)
      - sign-off, slack
      -
    * - slew and capacitance
-     - 496 pins over the slew limit at SS, worst 0.697 ns (the input of
-       the placement buffer ``place9533``), 222 at TT, 181 at FF; 2 pins
-       over the capacitance limit, worst 30.4 fF against 23.04 fF
+     - 492 pins over the slew limit at SS, worst 0.549 ns (a pin of match
+       slice 3), 184 at TT, 151 at FF; 2 pins over the capacitance limit at
+       SS and 3 at TT and FF, worst 25.97 fF against 23.04 fF
      - sign-off, electrical
      -
    * - power
-     - 47.15 mW (sign-off's power check; activity from a run without cell
+     - 46.43 mW (sign-off's power check; activity from a run without cell
        delays, so glitch power is left out; 2.5 mW per macro from the
        specification)
      - sign-off, power
      - yes
    * - static IR drop at full load (limit 2.4%)
-     - VDD 1.86% (13.0 mV), VSS 1.46% (10.2 mV)
+     - VDD 1.60% (11.2 mV), VSS 1.35% (9.4 mV), with the bumps under Power
+       grid
      - sign-off, ir
      - yes
    * - cells and area
-     - 127,900 cells, 17,557.7 um2 of cells, 2,247.2 um2 of macros
-     - flow's final report
+     - 115,033 cells, 16,471.3 um2 of cells, 2,247.2 um2 of macros
+     - flow's final report, sign-off
      -
    * - scan chains
-     - 15,726 scan flops and 87 TAP flops, 988 to 989 a chain; 1,800 lockup
-       latches, 16 of them at the east turns
+     - 15,728 scan flops and 86 TAP flops, 988 to 989 a chain; 1,005
+       lockup latches, 16 of them at the east turns
      - own chain check
      -
    * - scan shift of the final netlist
@@ -369,33 +358,41 @@ typical-only model.
      - own scan shift simulation
      -
    * - MBIST through the TAP on the final netlist
-     - the testbench's runs, the MBIST run with its planted faults among
-       them, pass in gate simulation on both netlists (24 of 24)
+     - the testbench's runs, the MBIST run with its planted faults and the
+       status handshake cases among them, pass in gate simulation on both
+       netlists (24 of 24)
      - sign-off, gate simulation
      -
+   * - ``rst_n`` in ``shift`` and ``capture``
+     - timed as an input with the scan budget (sign-off's sdc and
+       constrained checks pass); in sign-off's ``capture`` reports its
+       recovery is met by 222.2 ps at SS and its removal by 24.6 ps at FF;
+       its data paths to the MBIST sequencer were not listed on their own
+     - sign-off, sdc, constrained and slack reports
+     -
    * - routing, DRC and LVS
-     - 0 router markers after ten passes, 0 unrouted nets; sign-off's
+     - 0 router markers after 14 passes, 0 unrouted nets; sign-off's
        routing check passes every rule item; no DRC marker in the 80 of
        396 windows checked; LVS 7 of 7 items
      - sign-off, routing, drc and lvs
      -
 
-Sign-off's clocks check of run 14 puts the mean ``clk`` arrival at the
-registers at 662.1 ps at SS, 505.1 ps at TT and 418.4 ps at FF (run 13:
-664.0, 506.8 and 420.5 ps); this is what the chip's clock tree has to
-balance against. The port registers lie up to 144.3 ps from that mean at SS
-(124.7 ps at TT, 111.6 ps at FF), and 119 of the 1,099 are beyond sign-off's
-55.6 ps, so the port budgets are not yet held inside the block; the
-farthest is ``u_enqueue.g_lane[3].g_entry[1].desc[55]``, 144 ps late
-(run 13: 72.0 ps, 21 registers). Clock-pin slew reaches 133.6 ps at TT on
-32 pins against 60 ps (run 13: 102.4 ps on 13).
+Sign-off's clocks check of run 15 puts the mean ``clk`` arrival at the
+registers at 460.2 ps at SS, 354.1 ps at TT and 294.2 ps at FF (run 14:
+662.1, 505.1 and 418.4 ps); this is what the chip's clock tree has to
+balance against. In ``func``, ``mbist`` and ``shift`` every port register
+lies within sign-off's 55.6 ps of that mean at every corner. In
+``capture`` one does not: ``u_tap.tdo``, the TAP's falling-edge register,
+which ``clk`` clocks in the scan modes, lies 142.0 ps after the mean at SS
+(99.2 ps at TT, 77.7 ps at FF). Clock-pin slew reaches 90.2 ps at TT on
+32 pins against 60 ps (run 14: 133.6 ps on 32).
 
 Timing abstract against flat timing
 -----------------------------------
 
 ``make check-abstract`` compares each timing model with flat timing of the
 same database and parasitics, one mode and corner a session, for a few ports
-of every interface. The table gives run 14's final database in ``func`` at
+of every interface. The table gives run 15's final database in ``func`` at
 SS (ps; setup and hold as the required margin at the port, outputs as clock
 to output), from the check's report of that run (``abstract_func_slow.txt``). The flat figures use the mode's SDC as it stands. With its derates and
 driving cells taken out, every arc equals the model's to within 0.1 ps,
@@ -407,26 +404,26 @@ the 4 fF load that the table counts on top of the arrival.
 ============== ============ ================= ================= ===============
 Port           Arc          Model             Flat              Difference
 ============== ============ ================= ================= ===============
-enq_valid[0]   setup r / f  -62.9 / -55.3     -50.9 / -39.3     -12.0 / -16.0
-enq_valid[0]   hold r / f   311.2 / 299.0     402.1 / 392.1     -90.9 / -93.1
-enq_desc[5]    setup r / f  -366.9 / -339.5   -358.0 / -331.0   -8.8 / -8.5
-enq_desc[5]    hold r / f   416.9 / 395.8     505.5 / 487.9     -88.6 / -92.1
-tdi            setup r / f  70.2 / 70.9       79.6 / 81.1       -9.4 / -10.2
-tdi            hold r / f   11.6 / 29.6       39.5 / 59.5       -27.9 / -29.9
-enq_ready[2]   output r / f 883.4 / 872.2     981.6 / 971.3     -98.1 / -99.1
-enq_full[3]    output r / f 806.5 / 801.4     897.1 / 893.7     -90.6 / -92.3
-xbar_sel[17]   output r / f 852.6 / 836.7     945.8 / 931.1     -93.2 / -94.4
-rel_ptr[9]     output r / f 845.7 / 831.6     937.6 / 924.4     -91.9 / -92.8
-rel_valid[0]   output r / f 859.8 / 843.1     952.1 / 936.0     -92.3 / -92.9
-tdo            output r / f 372.3 / 362.9     410.5 / 402.6     -38.2 / -39.7
+enq_valid[0]   setup r / f  -68.9 / -69.0     -45.3 / -45.8     -23.6 / -23.2
+enq_valid[0]   hold r / f   313.8 / 308.2     350.9 / 345.7     -37.1 / -37.4
+enq_desc[5]    setup r / f  -251.5 / -241.1   -217.2 / -207.9   -34.3 / -33.3
+enq_desc[5]    hold r / f   300.4 / 295.2     340.3 / 337.9     -39.9 / -42.7
+tdi            setup r / f  197.9 / 184.1     209.7 / 194.2     -11.7 / -10.1
+tdi            hold r / f   -127.0 / -106.3   -102.2 / -79.7    -24.8 / -26.6
+enq_ready[2]   output r / f 703.1 / 703.4     750.6 / 752.7     -47.5 / -49.3
+enq_full[3]    output r / f 616.5 / 613.5     658.2 / 656.9     -41.6 / -43.4
+xbar_sel[17]   output r / f 651.7 / 642.0     695.1 / 686.9     -43.4 / -44.9
+rel_ptr[9]     output r / f 692.6 / 683.0     737.9 / 729.6     -45.4 / -46.6
+rel_valid[0]   output r / f 658.8 / 645.9     702.1 / 690.3     -43.3 / -44.4
+tdo            output r / f 369.4 / 360.0     405.1 / 397.2     -35.8 / -37.2
 ============== ============ ================= ================= ===============
 
-At FF the differences are smaller: about -18 to -23 ps on enqueue setup,
-about -40 to -41 ps on enqueue hold and -43 ps on ``enq_ready[2]``. In
-``shift`` at SS, ``scan_in[3]`` has a setup of -377.5 / -363.5 ps and a hold
-of 428.9 / 418.1 ps in the model, and ``scan_out[3]`` a clock to output of
-747.7 / 743.7 ps. Run 13's models differed from these by up to 137 ps on
-the enqueue setup arcs (``enq_valid[0]`` rising: -200.1 ps in run 13);
-the second ECO round repaired setup on the enqueue's paths from
-``enq_valid`` among others, and which of its changes moved these arcs was
-not traced.
+At FF the differences are smaller: -15.0 to -21.0 ps on the enqueue setup
+arcs, -21.4 to -24.3 ps on the enqueue hold arcs and -26 ps on
+``enq_ready[2]``. In ``shift`` at SS, ``scan_in[3]`` has a setup of -268.9 /
+-261.2 ps and a hold of 313.1 / 309.6 ps in the model, and ``scan_out[3]`` a
+clock to output of 609.0 / 604.9 ps. Against run 14's models the output
+arcs start about 180 ps earlier (``enq_ready[2]`` rising: 883.4 ps in run
+14), as the trunk's insertion is shorter, and the enqueue setup arcs moved
+by up to 115 ps (``enq_desc[5]`` rising: -366.9 ps in run 14); which
+change moved each arc was not traced.

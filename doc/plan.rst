@@ -447,9 +447,11 @@ registers below clock gate clones that the builder hung on slow leaves of
 a tap's tree (bank 3's write gate, the enqueue's lane entries). The own
 clock check on that route, which also counts the lockups' falling edges,
 gives 166.8 ps of skew and 628.3 ps of insertion at SS (125.7 and 425.6 ps
-at FF), against run 14's 232.1 and 855.8 ps. Both limits stay open; no
-trunk database has yet been through the global-route repair, the full
-route and the ECO stage. The clock nets
+at FF), against run 14's 232.1 and 855.8 ps. Run 15 took the trunk
+through the whole flow: on its final database the own check gives 156.3
+ps of skew and 579.2 ps of insertion at SS in ``func`` (620.0 ps in the
+scan modes), and 108.6 and 375.2 ps at FF, so the insertion limit holds
+in ``func`` and ``mbist`` and the skew limit stays open. The clock nets
 are not yet routed ahead of the signals.
 
 Run 12 shows where the routed spread comes from (``scripts/clock_arrivals.tcl``,
