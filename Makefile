@@ -202,8 +202,17 @@ $(RESULTS)/5_3_eco.odb: $(STAMPS)/eco
 # cell area, and a wider clock spread.
 eco: $(RESULTS)/5_3_eco.odb
 
+# threshold-voltage ECO on the routed database: no cell moves and no wire changes
+$(STAMPS)/eco_vt: $(RESULTS)/5_3_eco.odb $(SDC_DEPS) $(SETUP) flow/eco_vt.tcl FORCE
+	$(call stamp,)
+
+$(RESULTS)/5_4_vt.odb: $(STAMPS)/eco_vt
+	$(call run,5_4_vt,$(OPENROAD) flow/eco_vt.tcl)
+
+eco_vt: $(RESULTS)/5_4_vt.odb
+
 # fill, netlist, DEF, SDC and SPEF
-$(STAMPS)/final: $(RESULTS)/5_3_eco.odb $(SDC_DEPS) $(SETUP) flow/final.tcl flow/reports.tcl FORCE
+$(STAMPS)/final: $(RESULTS)/5_4_vt.odb $(SDC_DEPS) $(SETUP) flow/final.tcl flow/reports.tcl FORCE
 	$(call stamp,)
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final
@@ -252,7 +261,7 @@ $(RESULTS)/images/congestion.png: $(RESULTS)/5_1_grt.odb flow/image_routed.tcl
 
 images: $(RESULTS)/images/routing.png $(RESULTS)/images/clock.png $(RESULTS)/images/congestion.png
 
-.PHONY: route eco final gds images
+.PHONY: route eco eco_vt final gds images
 
 # CI: synthesis through scan stitching, then the constraint, macro and supply checks
 ci-flow: $(RESULTS)/3_2_chains.odb

@@ -1,6 +1,6 @@
 # Fill, final views and extraction of mcs_top
 source [file join [file dirname [info script]] setup.tcl]
-load_stage $results/[expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "5_3_eco"}].odb
+load_stage $results/[expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "5_4_vt"}].odb
 
 # The platform gives M8 and M9 no resistance, which stops any power analysis (PSM-0021).
 # These are the extraction rules' values.
