@@ -25,17 +25,15 @@ sta::network_changed
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# extraction of the route, the same for both corners, as in the ECO stage
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/${vt_stage}_input.spef
-foreach net [$block getNets] {
-  $net destroyParasitics
-}
+# Extraction of the route: the ECO stage's route session writes it from the same wires,
+# with the kit's rules, the same for both corners. Extracting here instead would leave the
+# extractor's ordering of every net's wires in the saved database: on a first run of this
+# stage the GDS writer then joined short M2 segments of that ordering and left 22 shapes out
+# of the GDS, and sign-off's LVS check failed on them.
 proc read_extraction {} {
-  global results vt_stage
+  global results vt_input
   foreach corner {slow fast} {
-    read_spef -corner $corner -reduce $results/${vt_stage}_input.spef
+    read_spef -corner $corner -reduce $results/${vt_input}.spef
   }
 }
 read_extraction
