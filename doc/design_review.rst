@@ -17,10 +17,10 @@ mode, C32 from run 12's ECO route and its routed wires, C33 and C34
 from run 13's final database and its sign-off checks, and C35 and C36
 from run 14's clock trace and the clock trunk trials. C37 to C40 come
 from a reading of the MBIST handshake, the test-mode constraints and the
-bump model against the specification after run 14, and C41 from run 15's
-ECO route. Every fix below is
+bump model against the specification after run 14, C41 from run 15's
+ECO route, and C42 from run 15's final timing. Every fix below is
 in the plan and the interface specification, except the flow fixes of C28
-to C36 and C41, which are in the flow's scripts, and C38 to C40, which are
+to C36, C41 and C42, which are in the flow's scripts, and C38 to C40, which are
 in the constraints and the bump generator. Tests
 are runs of the testbench, named by their ``+test`` argument, and the other checks are named by the run that shows them.
 
@@ -709,3 +709,19 @@ are runs of the testbench, named by their ``+test`` argument, and the other chec
        wide rule.
      - run 15 record, ECO route session: 0 markers after 14 passes, and
        sign-off's routing check on the final database
+   * - C42
+     - The ECO stage repairs the routed database and then routes every net
+       again, since its router routes every net whenever it routes any. On
+       run 15 the repair reached -29.8 ps at SS and the route gave -242.1
+       ps; runs 12 to 14 lost 160 to 165 ps the same way, so the repair's
+       gain did not reach the final database.
+     - high
+     - A threshold-voltage ECO stage after the route (``flow/eco_vt.tcl``):
+       the kit's three threshold voltages share each cell's size, pins and
+       routing obstructions, so it changes only threshold voltages and
+       keeps every wire, on the extraction of the route. A buffer or a
+       resize still needs a route, so pins over the capacitance limit are
+       not mended there.
+     - run 16 record: stage summary (-242.1 to -67.3 ps at SS on the
+       route's extraction, 736 to 10 endpoints) and sign-off's slack check
+       on the final database; the capacitance trial of the same record

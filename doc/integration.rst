@@ -9,15 +9,16 @@ what the chip team needs to place, connect, time and test it. The ports and
 their behaviour are in the interface specification, the floorplan and
 clocking in the plan.
 
-Every measured figure below comes from run 15 (RTL of commit 328b71a, the
-current RTL; constraints of 176f0ea; the flow of 87a813a with the clock
-trunk, from synthesis, as its run record says) unless it names another
-run, and stands once, in the table under Figures of run 15, so that it
-can be replaced from the final run. The views were built from run 15's
-final database (``make views``, ``make check-abstract``). Run 15 is not
-signed off: one whole ``signoff`` run on it (with ``--record``) left
-setup, hold, the clocks and the electrical rules open and passed the other 27 checks (SIGNOFF OPEN) (see the
-table).
+Every measured figure below comes from run 16, the hand-off database:
+run 15's route (RTL of commit 328b71a, the current RTL; constraints of
+176f0ea; the clock trunk) after the threshold-voltage ECO of commit
+c134873, which changed threshold voltages only and left every cell in
+place and every wire as routed. Each figure stands once, in the table
+under Figures of run 16, unless it names another run. The views were built
+from run 16's final database (``make views``, ``make check-abstract``).
+Run 16 is not signed off: one whole ``signoff`` run on it (with
+``--record``) left setup, hold, the clocks and the electrical rules open and passed the other 27 checks
+(SIGNOFF OPEN) (see the table).
 
 Outline and pins
 ----------------
@@ -50,7 +51,7 @@ length, so its latest sinks are at the east end. ``tck`` reaches only the
 TAP, which sits at the west end. Both trees are inside the block, and the
 chip delivers each clock to its pin only. The insertion delays, as the mean
 and the latest arrival at the block's registers, are in the table under
-Figures of run 15. The mean arrival is what the chip's clock tree has to
+Figures of run 16. The mean arrival is what the chip's clock tree has to
 balance against (see Port timing).
 
 In scan test ``clk`` also clocks the TAP, and ``tck`` is not used. The
@@ -185,11 +186,10 @@ The specification allows a static drop of 3% per rail at 1.25 times
 full-load power, which is 2.4% at full load. The block is flat and the
 bumps are its sources, so this level takes the whole limit. No share is
 left for the chip's own drop up to the bumps, which adds to the block's.
-Run 15's sign-off run gives 1.60% on VDD and 1.35% on VSS with the bumps
+Run 16's sign-off run gives 1.61% on VDD and 1.35% on VSS with the bumps
 above, so about 0.8 of the 2.4 points are left on VDD for the chip's grid
-up to the bumps if the chip holds the same total (run 14, with the earlier
-bump file: 1.86% and 1.46%).
-Both rest on the specification's estimate of 2.5 mW per macro.
+up to the bumps if the chip holds the same total. Both rest on the
+specification's estimate of 2.5 mW per macro.
 
 Routing layers and keep-outs
 ----------------------------
@@ -259,7 +259,7 @@ following therefore rest on the typical-only model and are estimates:
   pin capacitance.
 
 The port arcs of the timing models end and start at registers, so no arc
-passes through a macro. The worst setup and hold paths of run 15 do not touch
+passes through a macro. The worst setup and hold paths of run 16 do not touch
 a macro.
 
 Test
@@ -279,17 +279,17 @@ length, its elements in order from ``scan_in``, and which of them invert.
 The flow writes it from the final database with the other views, and a
 pattern must be generated from the table of the database that is
 delivered. A full load takes as many shift edges as the longest chain has
-flops, 989 on run 15. The chains are shown to shift in a zero-delay
+flops, 989 on run 16. The chains are shown to shift in a zero-delay
 simulation of the final netlist; the shift mode's hold figure at FF is in
 the table.
 
-Figures of run 15
+Figures of run 16
 -----------------
 
-Run 15's final database was checked by one whole ``signoff`` run with
-``--record`` (every check, the RTL's and the planted faults' included; 27
-passed, SIGNOFF OPEN) and by every own check. Slack, clocks and electrical
-rules are open, so the layout of run 15 is not signed off. Figures marked
+Run 16's final database was checked by one whole ``signoff`` run with
+``--record`` (every check, the RTL's and the planted faults' included;
+27 passed, SIGNOFF OPEN) and by every own check. Slack, clocks and
+electrical rules are open, so the layout of run 16 is not signed off. Figures marked
 as estimates rest on the SRAM's typical-only model.
 
 .. list-table::
@@ -297,7 +297,7 @@ as estimates rest on the SRAM's typical-only model.
    :widths: 30 38 22 10
 
    * - Figure
-     - Run 15
+     - Run 16
      - Source
      - Estimate
    * - ``clk`` latest arrival (insertion)
@@ -314,32 +314,32 @@ as estimates rest on the SRAM's typical-only model.
      - own clock check
      -
    * - setup, ``func``, ``mbist`` and ``capture`` at SS
-     - WNS -242.1 ps in each, 736 of 33,922 endpoints, TNS -35.2 ns (part
-       A of the match iteration, the enqueue's read pointer to the
-       bank-port choice, the match's accepted bits into the windows' clock
-       gates, the arrival count to ``enq_full``); met at TT and FF
+     - WNS -67.3 ps in each, 10 of 33,922 endpoints (33,929 in
+       ``capture``), TNS -0.27 ns (part A of the match iteration, the
+       enqueue's read pointer to the bank-port choice, part B); met at TT
+       and FF
      - sign-off, slack
      -
    * - hold
-     - at FF -14.1 ps on 85 endpoints in ``func``, 84 in ``mbist`` and 86
-       in ``shift`` and ``capture`` (``enq_desc[3]`` into a lane entry);
-       met at TT (+5.6 ps) and SS (+22.5 ps)
+     - at FF -14.1 ps on 81 endpoints in ``func`` and ``mbist``, -14.3 ps
+       on 82 in ``shift`` and ``capture`` (``enq_desc[3]`` into a lane
+       entry); met at TT and SS
      - sign-off, slack
      -
    * - slew and capacitance
-     - 492 pins over the slew limit at SS, worst 0.549 ns (a pin of match
-       slice 3), 184 at TT, 151 at FF; 2 pins over the capacitance limit at
+     - 252 pins over the slew limit at SS, worst 0.505 ns (a pin of match
+       slice 2), 140 at TT, 134 at FF; 2 pins over the capacitance limit at
        SS and 3 at TT and FF, worst 25.97 fF against 23.04 fF
      - sign-off, electrical
      -
    * - power
-     - 46.43 mW (sign-off's power check; activity from a run without cell
+     - 46.61 mW (sign-off's power check; activity from a run without cell
        delays, so glitch power is left out; 2.5 mW per macro from the
        specification)
      - sign-off, power
      - yes
    * - static IR drop at full load (limit 2.4%)
-     - VDD 1.60% (11.2 mV), VSS 1.35% (9.4 mV), with the bumps under Power
+     - VDD 1.61% (11.2 mV), VSS 1.35% (9.5 mV), with the bumps under Power
        grid
      - sign-off, ir
      - yes
@@ -371,28 +371,27 @@ as estimates rest on the SRAM's typical-only model.
      - sign-off, sdc, constrained and slack reports
      -
    * - routing, DRC and LVS
-     - 0 router markers after 14 passes, 0 unrouted nets; sign-off's
-       routing check passes every rule item; no DRC marker in the 80 of
+     - the route of run 15: 0 router markers after 14 passes, 0 unrouted
+       nets; sign-off's routing check passes every rule item; no DRC marker in the 80 of
        396 windows checked; LVS 7 of 7 items
      - sign-off, routing, drc and lvs
      -
 
-Sign-off's clocks check of run 15 puts the mean ``clk`` arrival at the
-registers at 460.2 ps at SS, 354.1 ps at TT and 294.2 ps at FF (run 14:
-662.1, 505.1 and 418.4 ps); this is what the chip's clock tree has to
-balance against. In ``func``, ``mbist`` and ``shift`` every port register
-lies within sign-off's 55.6 ps of that mean at every corner. In
-``capture`` one does not: ``u_tap.tdo``, the TAP's falling-edge register,
-which ``clk`` clocks in the scan modes, lies 142.0 ps after the mean at SS
-(99.2 ps at TT, 77.7 ps at FF). Clock-pin slew reaches 90.2 ps at TT on
-32 pins against 60 ps (run 14: 133.6 ps on 32).
+Sign-off's clocks check of run 16 puts the mean ``clk`` arrival at the
+registers at 460.2 ps at SS, 354.1 ps at TT and 294.2 ps at FF; this is
+what the chip's clock tree has to balance against. In ``func``, ``mbist``
+and ``shift`` every port register lies within sign-off's 55.6 ps of that
+mean at every corner. In ``capture`` one does not: ``u_tap.tdo``, the
+TAP's falling-edge register, which ``clk`` clocks in the scan modes, lies
+142.0 ps after the mean at SS (99.2 ps at TT, 77.7 ps at FF). Clock-pin
+slew reaches 90.2 ps at TT on 32 pins against 60 ps.
 
 Timing abstract against flat timing
 -----------------------------------
 
 ``make check-abstract`` compares each timing model with flat timing of the
 same database and parasitics, one mode and corner a session, for a few ports
-of every interface. The table gives run 15's final database in ``func`` at
+of every interface. The table gives run 16's final database in ``func`` at
 SS (ps; setup and hold as the required margin at the port, outputs as clock
 to output), from the check's report of that run (``abstract_func_slow.txt``). The flat figures use the mode's SDC as it stands. With its derates and
 driving cells taken out, every arc equals the model's to within 0.1 ps,
@@ -422,8 +421,4 @@ At FF the differences are smaller: -15.0 to -21.0 ps on the enqueue setup
 arcs, -21.4 to -24.3 ps on the enqueue hold arcs and -26 ps on
 ``enq_ready[2]``. In ``shift`` at SS, ``scan_in[3]`` has a setup of -268.9 /
 -261.2 ps and a hold of 313.1 / 309.6 ps in the model, and ``scan_out[3]`` a
-clock to output of 609.0 / 604.9 ps. Against run 14's models the output
-arcs start about 180 ps earlier (``enq_ready[2]`` rising: 883.4 ps in run
-14), as the trunk's insertion is shorter, and the enqueue setup arcs moved
-by up to 115 ps (``enq_desc[5]`` rising: -366.9 ps in run 14); which
-change moved each arc was not traced.
+clock to output of 609.0 / 604.9 ps.

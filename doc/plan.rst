@@ -793,7 +793,11 @@ pins than the input registers because their budget is about 80 ps smaller
 and their drivers also carry the 4 fF pin load.
 
 SLVT cells may make up at most 35% of the instances, and LVT is
-unrestricted. We expect SLVT mainly in parts A and B. Hold buffers must
+unrestricted. We expect SLVT mainly in parts A and B. On the routed
+database the last setup repair changes threshold voltages only, since the
+kit's three threshold voltages share each cell's footprint and any other
+change needs a new route of every net (review row C42); on run 16 it left
+SLVT at 26.4% of the instances. Hold buffers must
 stay under 8% of cell area over all modes, which is about 640 um2 at the
 planned area. The SRAM inputs need about 50 ps of hold each, and the shift
 paths at FF are the other main consumer.

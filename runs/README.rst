@@ -259,3 +259,13 @@ is at D = 3.
      - ECO route with the trunk's wide rule stopped at 110 to 226 markers after 26 passes; with double spacing at the layers' width 0 markers after 14 passes; sign-off routing 6 of 6, DRC 3 of 3, LVS 7 of 7
      - 16,471.3
      - ``2026-12-26-run15-mbist-handshake.rst``
+   * - run16
+     - 328b71a, run 15's ECO database, threshold-voltage ECO of c134873
+     - threshold-voltage ECO on the route's extraction (no cell moved, no wire changed), fill, GDS, one whole ``signoff run --record`` (SIGNOFF OPEN: 27 passed; slack, clocks and electrical open), own checks, views
+     - -242.1 before the ECO; -67.3 after it on the route's extraction; -67.3 in ``func``, ``mbist`` and ``capture`` in sign-off
+     - -35,148 before; -272 after; -272 on 10 endpoints in sign-off
+     - 5,584 hold buffers, 2.47% (unchanged); hold at FF -14.3 ps on 82 endpoints in sign-off, met at TT and SS
+     - 
+     - no wire changed; sign-off routing 6 of 6, DRC 3 of 3, LVS 7 of 7
+     - 16,471.3
+     - ``2026-12-27-run16-threshold-voltage-eco.rst``

@@ -12,8 +12,8 @@ mcs_top,hold_slack_ns,-0.01427
 mcs_top,max_delays_ns,11.111
 mcs_top,period_ns,1.111
 mcs_top,port_rate_mcells_per_s,112.511
-mcs_top,power_mw,46.4311
-mcs_top,setup_slack_ns,-0.242055
+mcs_top,power_mw,46.612
+mcs_top,setup_slack_ns,-0.067301
 mcs_top,synth_cells,99203
 mcs_top,timed_endpoints,154363
 mcs_top,wire_length_um,1.41431e+06
